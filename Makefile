@@ -1,0 +1,36 @@
+# ============================================================================
+# Makefile  Build, check and sign-off targets of Biobio-PSE
+# ============================================================================
+
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := help
+
+include flow/tile.mk
+include flow/top.mk
+
+SIGNOFF_CORES ?= 6
+
+.PHONY: help bench bench-tile bench-top mutants ci signoff
+
+help:
+	@echo "make bench      testbench at both levels through the sign-off tool"
+	@echo "make ci         what CI runs: bench, mutants, tile flow to placement, early checks"
+	@echo "make tile-place tile flow through detailed placement"
+	@echo "make top-place  top flow through detailed placement"
+	@echo "make signoff    every level to GDS and a whole sign-off run (hours)"
+
+# ============================================================================
+# Function
+# ============================================================================
+
+bench: bench-tile bench-top
+
+bench-tile:
+	signoff run signoff/pse_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/pse_tile.bench
+
+bench-top:
+	signoff run signoff/pse_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/pse_top.bench
+
+mutants:
+	signoff run signoff/pse_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/pse_top.mutants
