@@ -1,0 +1,57 @@
+# ============================================================================
+# tile.mk  Build targets of the hardened tile
+# ============================================================================
+
+include flow/common/orfs.mk
+
+TILE_BUILD   = build/pse_tile
+TILE_RESULTS = $(TILE_BUILD)/results/base
+TILE_VIEWS   = $(TILE_BUILD)/views
+TILE_PLACED  = $(TILE_RESULTS)/3_place.odb
+
+tile_orfs   = $(call orfs,tile,pse_tile,$(1))
+tile_report = CELLS_ODB=$(1) openroad -exit -no_splash -log $(TILE_BUILD)/$(2) \
+	flow/common/report_cells.tcl
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-views
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+tile-synth:
+	$(call tile_orfs,synth)
+	$(call tile_report,$(TILE_RESULTS)/1_synth.odb,synth_cells.txt)
+
+tile-floorplan:
+	$(call tile_orfs,floorplan)
+
+tile-place:
+	$(call tile_orfs,place)
+	$(call tile_report,$(TILE_PLACED),place_cells.txt)
+
+# Restart from a stage: make tile-clean-floorplan tile-place
+tile-clean-%:
+	$(call tile_orfs,clean_$*)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+tile-check: tile-place
+	TILE_ODB=$(TILE_PLACED) openroad -exit -no_splash scripts/check_floorplan_tile.tcl
+
+tile-early: tile-place
+	signoff run signoff/pse_tile.toml --early $(TILE_PLACED)
+
+# ============================================================================
+# Abstract views for the top
+# ============================================================================
+
+tile-views:
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow typ fast; do \
+	    VIEW_ODB=$(TILE_PLACED) VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) \
+	    openroad -exit -no_splash -log $(TILE_VIEWS)/views_$$corner.log \
+	    flow/tile/views.tcl || exit 1; \
+	done

@@ -1,0 +1,54 @@
+# ============================================================================
+# config.mk  ORFS configuration of pse_tile
+# ============================================================================
+
+export PSE_ROOT := $(realpath $(dir $(DESIGN_CONFIG))../..)
+include $(PSE_ROOT)/flow/common/config.mk
+
+export DESIGN_NAME     = pse_tile
+export DESIGN_NICKNAME = pse_tile
+
+# ============================================================================
+# Sources and constraints
+# ============================================================================
+
+# The design file's list, in its order
+export VERILOG_FILES = $(shell cd $(PSE_ROOT) && python3 -c 'import glob, json; \
+	print(" ".join("$(PSE_ROOT)/" + name for pattern in json.load(open("designs/pse_tile.json"))["files"] \
+	for name in sorted(glob.glob(pattern))))')
+
+export SDC_FILE    = $(PSE_ROOT)/constraints/pse_tile_func.sdc
+export PSE_SDC_USE = flow
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Each multiply column, tree and requantization stage is mapped on its own
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export TILE_UTILIZATION   = 62
+export PRE_FLOORPLAN_TCL  = $(PSE_ROOT)/flow/tile/floorplan.tcl
+export FOOTPRINT_TCL      = $(PSE_ROOT)/flow/tile/pins.tcl
+export POST_FLOORPLAN_TCL = $(PSE_ROOT)/flow/common/scan_replace.tcl
+export PDN_TCL            = $(PSE_ROOT)/flow/tile/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.70
+
+# Chains by clock: port, first chain index, number of chains
+export SCAN_CHAINS           = clk_core 0 2
+export POST_GLOBAL_PLACE_TCL = $(PSE_ROOT)/flow/common/scan_stitch.tcl

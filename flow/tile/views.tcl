@@ -1,0 +1,38 @@
+# ============================================================================
+# views.tcl  Tile abstract LEF and Liberty for one corner
+# ============================================================================
+
+# One corner a session: with several loaded, every view gets the slow
+# corner's clock-to-output, which hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set out    $::env(VIEW_DIR)
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flavours {L R SL}
+set tag [dict get {slow SS typ TT fast FF} $corner]
+
+foreach flavour $flavours {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${tag}_nldm_2*.lib*] {
+        read_liberty $lib
+    }
+}
+
+read_db $::env(VIEW_ODB)
+
+# Views come from the functional constraints without a driving cell
+set ::env(PSE_SDC_USE) view
+read_sdc constraints/pse_tile_func.sdc
+source $platform/setRC.tcl
+
+# The placed tile has an ideal clock, so the view carries no insertion delay
+estimate_parasitics -placement
+
+# ============================================================================
+# Views
+# ============================================================================
+
+write_timing_model -library_name pse_tile_$corner -cell_name pse_tile $out/pse_tile_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/pse_tile.lef
+}

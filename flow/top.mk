@@ -1,0 +1,62 @@
+# ============================================================================
+# top.mk  Build targets of the selector top
+# ============================================================================
+
+include flow/common/orfs.mk
+
+TOP_BUILD   = build/pse_top
+TOP_RESULTS = $(TOP_BUILD)/results/base
+TOP_SYNTH   = $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED  = $(TOP_RESULTS)/3_place.odb
+
+# The black box takes the outline of the tile's floorplan database, or this
+# size in um before there is one
+TOP_TILE_SIZE = 40 148
+TOP_TILE_ODB  = build/pse_tile/results/base/2_floorplan.odb
+
+top_orfs = $(call orfs,top,pse_top,$(1))
+
+.PHONY: top-blackbox top-synth top-floorplan top-place top-check top-early top-handoff
+
+top-%: ORFS_CORES = 4
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# The black box stands in only while the tile has no LEF of its own
+TOP_BLACKBOX = $(if $(wildcard build/pse_tile/views/pse_tile.lef),,$(TOP_BUILD)/blackbox/pse_tile.lef)
+
+top-blackbox: $(TOP_BLACKBOX)
+
+$(TOP_BUILD)/blackbox/pse_tile.lef: flow/top/tile_blackbox.tcl flow/common/config.mk $(wildcard $(TOP_TILE_ODB))
+	mkdir -p $(dir $@)
+	TILE_ODB=$(TOP_TILE_ODB) TILE_SIZE="$(TOP_TILE_SIZE)" TILE_BLACKBOX=$@ \
+	STRAP_PITCH=$$(sed -n 's/^export STRAP_PITCH *= *//p' flow/common/config.mk) \
+	openroad -exit -no_splash flow/top/tile_blackbox.tcl
+
+top-synth: top-blackbox
+	$(call top_orfs,synth)
+
+top-floorplan: top-synth
+	$(call top_orfs,floorplan)
+
+top-place: top-floorplan
+	$(call top_orfs,place)
+
+# Restart from a stage: make top-clean-floorplan top-place
+top-clean-%:
+	$(call top_orfs,clean_$*)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+top-check:
+	TOP_ODB=$(TOP_PLACED) openroad -exit -no_splash scripts/check_floorplan_top.tcl
+
+top-early:
+	signoff run signoff/pse_top.toml --early $(TOP_PLACED)
+
+top-handoff:
+	HANDOFF_ODB=$(TOP_PLACED) openroad -exit -no_splash scripts/handoff_table.tcl

@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk  ORFS configuration of pse_top
+# ============================================================================
+
+export PSE_ROOT := $(realpath $(dir $(DESIGN_CONFIG))../..)
+include $(PSE_ROOT)/flow/common/config.mk
+
+export DESIGN_NAME     = pse_top
+export DESIGN_NICKNAME = pse_top
+
+# ============================================================================
+# Sources and constraints
+# ============================================================================
+
+# The design file's list, in its order
+export VERILOG_FILES = $(shell cd $(PSE_ROOT) && python3 -c 'import glob, json; \
+	print(" ".join("$(PSE_ROOT)/" + name for pattern in json.load(open("design.json"))["files"] \
+	for name in sorted(glob.glob(pattern))))')
+
+export SDC_FILE    = $(PSE_ROOT)/constraints/pse_top_func.sdc
+
+export SYNTH_CANONICALIZE_TCL = $(PSE_ROOT)/flow/top/synth_tile.tcl
+export PSE_SDC_USE = flow
+
+# ============================================================================
+# Hardened tile
+# ============================================================================
+
+# The tile's own views once they are written, else a black box of the
+# plan's size with no timing arcs
+TILE_VIEWS = $(PSE_ROOT)/build/pse_tile/views
+ifneq ($(wildcard $(TILE_VIEWS)/pse_tile.lef),)
+export TILE_LEF = $(TILE_VIEWS)/pse_tile.lef
+else
+export TILE_LEF = $(PSE_ROOT)/build/pse_top/blackbox/pse_tile.lef
+endif
+export ADDITIONAL_LEFS += $(TILE_LEF)
+
+ifneq ($(wildcard $(TILE_VIEWS)/pse_tile_slow.lib),)
+export ADDITIONAL_LIBS += $(TILE_VIEWS)/pse_tile_slow.lib
+export SLOW_LIB_FILES  += $(TILE_VIEWS)/pse_tile_slow.lib
+export FAST_LIB_FILES  += $(TILE_VIEWS)/pse_tile_fast.lib
+else
+export SYNTH_BLACKBOXES = pse_tile
+endif
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Spine height from the candidate pins, channel widths in um
+export SPINE_MIN_HEIGHT = 62
+export PLAIN_CHANNEL    = 4
+export FEED_CHANNEL     = 16
+export DIE_MARGIN       = 1.35
+
+export PRE_FLOORPLAN_TCL   = $(PSE_ROOT)/flow/top/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PSE_ROOT)/flow/common/scan_replace.tcl
+export IO_CONSTRAINTS      = $(PSE_ROOT)/flow/top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PSE_ROOT)/flow/top/tiles.tcl
+export PDN_TCL             = $(PSE_ROOT)/flow/top/pdn.tcl
+export POST_MACRO_PLACE_TCL = $(PSE_ROOT)/flow/top/regions.tcl
+export POST_PDN_TCL        = $(PSE_ROOT)/flow/top/power_sources.tcl
+
+# Pitch in um of the SoC's supply bumps over the block, VDD and VSS
+# alternating, until chip integration gives the real pattern
+export BUMP_PITCH = 54
+
+# Rows stop 2 um short of every tile, so that a plain channel holds none
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.50
+
+export SCAN_CHAINS           = clk_core 0 3 clk_fab 3 1
+export SCAN_END_EXCLUDE      = *first_stage*
+export POST_GLOBAL_PLACE_TCL = $(PSE_ROOT)/flow/common/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(PSE_ROOT)/flow/top/fence_fill.tcl
+export POST_DETAIL_PLACE_TCL = $(PSE_ROOT)/flow/top/place_repair.tcl
+
+# Repair buffers on the nets from the south pins to the tiles land over the
+# tiles, up to half a tile height (um) from the nearest row
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 160}

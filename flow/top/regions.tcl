@@ -1,0 +1,105 @@
+# ============================================================================
+# regions.tcl  Fences for the feed channel and the north gap
+# ============================================================================
+
+source [file join [file dirname [info script]] outline.tcl]
+
+set block   [ord::get_db_block]
+set outline [pse_outline]
+lassign [dict get $outline core] core_x0 core_y0 core_x1 core_y1
+lassign [dict get $outline spine] spine_x0 spine_y0 spine_x1 spine_y1
+lassign [dict get $outline feed] feed_x0 feed_x1
+
+# ============================================================================
+# Members
+# ============================================================================
+
+# Registers by their RTL names, one pattern per group of the plan
+set south_patterns {u_ahb_slave.* u_reset.u_core_sync.* u_reset.u_core_fab_sync.* u_reset.u_fab_core_sync.*}
+set north_patterns {u_cfg_core.* u_reset.tile_rst_n*}
+
+proc named_cells {block patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set matched 0
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+                incr matched
+            }
+        }
+        if {!$matched} {
+            error "no cell matches $pattern"
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc is_register {inst} {
+    return [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]
+}
+
+# Adds the logic that serves only the group: a gate joins when every load
+# of its output is already a member. Registers, ties and tiles stay out.
+proc add_exclusive_cone {members} {
+    set inside [dict create]
+    foreach inst $members {
+        dict set inside $inst 1
+    }
+    set frontier $members
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} {
+                        continue
+                    }
+                    set gate [$driver getInst]
+                    set master [$gate getMaster]
+                    if {[dict exists $inside $gate] || [is_register $gate] || [$master isBlock]
+                        || [regexp {^TIE} [$master getName]]} {
+                        continue
+                    }
+                    set served 1
+                    foreach load [$net getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $inside [$load getInst]]} {
+                            set served 0
+                        }
+                    }
+                    if {$served && ![llength [$net getBTerms]]} {
+                        dict set inside $gate 1
+                        lappend next $gate
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict keys $inside]
+}
+
+# ============================================================================
+# Fences
+# ============================================================================
+
+# Rows stop MACRO_ROWS_HALO_X short of the tiles, and so do the fences
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * [dict get $outline dbu])}]
+
+foreach {name patterns low high} [list \
+        feed_south $south_patterns $core_y0 $spine_y0 \
+        feed_north $north_patterns $spine_y1 $core_y1] {
+    set members [add_exclusive_cone [named_cells $block $patterns]]
+
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {$feed_x0 + $halo}] $low [expr {$feed_x1 - $halo}] $high
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    utl::report "Fence $name: [llength $members] cells"
+}
