@@ -95,9 +95,10 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
+result utilization_target [expr {[dict get $settings TILE_UTILIZATION] == 62}] \
+    "floorplan sized at [dict get $settings TILE_UTILIZATION]% with scan flip-flops, specification 62%"
 result utilization [expr {$utilization <= $utilization_limit}] \
-    [format "%.1f%% of the core with taps and scan flip-flops, limit %.1f%%, floorplan target %s%%" \
-    $utilization $utilization_limit [dict get $settings TILE_UTILIZATION]]
+    [format "%.1f%% of the core with taps and scan flip-flops, limit %.1f%%" $utilization $utilization_limit]
 
 result scan_replaced [expr {$plain_flops == 0}] "$plain_flops flip-flops without scan"
 

@@ -10,6 +10,51 @@ synth = "build/pse_tile/results/base/1_2_yosys.v"
 odb   = "build/pse_tile/results/base/6_final.odb"
 gds   = "build/pse_tile/results/base/6_final.gds"
 
+# Port budgets, a share of the cycle between the top's registers and the tile
+[[timing.port]]
+name = "clk_core"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "bc_*"
+input_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "res_data*"
+output_pct = [0.0, 60.0]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+input_pct = [0.0, 25.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 25.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 50.0]
+load_ff = 5
+
 # Modes
 [[mode]]
 name = "func"

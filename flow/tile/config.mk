@@ -47,7 +47,9 @@ export MAX_ROUTING_LAYER = M6
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.70
+
+# The placer puts the minimum feasible density at 0.66
+export PLACE_DENSITY = 0.70
 
 # Chains by clock: port, first chain index, number of chains
 export SCAN_CHAINS           = clk_core 0 2

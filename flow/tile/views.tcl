@@ -7,17 +7,24 @@
 set corner $::env(VIEW_CORNER)
 set out    $::env(VIEW_DIR)
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set flavours {L R SL}
-set tag [dict get {slow SS typ TT fast FF} $corner]
+read_db $::env(VIEW_ODB)
 
-foreach flavour $flavours {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${tag}_nldm_2*.lib*] {
+# Liberty of the flavours that the tile uses, at this corner. The date
+# pattern keeps the kit's second SIMPLE_RVT_FF file out, whose library name
+# clashes with the first.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tag [dict get {slow SS typ TT fast FF} $corner]
+set flavours {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        dict set flavours $flavour 1
+    }
+}
+foreach flavour [dict keys $flavours] {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${tag}_nldm_2\[12\]????.lib*] {
         read_liberty $lib
     }
 }
-
-read_db $::env(VIEW_ODB)
 
 # Views come from the functional constraints without a driving cell
 set ::env(PSE_SDC_USE) view
