@@ -11,7 +11,7 @@ include flow/top.mk
 
 SIGNOFF_CORES ?= 6
 
-.PHONY: help bench bench-tile bench-top mutants ci signoff
+.PHONY: help bench bench-tile bench-top mutants mutants-tile ci ci-function ci-flow signoff
 
 help:
 	@echo "make bench      testbench at both levels through the sign-off tool"
@@ -34,3 +34,25 @@ bench-top:
 
 mutants:
 	signoff run signoff/pse_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/pse_top.mutants
+
+mutants-tile:
+	signoff run signoff/pse_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/pse_tile.mutants
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci-function: bench-tile bench-top
+	$(MAKE) --no-print-directory mutants
+	$(MAKE) --no-print-directory mutants-tile
+
+ci-flow:
+	$(MAKE) --no-print-directory tile-place
+	TILE_ODB=$(TILE_PLACED) openroad -exit -no_splash scripts/check_floorplan_tile.tcl
+	signoff run signoff/pse_tile.toml --early $(TILE_PLACED) -j 4 --out build/signoff/pse_tile.early
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory top-synth
+	signoff run signoff/pse_top.toml --early $(TOP_SYNTH) -j 4 --out build/signoff/pse_top.early
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
