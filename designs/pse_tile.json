@@ -46,7 +46,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile[0]",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=config",
+      "+test=reset_traffic",
+      "+test=reset_handshake",
+      "+test=reset_minimum +seed=3",
+      "+test=edges",
+      "+test=latency",
+      "+test=budget_spent",
+      "+test=markers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -463,7 +463,9 @@ module pse_tb;
   int          window_row;
   int          window_seg;
   int          raster_index;
+  int          row_base;
   int          row_limit;
+  int          seg_base;
   int          seg_limit;
 
   function automatic int max_int(int a, int b);
@@ -548,8 +550,8 @@ module pse_tb;
         return random_beat(range(0, 63), range(0, 15), 1'b0, 1'b0);
       end
       window_left = range(window_min, window_max);
-      window_row  = range(0, row_limit);
-      window_seg  = range(0, seg_limit);
+      window_row  = range(row_base, row_limit);
+      window_seg  = range(seg_base, seg_limit);
       first       = 1'b1;
     end
 
@@ -567,8 +569,8 @@ module pse_tb;
 
     window_seg++;
     if (window_seg > seg_limit) begin
-      window_seg = 0;
-      window_row = (window_row + 1) % (row_limit + 1);
+      window_seg = seg_base;
+      window_row = (window_row == row_limit) ? row_base : window_row + 1;
     end
     return beat;
   endfunction
@@ -913,7 +915,7 @@ module pse_tb;
     cand_sow   = offer_driven.sow;
     cand_eow   = offer_driven.eow;
     if (chance(10)) begin
-      scan_in = {random32(), random32()};
+      scan_in = 36'({random32(), random32()});
     end
   endfunction
 
@@ -1032,7 +1034,9 @@ module pse_tb;
     window_max        = 20;
     window_left       = 0;
     raster_index      = 0;
+    row_base          = 0;
     row_limit         = 59;
+    seg_base          = 0;
     seg_limit         = 9;
     buffer_capacity   = 64;
     buffer_used       = 0;
@@ -1198,7 +1202,7 @@ module pse_tb;
     endcase
   endfunction
 
-  function automatic void check_read(request_t request, snapshot_t snapshot, target_t target, logic [31:0] rdata,
+  function automatic void check_read(snapshot_t snapshot, target_t target, logic [31:0] rdata,
                                      bit busy_seen, bit idle_seen);
     longint unsigned low;
     longint unsigned high;
@@ -1331,7 +1335,7 @@ module pse_tb;
     if (request.write) begin
       apply_write(request, snapshot, target, tile, word);
     end else begin
-      check_read(request, snapshot, target, rdata, busy_seen, idle_seen);
+      check_read(snapshot, target, rdata, busy_seen, idle_seen);
     end
   endfunction
 
@@ -1643,10 +1647,15 @@ module pse_tb;
   task automatic expect_response(bit write, logic [15:0] addr, logic [31:0] data, bit error,
                                  input logic [2:0] size = SIZE_WORD, input logic [1:0] trans = TRANS_NONSEQ);
     result_t result;
+    string   direction;
+    string   seen;
+    string   wanted;
     access(write, addr, data, result, size, trans);
+    direction = write ? "write" : "read";
+    seen      = result.error ? "ERROR" : "OKAY";
+    wanted    = error ? "ERROR" : "OKAY";
     if (result.error != error) begin
-      fail($sformatf("%s 0x%04h (size %0d) ended with %s, expected %s", write ? "write" : "read", addr, size,
-                     result.error ? "ERROR" : "OKAY", error ? "ERROR" : "OKAY"));
+      fail($sformatf("%s 0x%04h (size %0d) ended with %s, expected %s", direction, addr, size, seen, wanted));
     end
   endtask
 
@@ -1748,7 +1757,7 @@ module pse_tb;
 
   // Random weights give a dot product of about 4000, so the scale is drawn
   // near 2^(shift - 6) to keep most results inside the INT8 range.
-  function automatic logic [31:0] random_table_word(int tile, int word);
+  function automatic logic [31:0] random_table_word(int word);
     logic [31:0] data;
     int          shift;
     data = random32();
@@ -1802,11 +1811,17 @@ module pse_tb;
     return data;
   endfunction
 
-  // Tables cost about 28 core cycles a word to load. A partial load leaves out
-  // the positional words past column 15 and row 11, so tokens there are
-  // checked on x, y and eow only.
+  // Tables cost about 28 core cycles a word to load. A partial load holds
+  // the positional words of 16 columns and 12 rows only, so tokens outside
+  // them are checked on x, y and eow only.
   function automatic bit partial_word(int word);
-    return word < 24 || (word >= 56 && word < 62) || word >= 86;
+    if (word < 16 || word >= 86) begin
+      return 1'b1;
+    end
+    if (word < 56) begin
+      return word >= 16 + 4 * seg_base && word < 24 + 4 * seg_base;
+    end
+    return word >= 56 + row_base / 2 && word < 62 + row_base / 2;
   endfunction
 
   task automatic load_tables(int style, bit partial = 1'b0);
@@ -1815,20 +1830,22 @@ module pse_tb;
     keep_pipeline = pipeline_pct;
     pipeline_pct  = 100;
     id            = -1;
+    if (partial) begin
+      seg_base  = 2 * range(0, 4);
+      seg_limit = seg_base + 1;
+      row_base  = 12 * range(0, 4);
+      row_limit = row_base + 11;
+    end
     for (int t = 0; t < TILES; t++) begin
       for (int w = 0; w < WORDS; w++) begin
         if (!partial || partial_word(w)) begin
           post(1'b1, tile_address(t, w),
-               (style == TABLE_CRAFTED) ? crafted_table_word(t, w) : random_table_word(t, w), id);
+               (style == TABLE_CRAFTED) ? crafted_table_word(t, w) : random_table_word(w), id);
         end
       end
     end
     finish_request(id);
     pipeline_pct = keep_pipeline;
-    if (partial) begin
-      row_limit = 11;
-      seg_limit = 1;
-    end
     for (int t = 0; t < TILES; t++) begin
       for (int w = 0; w < WORDS; w++) begin
         if ((!partial || partial_word(w)) && !word_known(t, w)) begin
@@ -1924,7 +1941,7 @@ module pse_tb;
       0: read_register(ADDR_STATUS, data);
       1: read_register(ADDR_DROP, data);
       2: read_register(ADDR_CTRL, data);
-      3: read_register(range(0, 1) ? ADDR_THRESHOLD : ADDR_BUDGET, data);
+      3: read_register(chance(50) ? ADDR_THRESHOLD : ADDR_BUDGET, data);
       4: access(1'b1, chance(50) ? ADDR_THRESHOLD : tile_address(range(0, 15), range(0, 87)), random32(), result);
       5: write_register(ADDR_DROP, random32());
       6: write_register(ADDR_STATUS, random32());
@@ -1983,7 +2000,6 @@ module pse_tb;
 
   task automatic run_config();
     logic [31:0] data;
-    result_t     result;
     int          id;
     longint      release_edge;
 
@@ -2121,6 +2137,10 @@ module pse_tb;
     read_register(ADDR_DROP, data);
     wait_core(30);
     read_register(ADDR_DROP, data);
+    write_register(ADDR_DROP, 32'h0);
+    stop_traffic();
+    wait_core(20);
+    read_register(ADDR_DROP, data);
     drain();
     set_enable(1'b0);
 
@@ -2162,7 +2182,7 @@ module pse_tb;
     // Burst of table writes, every beat its own transfer
     set_enable(1'b0);
     for (int w = 0; w < 8; w++) begin
-      post(1'b1, tile_address(3, w), random_table_word(3, w), id, SIZE_WORD,
+      post(1'b1, tile_address(3, w), random_table_word(w), id, SIZE_WORD,
            (w % 4 == 0) ? TRANS_NONSEQ : TRANS_SEQ, BURST_INCR4);
     end
     finish_request(id);
@@ -2174,7 +2194,6 @@ module pse_tb;
 
   // Core reset in mid-traffic, then releases of the two resets offset
   task automatic run_reset_traffic();
-    logic [31:0] data;
     int          offsets [10];
     stray_pulse_pct = 30;
     power_up();
