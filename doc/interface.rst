@@ -154,8 +154,12 @@ Configuration handshake          both halves reset  both halves reset
 ===============================  =================  ================
 
 While the core domain is in reset, ``cand_ready``, ``tok_valid``,
-``tok_eow`` and ``tok_active`` are low and ``tok_credit`` is ignored. No
-port accepts a transfer while the logic behind it is in reset.
+``tok_eow`` and ``tok_active`` are low and ``tok_credit`` is ignored. These
+outputs are low from the fourth ``clk_core`` edge after ``rst_core_n``
+falls, and ``tok_active`` rises at the third or fourth edge after it rises.
+While ``rst_fab_n`` is low, ``hreadyout`` is 1, ``hresp`` is 0 and ``hrdata``
+is 0 from the second ``clk_fab`` edge on. No port accepts a transfer while the
+logic behind it is in reset.
 
 3. Candidate port
 =================
@@ -203,7 +207,8 @@ k1         kept count of the beat in C1
 k0         kept count that the beat in C0 will have, from its pass count and its
            budget (BUDGET if it carries ``cand_sow``, else the remaining budget)
 kp         kept count that the beat on the port will have if it is accepted at this
-           edge, from its pass count and the budget left after C0
+           edge, from its pass count and its budget (BUDGET if it carries
+           ``cand_sow``, else the budget left after C0)
 c          credit count
 s1         drain slots of the beat in C1: k1, or 1 for a marker beat
 p          1 when a beat is accepted at this edge
@@ -266,8 +271,9 @@ entries by pulses. Pulses sampled while ``tok_active`` is low are ignored.
 
 The latency of a beat is the number of ``clk_core`` edges from its
 acceptance to the edge that puts its first token or marker on the port. It
-is 12 for a beat that finds the pipeline empty and at most 16 for any beat
-while credits do not run out. A beat with k kept patches occupies the drain
+is 12 for a beat that finds the pipeline empty. It is at most 16 for every
+beat whose drain never waits for a credit from the edge before its
+acceptance to its first token or marker. A beat with k kept patches occupies the drain
 for max(1, k) cycles, or 1 cycle for a marker.
 
 5. Results
@@ -345,7 +351,8 @@ Address            Register            Access                       Reset
 =================  ==================  ===========================  =================
 
 The STATUS bits are listed below. The error bits are set by the transfer
-that fails and are cleared by writing 1 to them.
+that fails and are cleared by writing 1 to them. After a core reset STATUS
+reads 0x1, because IDLE is a state and not a stored bit.
 
 =====  ============  ========================================================
 Bit    Name          Meaning
@@ -382,7 +389,8 @@ Error bit set and written 1 in one transfer     not possible, one transfer is in
                                                 time
 Budget spent mid-beat                           the first passing patches up to the remaining
                                                 budget are kept, the rest counted as drops
-Transfer while the core is in reset             ERROR, no register changes
+Transfer while the core is in reset             ERROR, no register changes and no error
+                                                bit set
 Transfer in flight when a core reset begins     ERROR unless the answer has already reached
                                                 the fabric side, a write may or may not have
                                                 been performed
