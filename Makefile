@@ -11,14 +11,13 @@ include flow/top.mk
 
 SIGNOFF_CORES ?= 6
 
-.PHONY: help bench bench-tile bench-top mutants mutants-tile ci ci-function ci-flow signoff
+.PHONY: help bench bench-tile bench-top mutants mutants-tile ci ci-function ci-flow pictures
 
 help:
 	@echo "make bench      testbench at both levels through the sign-off tool"
 	@echo "make ci         what CI runs: bench, mutants, tile flow to placement, early checks"
 	@echo "make tile-place tile flow through detailed placement"
 	@echo "make top-place  top flow through detailed placement"
-	@echo "make signoff    every level to GDS and a whole sign-off run (hours)"
 
 # ============================================================================
 # Function
@@ -56,3 +55,13 @@ ci-flow:
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+
+# ============================================================================
+# Layout pictures of the placed levels (generated, committed in runs/)
+# ============================================================================
+
+runs/%_place.png: build/%/results/base/3_place.odb
+	PICTURE_ODB=$< PICTURE_BOXES=build/$*/place_boxes.txt openroad -exit -no_splash scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py build/$*/place_boxes.txt $@ $(if $(filter pse_tile,$*),200,600)
+
+pictures: runs/pse_tile_place.png runs/pse_top_place.png

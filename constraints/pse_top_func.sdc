@@ -93,6 +93,11 @@ set_input_delay {*}$fabric_outside -min 0.0    [get_ports rst_fab_n]
 # Test ports
 # ============================================================================
 
+# scan_en and test_mode take no input delay. Both modes hold them by case
+# analysis, and they change only between shift and capture, so the flow
+# builds their trees for slew alone. Timed at the core period, scan_en's
+# tree across the die would fail every SE pin.
+
 # Chain 3 holds the fabric domain, every other chain runs on clk_core
 set core_scan_inputs  {}
 set core_scan_outputs {}
@@ -103,8 +108,6 @@ for {set chain 0} {$chain < 36} {incr chain} {
     }
 }
 
-set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_inputs
 set_input_delay  {*}$core_outside -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_outputs

@@ -131,7 +131,7 @@ run that covers each row; its status is in the run table of runs/.
        before the request or acknowledge rises and do not change until the
        handshake has returned to zero. Each reset is long enough to clear the
        other half.
-     - ``test=reset_handshake``, ``test=reset_min``
+     - ``test=reset_handshake``, ``test=reset_minimum``
    * - 13
      - Once the budget is spent, beats in which all patches pass keep
        nothing, but the ready rule counts their pass counts of 8, and the port

@@ -496,7 +496,7 @@ Run                        Contents
                            and 2 cycles either way
 ``test=reset_handshake``   core reset in each handshake phase, fabric reset mid-transfer, an
                            access in the first cycle after each reset
-``test=reset_min``         both resets at their minimum length, alone and together, in each
+``test=reset_minimum``         both resets at their minimum length, alone and together, in each
                            cycle of a transfer, from a random start state
 ``test=edges``             threshold and budget edges, windows with no survivor, rounding
                            ties and saturation

@@ -37,12 +37,14 @@ endif
 export ADDITIONAL_LEFS += $(TILE_LEF)
 
 ifneq ($(wildcard $(TILE_VIEWS)/pse_tile_slow.lib),)
-export ADDITIONAL_LIBS += $(TILE_VIEWS)/pse_tile_slow.lib
+# Synthesis keeps the tile a black box from its RTL; the later stages time
+# it with its Liberty views
 export SLOW_LIB_FILES  += $(TILE_VIEWS)/pse_tile_slow.lib
 export FAST_LIB_FILES  += $(TILE_VIEWS)/pse_tile_fast.lib
-else
-export SYNTH_BLACKBOXES = pse_tile
 endif
+
+# The tile RTL is read for its ports only, with or without its views
+export SYNTH_BLACKBOXES = pse_tile
 
 # ============================================================================
 # Floorplan
@@ -51,6 +53,10 @@ endif
 # Spine height from the candidate pins, channel widths in um
 export SPINE_MIN_HEIGHT = 62
 export PLAIN_CHANNEL    = 4
+
+# Width in um of the west end of the spine that holds the candidate port,
+# selector, compaction network and drain
+export WEST_SLICE_WIDTH = 100
 export FEED_CHANNEL     = 16
 export DIE_MARGIN       = 1.35
 
@@ -87,6 +93,10 @@ export POST_GLOBAL_PLACE_TCL = $(PSE_ROOT)/flow/common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PSE_ROOT)/flow/top/fence_fill.tcl
 export POST_DETAIL_PLACE_TCL = $(PSE_ROOT)/flow/top/place_repair.tcl
 
-# Repair buffers on the nets from the south pins to the tiles land over the
-# tiles, up to half a tile height (um) from the nearest row
-export DETAIL_PLACEMENT_ARGS = -max_displacement {100 160}
+# Buffers on the nets from the south pins to the tiles land over or below
+# the tiles, and move to the feed channel of their row, up to a tile height
+# or a half die width (um) away
+export DETAIL_PLACEMENT_ARGS = -max_displacement {220 180}
+
+# The placement improver moves cells across fence edges
+export ENABLE_DPO = 0

@@ -1,27 +1,48 @@
 # ============================================================================
-# fence_fill.tcl  Cells left inside a fence join its group
+# fence_fill.tcl  Cells left in or beside a fence join its group
 # ============================================================================
 
 # Port buffers and repair buffers are made after the fences and belong to no
 # group. The legalizer keeps every cell without a group out of a fence's
-# rows, so a buffer that the placer left in the feed channel or the north
-# gap joins the fence where it stands.
-set block [ord::get_db_block]
+# rows, and beside the tile rows only the feed channel and the north gap
+# have rows. So a cell that stands in a fence joins it, and one that stands
+# below or above the spine joins the fence of its own row of tiles.
+source [file join [file dirname [info script]] outline.tcl]
 
+set block   [ord::get_db_block]
+set outline [pse_outline]
+lassign [dict get $outline spine] spine_x0 spine_y0 spine_x1 spine_y1
+
+set groups [dict create]
 foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    set joined 0
-    foreach box [$region getBoundaries] {
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            lassign [$inst getLocation] x y
+    dict set groups [$region getName] [list [lindex [$region getGroups] 0] [$region getBoundaries] 0]
+}
+
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set target ""
+    dict for {name entry} $groups {
+        foreach box [lindex $entry 1] {
             if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                $group addInst $inst
-                incr joined
+                set target $name
             }
         }
     }
-    utl::report "Fence [$region getName]: $joined placed cells joined, [llength [$group getInsts]] in all"
+    if {$target eq "" && $y < $spine_y0} {
+        set target feed_south
+    } elseif {$target eq "" && $y >= $spine_y1} {
+        set target feed_north
+    }
+    if {$target ne ""} {
+        [lindex [dict get $groups $target] 0] addInst $inst
+        dict set groups $target [lreplace [dict get $groups $target] 2 2 [expr {[lindex [dict get $groups $target] 2] + 1}]]
+    }
+}
+
+dict for {name entry} $groups {
+    lassign $entry group boxes joined
+    utl::report "Fence $name: $joined cells joined, [llength [$group getInsts]] in all"
 }

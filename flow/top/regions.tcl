@@ -18,6 +18,13 @@ lassign [dict get $outline feed] feed_x0 feed_x1
 set south_patterns {u_ahb_slave.* u_reset.u_core_sync.* u_reset.u_core_fab_sync.* u_reset.u_fab_core_sync.*}
 set north_patterns {u_cfg_core.* u_reset.tile_rst_n*}
 
+# The candidate port, selector, compaction network and drain are bit slices
+# beside the candidate pins on the west face. THRESHOLD, BUDGET and
+# DROP_COUNT are read or written there every cycle, so they leave the north
+# gap and follow the slices.
+set west_patterns   {u_cand_in.* u_ready.* u_select.* u_compact.* u_drain.*}
+set west_registers  {u_cfg_core.threshold* u_cfg_core.budget* u_cfg_core.drop_count*}
+
 proc named_cells {block patterns} {
     set found {}
     foreach pattern $patterns {
@@ -89,14 +96,24 @@ proc add_exclusive_cone {members} {
 # Rows stop MACRO_ROWS_HALO_X short of the tiles, and so do the fences
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * [dict get $outline dbu])}]
 
-foreach {name patterns low high} [list \
-        feed_south $south_patterns $core_y0 $spine_y0 \
-        feed_north $north_patterns $spine_y1 $core_y1] {
-    set members [add_exclusive_cone [named_cells $block $patterns]]
+set west_x1 [expr {$spine_x0 + round($::env(WEST_SLICE_WIDTH) * [dict get $outline dbu])}]
+
+foreach {name patterns x0 x1 low high} [list \
+        feed_south $south_patterns [expr {$feed_x0 + $halo}] [expr {$feed_x1 - $halo}] $core_y0 $spine_y0 \
+        feed_north $north_patterns [expr {$feed_x0 + $halo}] [expr {$feed_x1 - $halo}] $spine_y1 $core_y1 \
+        west_slices [concat $west_patterns $west_registers] $spine_x0 $west_x1 $spine_y0 $spine_y1] {
+    set registers [named_cells $block $patterns]
+    if {$name eq "feed_north"} {
+        set registers [lmap inst $registers {
+            if {[lsearch -exact [named_cells $block $west_registers] $inst] >= 0} continue
+            set inst
+        }]
+    }
+    set members [add_exclusive_cone $registers]
 
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {$feed_x0 + $halo}] $low [expr {$feed_x1 - $halo}] $high
+    odb::dbBox_create $region $x0 $low $x1 $high
     set group [odb::dbGroup_create $region $name]
     foreach inst $members {
         $group addInst $inst
