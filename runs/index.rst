@@ -38,6 +38,7 @@ Command                                      Level       Result
 ===========================================  ==========  ==========================================
 ``--only lock,design,bench``                 both        PASS, 11 runs, token rate 100, latency 16
 ``--only mutants``                           pse_tile    PASS, 90% of 30, 90% of 20 in control
+``--only mutants``                           pse_top     PASS, 93% of 30, 95% of 20 in control
 ``--early 3_place.odb``                      pse_tile    PARTIAL, every judged check passed
 ``--early 1_2_yosys.v``                      pse_top     PARTIAL, every judged check passed
 ===========================================  ==========  ==========================================
@@ -48,5 +49,12 @@ the idle gate's enable, the tile's ``rst_n`` stuck inactive on the valid
 bits, and bit 25 of the requantization product stuck at 1 in the rounding
 sticky term of channel 1. The first four change only when the tile's clock
 gate opens or what ``res_data`` shows while no token uses it. The last one
-needs a tie case with a large SHIFT that the bench does not hit. None has a
-better test yet.
+needs a tie case with a large SHIFT that the bench does not hit. The top's
+run left three: IDLE's term for a beat in C0 or C1 stuck at 0 (such a beat
+stays there at most two cycles, sooner than any AHB access can follow the
+CTRL write), one bit of a tile's T4 partial product stuck at 1, and the
+configuration core's ``served`` flag inverted in its access condition. None
+of the eight has a better test yet.
+
+The mutant figures are from the clean-clone run of ``bash .ci/run`` on this
+commit's parent, which passed in 39 minutes.
