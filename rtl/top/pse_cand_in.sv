@@ -29,7 +29,7 @@ module pse_cand_in (
 );
 
   // Batcher odd-even merge sort of eight bits, as pairs of positions
-  localparam logic [18:0][5:0] SORT_PAIRS = {
+  localparam logic [113:0] SORT_PAIRS = {
     6'o01, 6'o23, 6'o45, 6'o67,
     6'o02, 6'o13, 6'o46, 6'o57,
     6'o12, 6'o56,
@@ -58,9 +58,9 @@ module pse_cand_in (
   always_comb begin
     port_at_least = port_pass;
     for (int n = 18; n >= 0; n--) begin
-      {port_at_least[SORT_PAIRS[n][5:3]], port_at_least[SORT_PAIRS[n][2:0]]} =
-        {port_at_least[SORT_PAIRS[n][5:3]] | port_at_least[SORT_PAIRS[n][2:0]],
-         port_at_least[SORT_PAIRS[n][5:3]] & port_at_least[SORT_PAIRS[n][2:0]]};
+      {port_at_least[SORT_PAIRS[6*n+3 +: 3]], port_at_least[SORT_PAIRS[6*n +: 3]]} =
+        {port_at_least[SORT_PAIRS[6*n+3 +: 3]] | port_at_least[SORT_PAIRS[6*n +: 3]],
+         port_at_least[SORT_PAIRS[6*n+3 +: 3]] & port_at_least[SORT_PAIRS[6*n +: 3]]};
     end
   end
 
