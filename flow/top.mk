@@ -56,7 +56,9 @@ top-check:
 	TOP_ODB=$(TOP_PLACED) openroad -exit -no_splash scripts/check_floorplan_top.tcl
 
 top-early:
-	signoff run signoff/pse_top.toml --early $(TOP_PLACED)
+	signoff run signoff/pse_top.toml --early $(TOP_PLACED) -j 4
 
+# The tile's slow Liberty stands in for its netlist until both are routed
 top-handoff:
-	HANDOFF_ODB=$(TOP_PLACED) openroad -exit -no_splash scripts/handoff_table.tcl
+	HANDOFF_ODB=$(TOP_PLACED) HANDOFF_TILE_LIB=build/pse_tile/views/pse_tile_slow.lib \
+	openroad -exit -no_splash scripts/handoff_table.tcl

@@ -21,12 +21,16 @@ tile_synth           synthesis           +217        0           --          -- 
 tile_floorplan       floorplan           --          --          --          --        --     7,878.6 core
 tile_place (1)       detailed placement  -11.3       -290.2      -8.3        --        --     4,824.2
 tile_place (2)       detailed placement  +30.3       0           -10.9       --        --     4,817.4
-top_place            global placement    -282.5      -2,500.2    --          --        --     1,976.1 logic
+top_synth            synthesis           --          --          --          --        --     1,961
+top_place (1)        detailed placement  -382.1      -9,760.5    --          --        --     plan's tile
+top_place (2)        detailed placement  -189.1      -819.1      --          --        --
+top_place (3)        detailed placement  -204.0      -411.1      --          --        --     2,838
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Hold is before the clock tree. The tile's first placement missed only on
 ``scan_en``, whose input budget was then cut (see tile_place). The top's
-detailed placement failed on 52 cells, so its row stops at global placement.
+runs are recorded in top_synth, top_floorplan and top_place. Its remaining
+misses all start at the candidate port.
 
 2. Sign-off runs
 ================
@@ -41,6 +45,7 @@ Command                                      Level       Result
 ``--only mutants``                           pse_top     PASS, 93% of 30, 95% of 20 in control
 ``--early 3_place.odb``                      pse_tile    PARTIAL, every judged check passed
 ``--early 1_2_yosys.v``                      pse_top     PARTIAL, every judged check passed
+``--early 3_place.odb``                      pse_top     PARTIAL, every judged check passed
 ===========================================  ==========  ==========================================
 
 The tile's mutant run left five survivors: ``valid[4]`` stuck at 1 (twice,

@@ -30,6 +30,12 @@ if {[info exists ::env(HANDOFF_ODB)]} {
     read_sdc [file join $root constraints pse_top_func.sdc]
     source $platform/setRC.tcl
     estimate_parasitics -placement
+
+    # Before the clock tree the clocks stay ideal, since the clock port's
+    # driving cell would otherwise drive every register directly.
+    if {[llength [get_cells -quiet clkbuf_*]]} {
+        set_propagated_clock [all_clocks]
+    }
 } else {
     set source "flat $::env(HANDOFF_TOP_V) and $::env(HANDOFF_TILE_V) with SPEF"
     read_verilog $::env(HANDOFF_TILE_V)
@@ -40,8 +46,8 @@ if {[info exists ::env(HANDOFF_ODB)]} {
     foreach tile [get_cells u_tile*] {
         read_spef -path [get_full_name $tile] $::env(HANDOFF_TILE_SPEF)
     }
+    set_propagated_clock [all_clocks]
 }
-set_propagated_clock [all_clocks]
 
 # ============================================================================
 # Registers of the plan's pipeline
@@ -83,6 +89,7 @@ set groups [list \
     "tile result registers to R and port"   [list -through $result_pins -to [concat $r $token_ports]]]
 
 puts "Hand-off timing, setup at the slow corner, from $source"
+puts "Clocks [expr {[llength [get_cells -quiet clkbuf_*]] || ![info exists ::env(HANDOFF_ODB)] ? "propagated" : "ideal, before the clock tree"}]"
 puts ""
 puts [format "%-38s %12s  %s" Group "Slack (ps)" "Worst path"]
 puts [format "%-38s %12s  %s" [string repeat - 38] [string repeat - 12] [string repeat - 40]]

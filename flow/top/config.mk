@@ -50,29 +50,29 @@ export SYNTH_BLACKBOXES = pse_tile
 # Floorplan
 # ============================================================================
 
-# Spine height from the candidate pins, channel widths in um
+# Sizes in um: the spine's least height from the candidate pins, the
+# channels, the die margin and the west end of the spine that holds the
+# candidate port, selector, compaction network and drain
 export SPINE_MIN_HEIGHT = 62
 export PLAIN_CHANNEL    = 4
-
-# Width in um of the west end of the spine that holds the candidate port,
-# selector, compaction network and drain
-export WEST_SLICE_WIDTH = 100
 export FEED_CHANNEL     = 16
 export DIE_MARGIN       = 1.35
+export WEST_SLICE_WIDTH = 100
 
-export PRE_FLOORPLAN_TCL   = $(PSE_ROOT)/flow/top/floorplan.tcl
-export POST_FLOORPLAN_TCL  = $(PSE_ROOT)/flow/common/scan_replace.tcl
-export IO_CONSTRAINTS      = $(PSE_ROOT)/flow/top/pins.tcl
-export MACRO_PLACEMENT_TCL = $(PSE_ROOT)/flow/top/tiles.tcl
-export PDN_TCL             = $(PSE_ROOT)/flow/top/pdn.tcl
+export PRE_FLOORPLAN_TCL    = $(PSE_ROOT)/flow/top/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(PSE_ROOT)/flow/common/scan_replace.tcl
+export IO_CONSTRAINTS       = $(PSE_ROOT)/flow/top/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(PSE_ROOT)/flow/top/tiles.tcl
 export POST_MACRO_PLACE_TCL = $(PSE_ROOT)/flow/top/regions.tcl
-export POST_PDN_TCL        = $(PSE_ROOT)/flow/top/power_sources.tcl
+export PDN_TCL              = $(PSE_ROOT)/flow/top/pdn.tcl
+export POST_PDN_TCL         = $(PSE_ROOT)/flow/top/power_sources.tcl
 
 # Pitch in um of the SoC's supply bumps over the block, VDD and VSS
 # alternating, until chip integration gives the real pattern
 export BUMP_PITCH = 54
 
-# Rows stop 2 um short of every tile, so that a plain channel holds none
+# Rows in the spine and the feed channel stop 2 um short of every tile,
+# which keeps the tiles' pins clear
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
@@ -93,9 +93,9 @@ export POST_GLOBAL_PLACE_TCL = $(PSE_ROOT)/flow/common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PSE_ROOT)/flow/top/fence_fill.tcl
 export POST_DETAIL_PLACE_TCL = $(PSE_ROOT)/flow/top/place_repair.tcl
 
-# Buffers on the nets from the south pins to the tiles land over or below
-# the tiles, and move to the feed channel of their row, up to a tile height
-# or a half die width (um) away
+# Port buffers of the south pins land below the tile rows and move along the
+# die edge to the feed channel, up to a half die width away. Repeaters over
+# a tile move into the spine, up to a tile height away (um).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {220 180}
 
 # The placement improver moves cells across fence edges

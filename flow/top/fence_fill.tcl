@@ -5,13 +5,17 @@
 # Port buffers and repair buffers are made after the fences and belong to no
 # group. The legalizer keeps every cell without a group out of a fence's
 # rows, and beside the tile rows only the feed channel and the north gap
-# have rows. So a cell that stands in a fence joins it, and one that stands
-# below or above the spine joins the fence of its own row of tiles.
+# have rows. So a cell that stands in a fence joins it, and so does one in
+# the feed column or in the strip between a tile row and the die edge. A
+# cell over a tile or a plain channel stays free and moves into the spine.
 source [file join [file dirname [info script]] outline.tcl]
 
 set block   [ord::get_db_block]
 set outline [pse_outline]
 lassign [dict get $outline spine] spine_x0 spine_y0 spine_x1 spine_y1
+lassign [dict get $outline feed] feed_x0 feed_x1
+set south_y [lindex [lindex [dict get $outline tiles] 0] 1]
+set north_y [expr {[lindex [lindex [dict get $outline tiles] 8] 1] + [dict get $outline tile_height]}]
 
 set groups [dict create]
 foreach region [$block getRegions] {
@@ -31,10 +35,12 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    if {$target eq "" && $y < $spine_y0} {
-        set target feed_south
-    } elseif {$target eq "" && $y >= $spine_y1} {
-        set target feed_north
+    if {$target eq "" && ($x >= $feed_x0 && $x < $feed_x1 || $y < $south_y || $y >= $north_y)} {
+        if {$y < $spine_y0} {
+            set target feed_south
+        } elseif {$y >= $spine_y1} {
+            set target feed_north
+        }
     }
     if {$target ne ""} {
         [lindex [dict get $groups $target] 0] addInst $inst

@@ -4,11 +4,10 @@
 
 source [file join [file dirname [info script]] outline.tcl]
 
-set block   [ord::get_db_block]
 set outline [pse_outline]
 set dbu     [dict get $outline dbu]
 set pitch   [dict get $outline pitch]
-lassign [dict get $outline core] core_x0 core_y0 core_x1 core_y1
+set core_y0 [lindex [dict get $outline core] 1]
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -45,7 +44,7 @@ foreach {net phase} {VDD 0 VSS 1} {
         -pitch [pse_um $pitch $dbu] -offset [pse_um $offset $dbu]
 }
 
-# M9 pairs at the tile pitch, VSS half a pitch east of VDD
+# M9 pairs at the same pitch, VSS half a pitch east of VDD
 set m9_width 1.6
 set m9_pitch [pse_um $pitch $dbu]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch \
@@ -61,7 +60,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ============================================================================
 
 # M7 straps over each tile carry the stacked vias from the tile's M6 straps
-# to the M8 strap of the same net above them. V6 needs the wider cut pitch
+# to the M8 strap of the same net above them, and take only a few of the
+# M7 tracks that the top routes over the tile. V6 needs the wider cut pitch
 # to meet its spacing rule.
 define_pdn_grid -name tile -macro -cells pse_tile -voltage_domains CORE \
     -halo {0 0 0 0} -grid_over_boundary

@@ -41,7 +41,7 @@ proc half_tracks {block tech layers low high vertical} {
 }
 
 # Pins in order onto sites spread evenly over the list
-proc place_in_order {names sites edge dbu} {
+proc place_in_order {names sites edge} {
     if {[llength $names] > [llength $sites]} {
         error "[llength $names] pins on the $edge edge, [llength $sites] sites"
     }
@@ -88,7 +88,7 @@ set west [concat $lower $middle $upper]
 
 set west_sites [half_tracks $block $tech {M4 M6} \
     [expr {$spine_y0 + $clearance}] [expr {$spine_y1 - $clearance}] 0]
-set placements [lmap entry [place_in_order $west $west_sites west $dbu] { linsert $entry 1 west }]
+set placements [lmap entry [place_in_order $west $west_sites west] { linsert $entry 1 west }]
 
 # ============================================================================
 # East face, token port
@@ -103,7 +103,7 @@ set east [concat [lrange $data 0 127] \
 
 set east_sites [half_tracks $block $tech {M4 M6} \
     [expr {$spine_y0 + $clearance}] [expr {$spine_y1 - $clearance}] 0]
-lappend placements {*}[lmap entry [place_in_order $east $east_sites east $dbu] { linsert $entry 1 east }]
+lappend placements {*}[lmap entry [place_in_order $east $east_sites east] { linsert $entry 1 east }]
 
 # ============================================================================
 # South edge, through the feed channel
@@ -120,7 +120,7 @@ set south [concat [bus_bits $block scan_in] scan_en test_mode \
 
 set south_sites [half_tracks $block $tech {M5 M7} \
     [expr {$feed_x0 + $clearance}] [expr {$feed_x1 - $clearance}] 1]
-lappend placements {*}[lmap entry [place_in_order $south $south_sites south $dbu] { linsert $entry 1 south }]
+lappend placements {*}[lmap entry [place_in_order $south $south_sites south] { linsert $entry 1 south }]
 
 # ============================================================================
 # Placement

@@ -1,14 +1,11 @@
 # ============================================================================
-# tiles.tcl  Tile placement and placement blockages of the top
+# tiles.tcl  Tile placement and rows beside the tiles
 # ============================================================================
 
 source [file join [file dirname [info script]] outline.tcl]
 
 set block   [ord::get_db_block]
 set outline [pse_outline]
-set dbu     [dict get $outline dbu]
-set width   [dict get $outline tile_width]
-set height  [dict get $outline tile_height]
 set sites   [dict get $outline tiles]
 
 # ============================================================================

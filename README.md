@@ -14,20 +14,23 @@ and `pse_top`, the selector top that holds the candidate port, selector,
 compaction network, drain, token port, configuration crossing and the clock
 and reset logic.
 
-![Placed pse_tile, north edge facing the spine](runs/pse_tile_place.png)
+![Placed pse_top: sixteen tiles, the spine and the feed channel](runs/pse_top_place.png)
 
-The picture is the placed tile (46.2 x 173.3 um, pins on the north edge),
-written by `make pictures` from the database of `make tile-place`. The dark
-lower part holds the 2,794 table flip-flops, the upper part the multiply
-columns, trees and requantization next to the pins.
+The picture is the placed top (415 x 415 um), written by `make pictures`
+from the database of `make top-place`. The sixteen tiles (grey) stand in two
+rows facing the spine. The candidate port, selector, compaction network and
+drain are fenced at the spine's west end (purple), the AHB slave and the
+fabric half of the crossing sit in the feed channel (green) and the core
+half of the crossing with the configuration registers in the north gap
+(orange). The placed tile is in runs/pse_tile_place.png.
 
 ## Status
 
 The RTL, reference model and testbench are complete at full size. The tile is
 synthesized and placed within its timing target. The top is synthesized and
-globally placed, but its detailed placement fails and its candidate-port
-paths miss the clock by about 280 ps. Nothing is routed yet, and the design is
-not signed off.
+placed, but four paths from the candidate port miss the clock by up to
+204 ps, because the port part of the ready rule is too deep. Nothing is
+routed yet, and the design is not signed off.
 
 ## Targets and measured results
 
@@ -38,14 +41,14 @@ setup uncertainty and 5% derates, scan flip-flops in place.
 | Target                                  | Specification        | Measured                          | Run                          |
 |-----------------------------------------|----------------------|-----------------------------------|------------------------------|
 | Core clock, tile                        | 943 ps, setup met    | WNS +30.3 ps, TNS 0 (placed)      | runs/tile_place.rst          |
-| Core clock, top                         | 943 ps, setup met    | WNS -282.5 ps, TNS -2.5 ns (global placement) | runs/top_place.rst |
+| Core clock, top                         | 943 ps, setup met    | WNS -204.0 ps, TNS -411 ps, 4 endpoints (placed) | runs/top_place.rst |
 | Token rate, sustained workload          | at least 99 per 100 cycles | 100                         | bench `+test=workload`       |
 | Latency, acceptance to first token      | at most 16 cycles    | 16 (12 into an empty pipeline)    | every bench run              |
 | Cells per tile (first synthesis)        | about 28,000         | 37,606                            | runs/tile_synth.rst          |
-| Cells in the top (first synthesis)      | about 17,000         | 12,701 (tiles as black boxes)     | runs/top_place.rst           |
+| Cells in the top (first synthesis)      | about 17,000         | 12,541 (17,399 placed)            | runs/top_synth.rst           |
 | Tile utilization                        | 62%                  | 62.0% at scan replacement, 61.7% placed | runs/tile_place.rst    |
 | SLVT share                              | at most 25%          | 0% in the tile                    | runs/tile_place.rst          |
-| Plain channels                          | at most 10 um        | 4 um planned, not yet measured    | not run                      |
+| Plain channels                          | at most 10 um        | 4.32 um (feed channel 16.4 um)    | runs/top_floorplan.rst       |
 | Static IR drop per rail                 | 2% (0.5% tile, 1.5% top) | not run                       | not run                      |
 | Hold at FF                              | met                  | not run (no clock tree yet)       | not run                      |
 
@@ -73,7 +76,9 @@ Other targets:
 | `make tile-place`   | tile from RTL through detailed placement                   |
 | `make tile-check`   | floorplan and scan check of the placed tile                |
 | `make tile-views`   | LEF and Liberty (slow, typical, fast) of the placed tile   |
-| `make top-place`    | top from RTL through detailed placement (fails, see above) |
+| `make top-place`    | top from RTL through detailed placement                    |
+| `make top-check`    | floorplan check of the placed top                          |
+| `make top-handoff`  | hand-off table of the three path groups                    |
 | `make pictures`     | layout pictures of the placed levels into runs/            |
 
 ## Required tools
