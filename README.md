@@ -29,7 +29,9 @@ half of the crossing with the configuration registers in the north gap
 The RTL, reference model and testbench are complete at full size. The tile is
 synthesized and placed within its timing target. The top is synthesized and
 placed, but four paths from the candidate port miss the clock by up to
-204 ps, because the port part of the ready rule is too deep. Nothing is
+204 ps, because the port part of the ready rule is too deep. The top's
+floorplan check fails one item: scan chain 2 ends on the first stage of the
+core reset synchronizer, which the stitching script must avoid. Nothing is
 routed yet, and the design is not signed off.
 
 ## Targets and measured results
