@@ -8,12 +8,13 @@ TILE_BUILD   = build/pse_tile
 TILE_RESULTS = $(TILE_BUILD)/results/base
 TILE_VIEWS   = $(TILE_BUILD)/views
 TILE_PLACED  = $(TILE_RESULTS)/3_place.odb
+TILE_FINAL   = $(TILE_RESULTS)/6_final.odb
 
 tile_orfs   = $(call orfs,tile,pse_tile,$(1))
 tile_report = CELLS_ODB=$(1) openroad -exit -no_splash -log $(TILE_BUILD)/$(2) \
 	flow/common/report_cells.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check tile-early tile-views
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check tile-early tile-views
 
 # ============================================================================
 # Stages
@@ -29,6 +30,19 @@ tile-floorplan:
 tile-place:
 	$(call tile_orfs,place)
 	$(call tile_report,$(TILE_PLACED),place_cells.txt)
+
+tile-cts:
+	$(call tile_orfs,cts)
+
+tile-grt:
+	$(call tile_orfs,grt)
+
+tile-route:
+	$(call tile_orfs,route)
+
+tile-final:
+	$(call tile_orfs,finish)
+	$(call tile_report,$(TILE_FINAL),final_cells.txt)
 
 # Restart from a stage: make tile-clean-floorplan tile-place
 tile-clean-%:
@@ -48,10 +62,14 @@ tile-early: tile-place
 # Abstract views for the top
 # ============================================================================
 
+# From the routed tile once it exists, else from the placed one
+TILE_VIEW_ODB = $(if $(wildcard $(TILE_FINAL)),$(TILE_FINAL),$(TILE_PLACED))
+
 tile-views:
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typ fast; do \
-	    VIEW_ODB=$(TILE_PLACED) VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) \
+	    VIEW_ODB=$(TILE_VIEW_ODB) VIEW_ROUTED=$(if $(wildcard $(TILE_FINAL)),1,0) \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) \
 	    openroad -exit -no_splash -log $(TILE_VIEWS)/views_$$corner.log \
 	    flow/tile/views.tcl || exit 1; \
 	done

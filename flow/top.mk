@@ -8,6 +8,7 @@ TOP_BUILD   = build/pse_top
 TOP_RESULTS = $(TOP_BUILD)/results/base
 TOP_SYNTH   = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED  = $(TOP_RESULTS)/3_place.odb
+TOP_FINAL   = $(TOP_RESULTS)/6_final.odb
 
 # The black box takes the outline of the tile's floorplan database, or this
 # size in um before there is one
@@ -16,7 +17,7 @@ TOP_TILE_ODB  = build/pse_tile/results/base/2_floorplan.odb
 
 top_orfs = $(call orfs,top,pse_top,$(1))
 
-.PHONY: top-blackbox top-synth top-floorplan top-place top-check top-early top-handoff
+.PHONY: top-blackbox top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-early top-handoff
 
 top-%: ORFS_CORES = 4
 
@@ -43,6 +44,18 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(call top_orfs,place)
+
+top-cts:
+	$(call top_orfs,cts)
+
+top-grt:
+	$(call top_orfs,grt)
+
+top-route:
+	$(call top_orfs,route)
+
+top-final:
+	$(call top_orfs,finish)
 
 # Restart from a stage: make top-clean-floorplan top-place
 top-clean-%:

@@ -126,8 +126,20 @@ dict for {clock flops} $flops_of {
             set order [concat [lane_order $east $band 1 $pin_y] [lane_order $west $band 0 $pin_y]]
         }
 
-        if {$end_exclude ne "" && [string match $end_exclude [[lindex $order end] getName]]} {
-            set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+        # Synchronizer stages often sit together at the chain's end, so the
+        # last flip-flop that is not excluded moves behind them.
+        if {$end_exclude ne ""} {
+            set last [llength $order]
+            while {$last > 0 && [string match $end_exclude [[lindex $order [expr {$last - 1}]] getName]]} {
+                incr last -1
+            }
+            if {$last == 0} {
+                error "scan chain $chain has only flip-flops matching '$end_exclude'"
+            }
+            if {$last < [llength $order]} {
+                set tail [lindex $order [expr {$last - 1}]]
+                set order [concat [lreplace $order [expr {$last - 1}] [expr {$last - 1}]] [list $tail]]
+            }
         }
 
         # scan_in to the first SI, then each QN to the next SI

@@ -18,6 +18,7 @@ export VERILOG_FILES = $(shell cd $(PSE_ROOT) && python3 -c 'import glob, json; 
 	for name in sorted(glob.glob(pattern))))')
 
 export SDC_FILE    = $(PSE_ROOT)/constraints/pse_tile_func.sdc
+export PSE_SDC     = $(SDC_FILE)
 export PSE_SDC_USE = flow
 
 # ============================================================================
@@ -54,3 +55,21 @@ export PLACE_DENSITY = 0.70
 # Chains by clock: port, first chain index, number of chains
 export SCAN_CHAINS           = clk_core 0 2
 export POST_GLOBAL_PLACE_TCL = $(PSE_ROOT)/flow/common/scan_stitch.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# LVT buffers of 12x on M5 and above keep the insertion delay near 300 ps
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER  = M4
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PSE_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL           = $(PSE_ROOT)/flow/common/cts_post.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(PSE_ROOT)/flow/common/sdc_again.tcl
+export PRE_FINAL_REPORT_TCL = $(PSE_ROOT)/flow/common/sdc_again.tcl

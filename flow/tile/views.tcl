@@ -28,11 +28,22 @@ foreach flavour [dict keys $flavours] {
 
 # Views come from the functional constraints without a driving cell
 set ::env(PSE_SDC_USE) view
-read_sdc constraints/pse_tile_func.sdc
 source $platform/setRC.tcl
 
-# The placed tile has an ideal clock, so the view carries no insertion delay
-estimate_parasitics -placement
+# A routed tile is timed from its extracted wires and built tree, so that
+# the view carries the tree's insertion delay. A placed tile has neither.
+set routed [expr {[info exists ::env(VIEW_ROUTED)] && $::env(VIEW_ROUTED)}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
+read_sdc constraints/pse_tile_func.sdc
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # ============================================================================
 # Views

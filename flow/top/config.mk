@@ -18,6 +18,7 @@ export VERILOG_FILES = $(shell cd $(PSE_ROOT) && python3 -c 'import glob, json; 
 	for name in sorted(glob.glob(pattern))))')
 
 export SDC_FILE    = $(PSE_ROOT)/constraints/pse_top_func.sdc
+export PSE_SDC     = $(SDC_FILE)
 
 export SYNTH_CANONICALIZE_TCL = $(PSE_ROOT)/flow/top/synth_tile.tcl
 export PSE_SDC_USE = flow
@@ -35,6 +36,7 @@ else
 export TILE_LEF = $(PSE_ROOT)/build/pse_top/blackbox/pse_tile.lef
 endif
 export ADDITIONAL_LEFS += $(TILE_LEF)
+export ADDITIONAL_GDS   = $(PSE_ROOT)/build/pse_tile/results/base/6_final.gds
 
 ifneq ($(wildcard $(TILE_VIEWS)/pse_tile_slow.lib),)
 # Synthesis keeps the tile a black box from its RTL; the later stages time
@@ -100,3 +102,20 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {220 180}
 
 # The placement improver moves cells across fence edges
 export ENABLE_DPO = 0
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export MIN_CLK_ROUTING_LAYER  = M4
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PSE_ROOT)/flow/top/cts_pre.tcl
+export POST_CTS_TCL           = $(PSE_ROOT)/flow/common/cts_post.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(PSE_ROOT)/flow/common/sdc_again.tcl
+export PRE_FINAL_REPORT_TCL = $(PSE_ROOT)/flow/top/final_pre.tcl

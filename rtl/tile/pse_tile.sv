@@ -68,8 +68,10 @@ module pse_tile (
     end
   end
 
-  // T0 to T6 load only while a survivor is on its way in
-  assign idle_enable = bc_valid || (|valid[5:0]);
+  // T1 to T6 load only while a survivor is on its way in. The enable comes
+  // from registers alone, because the gate sits near the clock root and an
+  // enable from bc_valid would have only the tree's insertion delay left.
+  assign idle_enable = |valid[5:0];
 
   pse_clock_gate datapath_gate (
     .clk         (clk_core),
@@ -91,11 +93,12 @@ module pse_tile (
   // T0 input register
   // ---------------------------------------------------------------------------
 
+  // T0 loads on the free clock at every edge, and valid[0] marks its content
   logic [127:0] patch_0;
   logic [6:0]   x_0;
   logic [5:0]   y_0;
 
-  always_ff @(posedge datapath_clk) begin
+  always_ff @(posedge clk_core) begin
     patch_0 <= bc_data;
     x_0     <= bc_x;
     y_0     <= bc_y;

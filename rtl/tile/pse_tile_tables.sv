@@ -26,6 +26,24 @@ module pse_tile_tables (
   localparam int WORDS        = 88;
 
   // ---------------------------------------------------------------------------
+  // Write register
+  // ---------------------------------------------------------------------------
+
+  // A write is taken one cycle after it arrives. The word gates sit early in
+  // the clock tree, so their enables must come from registers here. Table
+  // writes are refused while the core is busy, which makes the delay
+  // invisible.
+  logic        write_enable;
+  logic [6:0]  write_addr;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk_core) begin
+    write_enable <= cfg_we;
+    write_addr   <= cfg_addr;
+    write_data   <= cfg_wdata;
+  end
+
+  // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
 
@@ -39,7 +57,7 @@ module pse_tile_tables (
 
     pse_clock_gate gate (
       .clk         (clk_core),
-      .enable      (cfg_we && cfg_addr == 7'(word)),
+      .enable      (write_enable && write_addr == 7'(word)),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
@@ -48,7 +66,7 @@ module pse_tile_tables (
       logic [31:0] stored;
 
       always_ff @(posedge word_clk) begin
-        stored <= cfg_wdata;
+        stored <= write_data;
       end
 
       assign table_words[word] = stored;
@@ -56,7 +74,7 @@ module pse_tile_tables (
       logic [20:0] stored;
 
       always_ff @(posedge word_clk) begin
-        stored <= cfg_wdata[20:0];
+        stored <= write_data[20:0];
       end
 
       assign requant_words[word - REQUANT_BASE] = stored;

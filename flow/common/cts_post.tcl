@@ -1,0 +1,27 @@
+# ============================================================================
+# cts_post.tcl  Port budgets from the built tree, then timing repair
+# ============================================================================
+
+# The SDC counts port budgets from the mean clock arrival at the registers,
+# which it can only find once the tree exists. ORFS has unset SDC_FILE by
+# this stage, so the path comes under the project's own name.
+set ::clock_tree_built 1
+read_sdc $::env(PSE_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -min
+
+# Setup and hold
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -min
