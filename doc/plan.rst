@@ -386,12 +386,18 @@ enable is driven by ``scan_en``. The gates are listed below.
 ==================================  ===============================  ==========
 Registers                           Enable                           Gates
 ==================================  ===============================  ==========
-tile table word                     write strobe of that word        88 a tile
-tile datapath data, T0 to T7        a valid survivor in the tile     1 a tile
+tile table word                     registered write to that word    88 a tile
+tile datapath data, T1 to T7        a valid survivor in T0 to T5     1 a tile
 C0, C1 and C2 data                  load enable of the stage         3
 ==================================  ===============================  ==========
 
-Valid bits stay on the free clock.
+Valid bits, the tile's T0 register and its write register stay on the free
+clock. A gate sits near the clock root, so its enable must come from a
+register. An enable from a tile input would have only the tree's insertion
+delay left, and the first tile tree missed setup at the datapath gate by
+105 ps and at the word gates by 71 ps for that reason. A table write
+therefore takes effect one cycle after it reaches the tile, which no access
+can observe, since table writes are refused while the core is busy.
 
 9. Scan
 =======

@@ -3,6 +3,7 @@
 # ============================================================================
 
 include flow/common/orfs.mk
+include flow/signoff.mk
 
 TOP_BUILD   = build/pse_top
 TOP_RESULTS = $(TOP_BUILD)/results/base

@@ -126,6 +126,15 @@ dict for {clock flops} $flops_of {
             set order [concat [lane_order $east $band 1 $pin_y] [lane_order $west $band 0 $pin_y]]
         }
 
+        # Flip-flops behind one clock gate stay together in the chain. Their
+        # clocks arrive within the gate's own skew, while a hop between
+        # branches of the tree needs hold buffers on its shift path.
+        set branches {}
+        foreach inst $order {
+            dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set order [concat {*}[dict values $branches]]
+
         # Synchronizer stages often sit together at the chain's end, so the
         # last flip-flop that is not excluded moves behind them.
         if {$end_exclude ne ""} {
