@@ -44,10 +44,12 @@ mutants-tile:
 ci-function: bench-tile bench-top
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory mutants-tile
+	$(MAKE) --no-print-directory xprop
 
 ci-flow:
 	$(MAKE) --no-print-directory tile-place
 	TILE_ODB=$(TILE_PLACED) openroad -exit -no_splash scripts/check_floorplan_tile.tcl
+	$(MAKE) --no-print-directory scan-shift
 	signoff run signoff/pse_tile.toml --early $(TILE_PLACED) -j 4 --out build/signoff/pse_tile.early
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-synth
@@ -65,3 +67,20 @@ runs/%_place.png: build/%/results/base/3_place.odb
 	python3 scripts/layout_picture.py build/$*/place_boxes.txt $@ $(if $(filter pse_tile,$*),200,600)
 
 pictures: runs/pse_tile_place.png runs/pse_top_place.png
+
+# ============================================================================
+# Scan shift and reset simulation
+# ============================================================================
+
+# make scan-shift SCAN_ODB=build/pse_top/results/base/3_place.odb checks the
+# top, with the tiles from SCAN_TILE_ODB
+SCAN_ODB      ?= $(TILE_PLACED)
+SCAN_TILE_ODB ?= $(TILE_PLACED)
+
+.PHONY: scan-shift xprop
+
+scan-shift:
+	python3 scripts/scan_shift/scan_shift.py $(SCAN_ODB) $(SCAN_TILE_ODB)
+
+xprop:
+	python3 scripts/xprop/xprop.py

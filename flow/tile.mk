@@ -73,3 +73,7 @@ tile-views:
 	    openroad -exit -no_splash -log $(TILE_VIEWS)/views_$$corner.log \
 	    flow/tile/views.tcl || exit 1; \
 	done
+
+# One stage again without remaking what it reads: make tile-do-cts
+tile-do-%:
+	$(call tile_orfs,do-$*)

@@ -76,3 +76,7 @@ top-early:
 top-handoff:
 	HANDOFF_ODB=$(TOP_PLACED) HANDOFF_TILE_LIB=build/pse_tile/views/pse_tile_slow.lib \
 	openroad -exit -no_splash scripts/handoff_table.tcl
+
+# One stage again without remaking what it reads: make top-do-cts
+top-do-%:
+	$(call top_orfs,do-$*)

@@ -70,3 +70,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are inserted after the floorplan and stitched after global placement"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile has no reset bypass or test mux, and keeps the port so that every tile has the top's test interface"

@@ -180,6 +180,17 @@ dict for {clock flops} $flops_of {
             lappend tie_cells $driver
         }
         $sink disconnect
+
+        # A tied output gets no port buffer from the flow, so the chain's
+        # own buffer goes in beside the last flip-flop.
+        if {[string match *dbBTerm* $sink]} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+            $buffer setLocation {*}[[lindex $order end] getLocation]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block "scan_out_net_$chain"]
+            [$buffer findITerm Y] connect $net
+        }
         $sink connect $net
 
         utl::report "Scan chain $chain: [llength $order] flip-flops on $clock"

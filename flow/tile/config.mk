@@ -62,10 +62,24 @@ export POST_GLOBAL_PLACE_TCL = $(PSE_ROOT)/flow/common/scan_stitch.tcl
 
 # LVT buffers of 12x on M5 and above keep the insertion delay near 300 ps
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+
+# Leaf clusters of at most 20 um across. The first tile tree had leaf
+# wires of 85 um to scattered free-clock registers, whose clock slew was
+# 95 ps at the typical corner against 60.
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE     = 20
 export MIN_CLK_ROUTING_LAYER  = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PSE_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL           = $(PSE_ROOT)/flow/common/cts_post.tcl
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Sign-off timed the first routed tile 7 ps worse than the flow's last
+# repair, on the positional lookup from T0
+export SETUP_SLACK_MARGIN = 20
 
 # ============================================================================
 # Routing
