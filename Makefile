@@ -11,10 +11,11 @@ include flow/top.mk
 
 SIGNOFF_CORES ?= 6
 
-.PHONY: help bench bench-tile bench-top mutants mutants-tile ci ci-function ci-flow pictures
+.PHONY: help bench bench-tile bench-top coverage mutants mutants-tile ci ci-function ci-flow pictures
 
 help:
 	@echo "make bench      testbench at both levels through the sign-off tool"
+	@echo "make coverage   line and branch coverage of the RTL at both levels"
 	@echo "make ci         what CI runs: bench, mutants, tile flow to placement, early checks"
 	@echo "make tile-place tile flow through detailed placement"
 	@echo "make top-place  top flow through detailed placement"
@@ -31,6 +32,10 @@ bench-tile:
 bench-top:
 	signoff run signoff/pse_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/pse_top.bench
 
+coverage:
+	signoff run signoff/pse_tile.toml --only coverage -v -j $(SIGNOFF_CORES) --out build/coverage/pse_tile
+	signoff run signoff/pse_top.toml --only coverage -v -j $(SIGNOFF_CORES) --out build/coverage/pse_top
+
 mutants:
 	signoff run signoff/pse_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/pse_top.mutants
 
@@ -42,6 +47,7 @@ mutants-tile:
 # ============================================================================
 
 ci-function: bench-tile bench-top
+	$(MAKE) --no-print-directory coverage
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory mutants-tile
 	$(MAKE) --no-print-directory xprop

@@ -48,18 +48,45 @@ Command                                      Level       Result
 ``--early 3_place.odb``                      pse_top     PARTIAL, every judged check passed
 ===========================================  ==========  ==========================================
 
-The tile's mutant run left five survivors: ``valid[4]`` stuck at 1 (twice,
-in the register and in the idle gate's enable), ``bc_valid`` stuck at 1 in
-the idle gate's enable, the tile's ``rst_n`` stuck inactive on the valid
-bits, and bit 25 of the requantization product stuck at 1 in the rounding
-sticky term of channel 1. The first four change only when the tile's clock
-gate opens or what ``res_data`` shows while no token uses it. The last one
-needs a tie case with a large SHIFT that the bench does not hit. The top's
-run left three: IDLE's term for a beat in C0 or C1 stuck at 0 (such a beat
-stays there at most two cycles, sooner than any AHB access can follow the
-CTRL write), one bit of a tile's T4 partial product stuck at 1, and the
-configuration core's ``served`` flag inverted in its access condition. None
-of the eight has a better test yet.
+The mutant figures in the table predate two checks in the testbench that
+answer the survivors of those runs. Every AHB transfer is placed in a window
+of core edges taken from the crossing, so a DROP_COUNT read or clear and a
+STATUS.IDLE read must act within one core edge of the third edge after the
+request rises. Run ``test=edges`` also sends exact rounding ties at SHIFT 26
+to 30 through tiles 4 to 15. The mutant runs were repeated with both checks
+at the tool's default draw, in which the tile caught 29 of 30 and 19 of 20
+in control, and the top 29 of 30 and 20 of 20. Bit 25 of the requantization
+product stuck at 1 in the sticky term and the T4 partial-product bit of tile
+5 stuck at 1 fail ``test=edges``. The ``served`` flag inverted in the
+configuration core's access condition is no longer drawn. Applied by hand,
+it fails ``test=config``, both ``test=random`` runs and
+``test=reset_minimum``. The draw follows the tile's RTL, which no longer
+takes ``bc_valid`` into the idle gate's enable, and the tool now sets the
+gate-enable mutant of ``valid[4]`` aside by rule.
+
+The survivors that remain are listed below.
+
+========  ==============================================  ==========
+Level     Mutant                                          Verdict
+========  ==============================================  ==========
+tile      ``valid[4]`` stuck at 1 in the register         survivor
+tile      ``rst_n`` stuck inactive on the valid bits      equivalent
+top       IDLE's term for a beat in C0 or C1 stuck at 0   equivalent
+========  ==============================================  ==========
+
+The first reloads ``res_data`` at every edge, against the tile's port
+behaviour in the Biobio-PSE interface specification, section 1.3. The top's
+token register loads ``res_data`` only in a token's cycle, so no port of
+``pse_top`` shows it, and only a bench on the tile's own ports can catch it.
+The second lets a survivor that is in flight at a tile reset reach
+``res_data`` after the reset. The specification does not say what the tile's
+reset does to a survivor in flight, and at the top such a result never
+reaches a token. The third makes IDLE read 1 while a beat is in C0 or C1 with
+ENABLE clear. Only a beat accepted at the edge that clears ENABLE can be
+there, and it reaches C2 two edges later. The next access reaches the core
+more than ten core edges after that edge, whether the CTRL write's
+handshake completes or a fabric reset abandons it, so no STATUS read or busy
+check can see it.
 
 The mutant figures are from the clean-clone run of ``bash .ci/run`` on this
 commit's parent, which passed in 39 minutes.

@@ -56,6 +56,9 @@ module pse_tb;
   localparam int  WAKE_MIN       = 3;
   localparam int  WAKE_MAX       = 4;
   localparam int  FAB_SETTLE     = 4;
+  localparam int  HISTORY        = 1024;
+  localparam int  ACCESS_FIRST   = 2;
+  localparam int  ACCESS_LAST    = 4;
 
   localparam logic [15:0] ADDR_CTRL      = 16'h0000;
   localparam logic [15:0] ADDR_STATUS    = 16'h0004;
@@ -424,6 +427,11 @@ module pse_tb;
 
   longint      busy_count;
   longint      idle_count;
+
+  // Counts after each core edge, for the access window of a transfer
+  longint          busy_history [HISTORY];
+  longint          idle_history [HISTORY];
+  longint unsigned drop_history [HISTORY];
 
   // Results
   longint      beats_accepted;
@@ -999,6 +1007,9 @@ module pse_tb;
       busy_count++;
       idle_count++;
     end
+    busy_history[core_edge % HISTORY] = busy_count;
+    idle_history[core_edge % HISTORY] = idle_count;
+    drop_history[core_edge % HISTORY] = reference.drop_total;
 
     buffer_step();
     offer_step(accepted);
@@ -1079,7 +1090,9 @@ module pse_tb;
     bit              core_low;
     int              core_high_edges;
     longint unsigned drops;
+    longint unsigned drops_last;
     longint          take_edge;
+    longint          request_edge;
   } snapshot_t;
 
   typedef struct {
@@ -1192,7 +1205,7 @@ module pse_tb;
       end
       TARGET_DROP: begin
         drop_clear_low  = snapshot.drops;
-        drop_clear_high = reference.drop_total;
+        drop_clear_high = snapshot.drops_last;
       end
       TARGET_TILE: begin
         reference.write_table(tile, word, request.data);
@@ -1257,7 +1270,7 @@ module pse_tb;
       end
       TARGET_DROP: begin
         low  = limit_drops(longint'(snapshot.drops) - longint'(drop_clear_high));
-        high = limit_drops(longint'(reference.drop_total) - longint'(drop_clear_low));
+        high = limit_drops(longint'(snapshot.drops_last) - longint'(drop_clear_low));
         if (longint'(rdata) < longint'(low) || longint'(rdata) > longint'(high)) begin
           if (low == high) begin
             fail($sformatf("DROP_COUNT reads %0d, expected %0d", rdata, low));
@@ -1302,9 +1315,18 @@ module pse_tb;
       return;
     end
 
-    recent        = snapshot.core_high_edges < FAB_SETTLE;
-    busy_seen     = busy_count != snapshot.busy;
-    idle_seen     = idle_count != snapshot.idle;
+    recent = snapshot.core_high_edges < FAB_SETTLE;
+    if (access_window(snapshot)) begin
+      busy_seen = busy_history[(snapshot.request_edge + ACCESS_LAST - 1) % HISTORY] != snapshot.busy;
+      idle_seen = idle_history[(snapshot.request_edge + ACCESS_LAST - 1) % HISTORY] != snapshot.idle;
+    end else if (error) begin
+      // An ERROR from the fabric half alone never reached the core
+      busy_seen = busy_count != snapshot.busy;
+      idle_seen = idle_count != snapshot.idle;
+    end else begin
+      fail($sformatf("%s ends with OKAY and has no access window in the core edge history", describe(request)));
+      return;
+    end
     busy_possible = needs_idle(request, target) && busy_seen;
 
     if (target == TARGET_SIZE || target == TARGET_DECODE) begin
@@ -1399,6 +1421,26 @@ module pse_tb;
     endcase
   endfunction
 
+  // The request rises two fabric edges after the address phase, at core
+  // edge request_edge. The first synchronizer stage takes it at the next core
+  // edge and the access acts two edges after that. The window allows one core
+  // edge either way for the phase of the two clocks. Counts before the window
+  // go in busy, idle and drops, and the drop total at its end in drops_last.
+  function automatic bit access_window(inout snapshot_t snapshot);
+    longint first;
+    longint last;
+    first = snapshot.request_edge + ACCESS_FIRST;
+    last  = snapshot.request_edge + ACCESS_LAST;
+    if (snapshot.request_edge < 0 || first < 2 || last - 1 > core_edge || core_edge - (first - 2) >= HISTORY) begin
+      return 1'b0;
+    end
+    snapshot.busy       = busy_history[(first - 2) % HISTORY];
+    snapshot.idle       = idle_history[(first - 2) % HISTORY];
+    snapshot.drops      = drop_history[(first - 1) % HISTORY];
+    snapshot.drops_last = drop_history[(last - 1) % HISTORY];
+    return 1'b1;
+  endfunction
+
   function automatic snapshot_t take_snapshot();
     snapshot_t snapshot;
     snapshot.busy            = busy_count;
@@ -1407,7 +1449,9 @@ module pse_tb;
     snapshot.core_low        = !core_pin_at_fab;
     snapshot.core_high_edges = core_high_fab_edges;
     snapshot.drops           = reference.drop_total;
+    snapshot.drops_last      = reference.drop_total;
     snapshot.take_edge       = fab_edge;
+    snapshot.request_edge    = -1;
     return snapshot;
   endfunction
 
@@ -1504,6 +1548,9 @@ module pse_tb;
       results[address_request.id] = '{error: 1'b0, aborted: 1'b0, rdata: '0, take_edge: fab_edge};
       finished_requests++;
       address_valid = 1'b0;
+    end
+    if (phase_active && !phase_finished && fab_edge == phase_snapshot.take_edge + 2) begin
+      phase_snapshot.request_edge = core_edge;
     end
 
     if (slave_trusted) begin
@@ -2431,18 +2478,35 @@ module pse_tb;
       post(1'b1, tile_address(t, 86), requant[t], id);
       post(1'b1, tile_address(t, 87), requant[t], id);
     end
+
+    // Weights of 64 and -128 with SCALE 0x8000 give exact halves at SHIFT 26
+    // to 30, where only the dropped bits decide the rounding. Channel 0 takes
+    // -128 in tiles 4 to 9 and 64 in tiles 10 to 15.
+    for (int t = 4; t < TILES; t++) begin
+      for (int w = 0; w < 16; w++) begin
+        post(1'b1, tile_address(t, w), ((w < 8) == (t < 10)) ? 32'h8080_8080 : 32'h4040_4040, id);
+      end
+      post(1'b1, tile_address(t, 86), {11'b0, 5'(26 + (t - 4) % 5), 16'h8000}, id);
+      post(1'b1, tile_address(t, 87), {11'b0, 5'(26 + (t - 4) % 5), 16'h8000}, id);
+    end
+
+    // The first pass sends the sums from row 63 and segment 15, where both
+    // positional entries read as 0. The second sends them from the origin,
+    // with entries of +100 and -100 in tiles 0 to 3.
     for (int pass = 0; pass < 2; pass++) begin
-      for (int t = 0; t < 4; t++) begin
-        for (int w = 16; w < 20; w++) begin
-          post(1'b1, tile_address(t, w), (pass == 0) ? 32'h0 : 32'h6464_6464, id);
+      if (pass == 1) begin
+        for (int t = 0; t < 4; t++) begin
+          for (int w = 16; w < 20; w++) begin
+            post(1'b1, tile_address(t, w), 32'h6464_6464, id);
+          end
+          post(1'b1, tile_address(t, 56), 32'h9C9C_9C9C, id);
         end
-        post(1'b1, tile_address(t, 56), (pass == 0) ? 32'h0 : 32'h9C9C_9C9C, id);
       end
       finish_request(id);
       configure(0, 8191);
       for (int n = 0; n < 61; n++) begin
         beat_t beat;
-        beat = random_beat(0, 0, n == 0, n == 60);
+        beat = random_beat((pass == 0) ? 63 : 0, (pass == 0) ? 15 : 0, n == 0, n == 60);
         for (int i = 0; i < PATCHES; i++) begin
           beat.patch[128*i +: 128] = sum_patch(8 * n + i);
         end
