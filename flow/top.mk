@@ -22,6 +22,10 @@ top_orfs = $(call orfs,top,pse_top,$(1))
 
 top-%: ORFS_CORES = 4
 
+# ABC would put a third of the cells on SLVT. Synthesis is kept off it, and
+# the later repairs may swap cells on failing paths.
+top-synth: ORFS_DONT_USE += *_ASAP7_75t_SL
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -57,6 +61,8 @@ top-route:
 
 top-final:
 	$(call top_orfs,finish)
+	CELLS_ODB=$(TOP_FINAL) openroad -exit -no_splash -log $(TOP_BUILD)/final_cells.txt \
+	flow/common/report_cells.tcl
 
 # Restart from a stage: make top-clean-floorplan top-place
 top-clean-%:

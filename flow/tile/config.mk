@@ -66,8 +66,8 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 # Leaf clusters of at most 20 um across. The first tile tree had leaf
 # wires of 85 um to scattered free-clock registers, whose clock slew was
 # 95 ps at the typical corner against 60.
-export CTS_CLUSTER_DIAMETER = 20
-export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER   = 20
+export CTS_CLUSTER_SIZE       = 20
 export MIN_CLK_ROUTING_LAYER  = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PSE_ROOT)/flow/common/cts_pre.tcl

@@ -6,6 +6,10 @@ export PSE_ROOT := $(realpath $(dir $(DESIGN_CONFIG))../..)
 include $(PSE_ROOT)/flow/common/config.mk
 
 export DESIGN_NAME     = pse_top
+
+# SLVT is loaded for the repairs after synthesis, which swap only cells on
+# failing paths. Synthesis itself keeps to LVT and RVT (see top.mk).
+export ASAP7_USE_VT = LVT RVT SLVT
 export DESIGN_NICKNAME = pse_top
 
 # ============================================================================
@@ -112,12 +116,19 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 # Leaf clusters of at most 20 um across. The first tile tree had leaf
 # wires of 85 um to scattered free-clock registers, whose clock slew was
 # 95 ps at the typical corner against 60.
-export CTS_CLUSTER_DIAMETER = 20
-export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER   = 20
+export CTS_CLUSTER_SIZE       = 20
 export MIN_CLK_ROUTING_LAYER  = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PSE_ROOT)/flow/top/cts_pre.tcl
 export POST_CTS_TCL           = $(PSE_ROOT)/flow/common/cts_post.tcl
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Sign-off times the routed tile about 7 ps worse than the flow's repair
+export SETUP_SLACK_MARGIN = 20
 
 # ============================================================================
 # Routing

@@ -1,0 +1,85 @@
+.. ===========================================================================
+.. tile_route.rst  Clock tree, routing and first sign-off of pse_tile
+.. ===========================================================================
+
+=====================================
+Tile run: clock tree to sign-off
+=====================================
+
+1. Runs
+=======
+
+``make tile-final`` took the tile from placement through the clock tree,
+timing repair, global and detailed routing, fill and GDS. The tree is built
+of ``BUFx12f_ASAP7_75t_L`` with clock wires estimated on M5. After the tree,
+the project's hook reads the SDC again with the tree built, so that port
+budgets count from the registers' mean clock arrival, and then repairs setup
+and hold at both corners. The routed tile was then judged by a whole
+``signoff run signoff/pse_tile.toml``.
+
+2. Clock gate enables
+=====================
+
+The first tree met every register path and missed only at clock gate
+enables::
+
+    bc_valid -> datapath_gate/gate/ENA              -105.2 (VIOLATED)
+    cfg_addr[1] -> tables/word_slot[63].gate/ENA     -70.8 (VIOLATED)
+    1  datapath_gate/gate/ENA
+    81 tables/word_slot[*].gate/gate/ENA
+
+A gate sits near the clock root, 172 ps from the clock port, while the
+registers that launch its enable are clocked 401 ps from it. An enable from
+a tile input, which arrives 60% of the cycle after the mean arrival, keeps
+only about 50 ps. The RTL now loads T0 and a new table write register on the
+free clock, and both gates take their enables from registers. Both benches
+passed after the change, and the next tree met setup after repair.
+
+3. Hold repair of the shift paths
+=================================
+
+After the second tree, hold repair inserted 3,888 buffers, 10% of the
+tile's cells. A count on the placed database showed that 2,306 of the 4,276
+scan hops joined flip-flops behind different clock gates, and 2,312
+endpoints had failed hold. The chains now keep each gate's flip-flops
+together, in the order of the location sweep.
+
+=============================  ==================  ==================
+Figure                         Chains by location  Chains by branch
+=============================  ==================  ==================
+Hops across gate branches      2,306               about 100
+Hold endpoints after the tree  2,312               284
+Hold buffers inserted          3,888               824
+=============================  ==================  ==================
+
+4. Routing
+==========
+
+Global routing ended without overflow (M2 38%, M3 52%, M4 7%, M5 15%, M6
+0.1% of resources). Detailed routing took 31 minutes on 8 threads and ended
+with no violation. The tile's own drop analysis in the flow's final report,
+fed at its default points, read 2.81%, which is not the sign-off's method.
+
+5. First sign-off
+=================
+
+The whole sign-off run on this tile failed four items, listed below with
+the fix that went into the next run.
+
+=================================  ==========================================  ===============================================
+Item                               Tool's line                                 Fix
+=================================  ==========================================  ===============================================
+slack setup/func/SS                -6.7 ps, 5 of 8,646 endpoints,              setup margin of 20 ps in the flow's repairs
+                                   ``x_0[1]`` to ``offset_1[6]``
+clocks slew/func/TT, shift/TT      94.6 ps against 60, 4 pins,                 leaf clusters of at most 20 um and 20 sinks
+                                   ``tables/write_addr[4]/CLK``
+electrical port_buffers            ``scan_out[0]``, ``scan_out[1]``            the stitch script adds a buffer at a tied
+                                                                               ``scan_out``
+structure unread_input             ``test_mode``                               listed under ``[[allow]]`` with its reason
+=================================  ==========================================  ===============================================
+
+The four free-clock write registers sat 85 um from their leaf buffer, in a
+cluster that also held T0 registers at the far end of the tile. Routing,
+LVS, equivalence, RTL match, crossings, grid, DRC, power, IR drop, gate-level
+simulation, coverage, constraints and exceptions passed on this run. The
+DRC deck ran on 36 of the die's 90 windows, as the command chooses.
