@@ -64,29 +64,41 @@ it fails ``test=config``, both ``test=random`` runs and
 takes ``bc_valid`` into the idle gate's enable, and the tool now sets the
 gate-enable mutant of ``valid[4]`` aside by rule.
 
-The survivors that remain are listed below.
+The tile's sign-off configuration now also runs a testbench on the tile's
+own ports (``pse_tile_tb``, seeds 1 to 3). It requires ``res_data`` to change
+only at the seventh edge after a sampled survivor and then to carry the
+model's result. With it, the tile catches 30 of 30 and 20 of 20 in control at
+the default draw, where the top-level bench alone catches 29 of 30 and 19 of
+20, the figures that bind at a release. Line and branch coverage of the tile stay at 100%. These figures are from
+``signoff run`` with ``--only lock,design,bench,coverage,mutants`` on the
+working tree.
 
-========  ==============================================  ==========
+The mutants that the top-level bench cannot catch are listed below.
+
+========  ==============================================  ==================
 Level     Mutant                                          Verdict
-========  ==============================================  ==========
-tile      ``valid[4]`` stuck at 1 in the register         survivor
-tile      ``rst_n`` stuck inactive on the valid bits      equivalent
+========  ==============================================  ==================
+tile      ``valid[4]`` stuck at 1 in the register         caught, tile bench
+tile      ``rst_n`` stuck inactive on the valid bits      caught, tile bench
 top       IDLE's term for a beat in C0 or C1 stuck at 0   equivalent
-========  ==============================================  ==========
+========  ==============================================  ==================
 
 The first reloads ``res_data`` at every edge, against the tile's port
 behaviour in the Biobio-PSE interface specification, section 1.3. The top's
 token register loads ``res_data`` only in a token's cycle, so no port of
-``pse_top`` shows it, and only a bench on the tile's own ports can catch it.
-The second lets a survivor that is in flight at a tile reset reach
-``res_data`` after the reset. The specification does not say what the tile's
-reset does to a survivor in flight, and at the top such a result never
-reaches a token. The third makes IDLE read 1 while a beat is in C0 or C1 with
-ENABLE clear. Only a beat accepted at the edge that clears ENABLE can be
-there, and it reaches C2 two edges later. The next access reaches the core
-more than ten core edges after that edge, whether the CTRL write's
-handshake completes or a fabric reset abandons it, so no STATUS read or busy
-check can see it.
+``pse_top`` shows it. The tile bench drives random values on ``bc_*``
+between survivors, so the extra loads change ``res_data`` in cycles with no
+result due, and each seed fails within its first 50 edges. The second lets
+valid bits left from power-up reach ``res_data`` after the first reset,
+which the tile bench fails at edge 7. A survivor that is in flight at a tile
+reset, or is offered during one, may still give its result or not, because
+the specification does not say what the tile's reset does to it. At the top
+such a result never reaches a token. The third makes IDLE read 1 while a
+beat is in C0 or C1 with ENABLE clear. Only a beat accepted at the edge that
+clears ENABLE can be there, and it reaches C2 two edges later. The next
+access reaches the core more than ten core edges after that edge, whether
+the CTRL write's handshake completes or a fabric reset abandons it, so no
+STATUS read or busy check can see it.
 
-The mutant figures are from the clean-clone run of ``bash .ci/run`` on this
-commit's parent, which passed in 39 minutes.
+The other mutant figures are from the clean-clone run of ``bash .ci/run`` on
+this commit's parent, which passed in 39 minutes.

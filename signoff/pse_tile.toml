@@ -76,3 +76,9 @@ reason = "scan flip-flops and chains are inserted after the floorplan and stitch
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the tile has no reset bypass or test mux, and keeps the port so that every tile has the top's test interface"
+
+# Tile on its own ports
+[[extra_bench]]
+top      = "pse_tile_tb"
+files    = ["model/pse_model.sv", "tb/pse_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

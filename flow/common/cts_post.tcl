@@ -5,6 +5,11 @@
 # The SDC counts port budgets from the mean clock arrival at the registers,
 # which it can only find once the tree exists. ORFS has unset SDC_FILE by
 # this stage, so the path comes under the project's own name.
+# Leaf nets of the free clock in the tile reached registers 130 um apart,
+# whose clock slew then broke the sign-off limit of 60 ps at the typical
+# corner. Long clock wires get a buffer.
+repair_clock_nets -max_wire_length 40
+
 set ::clock_tree_built 1
 read_sdc $::env(PSE_SDC)
 set_propagated_clock [all_clocks]

@@ -28,19 +28,22 @@ module pse_cand_in (
   output logic [3:0]        c0_pass_count
 );
 
-  // Batcher odd-even merge sort of eight bits, as pairs of positions
-  localparam logic [113:0] SORT_PAIRS = {
-    6'o01, 6'o23, 6'o45, 6'o67,
-    6'o02, 6'o13, 6'o46, 6'o57,
-    6'o12, 6'o56,
-    6'o04, 6'o15, 6'o26, 6'o37,
-    6'o24, 6'o35,
-    6'o12, 6'o34, 6'o56
-  };
-
   logic [7:0] port_pass;
+  logic [4:0] first_at_least;
+  logic [4:0] second_at_least;
   logic [3:0] port_pass_count;
   logic       c0_clk;
+
+  // Bit a is set when at least a of the four pass bits are set
+  function automatic logic [4:0] at_least_of_four(input logic [3:0] pass);
+    logic [4:0] at_least;
+    at_least[0] = 1'b1;
+    at_least[1] = |pass;
+    at_least[2] = (pass[0] && pass[1]) || (pass[2] && pass[3]) || ((pass[0] || pass[1]) && (pass[2] || pass[3]));
+    at_least[3] = (pass[0] && pass[1] && (pass[2] || pass[3])) || (pass[2] && pass[3] && (pass[0] || pass[1]));
+    at_least[4] = &pass;
+    return at_least;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Pass test at the port
@@ -52,15 +55,24 @@ module pse_cand_in (
     end
   end
 
-  // Sorting the pass bits gives a thermometer code (bit k set when at least
-  // k + 1 patches pass) in six gate levels, about half the depth of a
-  // popcount and compare on the late cand_count path.
+  // ---------------------------------------------------------------------------
+  // Pass count as a thermometer code
+  // ---------------------------------------------------------------------------
+
+  assign first_at_least  = at_least_of_four(port_pass[3:0]);
+  assign second_at_least = at_least_of_four(port_pass[7:4]);
+
+  // Bit m - 1 is set when at least m of the eight pass, that is at least a
+  // in the first half and m - a in the second for some a. With the half
+  // counts this is four gate levels, against six for a sort of all eight.
   always_comb begin
-    port_at_least = port_pass;
-    for (int n = 18; n >= 0; n--) begin
-      {port_at_least[SORT_PAIRS[6*n+3 +: 3]], port_at_least[SORT_PAIRS[6*n +: 3]]} =
-        {port_at_least[SORT_PAIRS[6*n+3 +: 3]] | port_at_least[SORT_PAIRS[6*n +: 3]],
-         port_at_least[SORT_PAIRS[6*n+3 +: 3]] & port_at_least[SORT_PAIRS[6*n +: 3]]};
+    for (int m = 1; m <= 8; m++) begin
+      port_at_least[m-1] = 1'b0;
+      for (int a = 0; a <= 4; a++) begin
+        if ((m - a >= 0) && (m - a <= 4)) begin
+          port_at_least[m-1] = port_at_least[m-1] || (first_at_least[a] && second_at_least[m-a]);
+        end
+      end
     end
   end
 

@@ -30,11 +30,12 @@ module pse_ready (
   logic [4:0]  c1_cycles;
   logic [4:0]  c0_cycles;
   logic [2:0]  room;
+  logic [7:0]  room_select;
   logic        budget_fits;
   logic        queue_fits;
   logic        pass_fits;
   logic        latency_alone;
-  logic        latency_with_port;
+  logic        size_fits;
   logic        credit_one;
   logic        credit_two;
   logic        release_now;
@@ -45,6 +46,8 @@ module pse_ready (
   logic [1:0]  releases;
   logic        stage_alone;
   logic        stage_with_port;
+  logic        ready_alone;
+  logic        ready_with_port;
   logic        ready_next;
 
   // ---------------------------------------------------------------------------
@@ -80,9 +83,11 @@ module pse_ready (
   // ---------------------------------------------------------------------------
 
   // max(1, min(pass, bound)) <= room reduces to pass <= room or
-  // bound <= room, so only the pass bits and cand_sow arrive late.
-  assign pass_fits         = !port_at_least[room];
-  assign latency_with_port = (wait_c0 <= 5'd6) && (pass_fits || (cand_sow ? budget_fits : queue_fits));
+  // bound <= room, so only the pass bits and cand_sow arrive late. The room
+  // is early and selects its pass bit through a one-hot AND-OR.
+  assign room_select = 8'b1 << room;
+  assign pass_fits   = !(|(port_at_least & room_select));
+  assign size_fits   = cand_sow ? budget_fits : queue_fits;
 
   // ---------------------------------------------------------------------------
   // Term B
@@ -106,8 +111,13 @@ module pse_ready (
   // Ready register
   // ---------------------------------------------------------------------------
 
-  assign ready_next = enable_next && (accept ? (latency_with_port && stage_with_port)
-                                             : (latency_alone && stage_alone));
+  assign ready_alone     = enable_next && latency_alone && stage_alone;
+  assign ready_with_port = enable_next && (wait_c0 <= 5'd6) && stage_with_port;
+
+  // pass_fits is the last input to settle, so it enters the final gate
+  assign ready_next = (!accept && ready_alone)
+                      || (accept && ready_with_port && size_fits)
+                      || (accept && ready_with_port && pass_fits);
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin

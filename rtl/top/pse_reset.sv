@@ -52,8 +52,13 @@ module pse_reset (
   // Tile reset registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core) begin
-    tile_rst_n <= {16{!core_reset}};
+  // keep holds one register per tile, to be placed beside the tile. Without
+  // it synthesis merges the sixteen identical registers into one.
+  for (genvar tile = 0; tile < 16; tile++) begin : tile_register
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      tile_rst_n[tile] <= !core_reset;
+    end
   end
 
 endmodule
