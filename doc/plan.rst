@@ -340,6 +340,25 @@ The tile columns take 8 x 40 + 6 x 4 + 16 = 360 um, and the two rows and the
 spine take 2 x 148 + 62 = 358 um. The die is the square around the wider of
 the two, with a small margin at each edge, about 363 x 363 um.
 
+6.3 Outline at RTL freeze
+-------------------------
+
+The outline below is the one that the first full layout of both levels used
+(runs top_place and tile_route). The tile is sized from its cell area with
+scan flip-flops at 62% utilization, and its height is set so that the tile
+plus the spine is a whole number of M8 strap pitches (22 of 10.8 um).
+
+=======================  ========================  =============================================
+Item                     Value                     Set by
+=======================  ========================  =============================================
+Tile                     46.656 x 173.340 um       cell area with 4,278 scan flip-flops at 62%
+Spine height             64.26 um                  1,102 candidate pins, tile plus spine on pitch
+Plain channel            4.32 um                   placement blocked, limit 10 um
+Feed channel             16.416 um                 port buffers, fabric logic and registers
+Die                      418.5 x 418.5 um          square around the tile columns and margins
+Die area                 175,142 um2
+=======================  ========================  =============================================
+
 7. Routing layers and power grid
 ================================
 

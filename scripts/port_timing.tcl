@@ -13,9 +13,9 @@ if {[info exists ::env(PORT_NETLIST)]} {
 # Libraries and design
 # ============================================================================
 
-# Slow corner of both flavours that synthesis maps to
+# Slow corner of every flavour that synthesis or the repairs may use
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavour {LVT RVT} {
+foreach flavour {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
@@ -36,8 +36,15 @@ report_checks -from [get_ports cand_*] -group_path_count 20 -endpoint_path_count
 
 # Worst path to each endpoint of the port, with its cells
 foreach pattern {u_ready.cand_ready*/D u_cand_in.c0_pass_count*/D u_cand_in.c0_pass\[*/D} {
-    foreach pin [get_pins $pattern] {
+    set pins [get_pins $pattern]
+    if {![llength $pins]} {
+        error "no pin matches $pattern"
+    }
+    foreach pin $pins {
         set path_end [find_timing_paths -from [get_ports cand_*] -to $pin -path_delay max]
+        if {$path_end eq ""} {
+            error "no timed path from the port to [get_full_name $pin]"
+        }
         set cells 0
         foreach point [[$path_end path] pins] {
             if {[$point is_driver] && ![$point is_top_level_port]} {
