@@ -22,6 +22,11 @@ ORDER = ["tile", "tap", "cell", "flop", "cell_feed_south", "cell_feed_north", "c
 
 def main(boxes_path, png_path, width):
     rows = [line.split() for line in open(boxes_path)]
+
+    # Every stage fence at the spine's west end shares one colour
+    for row in rows[1:]:
+        if row[0].startswith("cell_west_"):
+            row[0] = "cell_west_slices"
     x0, y0, x1, y1 = (int(value) for value in rows[0][1:])
     scale = width / (x1 - x0)
     height = max(1, int((y1 - y0) * scale))

@@ -63,7 +63,7 @@ export SPINE_MIN_HEIGHT = 62
 export PLAIN_CHANNEL    = 4
 export FEED_CHANNEL     = 16
 export DIE_MARGIN       = 1.35
-export WEST_SLICE_WIDTH = 100
+export WEST_SLICE_WIDTH = 60
 
 export PRE_FLOORPLAN_TCL    = $(PSE_ROOT)/flow/top/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(PSE_ROOT)/flow/common/scan_replace.tcl

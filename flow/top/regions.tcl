@@ -19,11 +19,18 @@ set south_patterns {u_ahb_slave.* u_reset.u_core_sync.* u_reset.u_core_fab_sync.
 set north_patterns {u_cfg_core.* u_reset.tile_rst_n*}
 
 # The candidate port, selector, compaction network and drain are bit slices
-# beside the candidate pins on the west face. THRESHOLD, BUDGET and
-# DROP_COUNT are read or written there every cycle, so they leave the north
-# gap and follow the slices.
-set west_patterns   {u_cand_in.* u_ready.* u_select.* u_compact.* u_drain.*}
-set west_registers  {u_cfg_core.threshold* u_cfg_core.budget* u_cfg_core.drop_count*}
+# beside the candidate pins on the west face, one fence a stage from west to
+# east. In one fence of 100 um, C0, C1 and C2 packed into the first 50 um at
+# 70 to 80% and global routing overflowed there. THRESHOLD, BUDGET and
+# DROP_COUNT are read or written in the stages every cycle, so they leave
+# the north gap and follow them.
+set west_stages {
+    west_c0    {u_cand_in.* u_ready.* u_cfg_core.threshold* u_cfg_core.budget*}
+    west_c1    {u_select.* u_cfg_core.drop_count*}
+    west_c2    {u_compact.*}
+    west_drain {u_drain.*}
+}
+set west_registers {u_cfg_core.threshold* u_cfg_core.budget* u_cfg_core.drop_count*}
 
 proc named_cells {block patterns} {
     set found {}
@@ -96,12 +103,19 @@ proc add_exclusive_cone {members} {
 # Rows stop MACRO_ROWS_HALO_X short of the tiles, and so do the fences
 set halo [expr {round($::env(MACRO_ROWS_HALO_X) * [dict get $outline dbu])}]
 
-set west_x1 [expr {$spine_x0 + round($::env(WEST_SLICE_WIDTH) * [dict get $outline dbu])}]
+set fences [list \
+    feed_south $south_patterns [expr {$feed_x0 + $halo}] [expr {$feed_x1 - $halo}] $core_y0 $spine_y0 \
+    feed_north $north_patterns [expr {$feed_x0 + $halo}] [expr {$feed_x1 - $halo}] $spine_y1 $core_y1]
 
-foreach {name patterns x0 x1 low high} [list \
-        feed_south $south_patterns [expr {$feed_x0 + $halo}] [expr {$feed_x1 - $halo}] $core_y0 $spine_y0 \
-        feed_north $north_patterns [expr {$feed_x0 + $halo}] [expr {$feed_x1 - $halo}] $spine_y1 $core_y1 \
-        west_slices [concat $west_patterns $west_registers] $spine_x0 $west_x1 $spine_y0 $spine_y1] {
+# Each stage fence is WEST_SLICE_WIDTH long
+set stage_width [expr {round($::env(WEST_SLICE_WIDTH) * [dict get $outline dbu])}]
+set stage_x0 $spine_x0
+foreach {name patterns} $west_stages {
+    lappend fences $name $patterns $stage_x0 [expr {$stage_x0 + $stage_width}] $spine_y0 $spine_y1
+    incr stage_x0 $stage_width
+}
+
+foreach {name patterns x0 x1 low high} $fences {
     set registers [named_cells $block $patterns]
     if {$name eq "feed_north"} {
         set registers [lmap inst $registers {

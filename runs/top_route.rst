@@ -1,0 +1,69 @@
+.. ===========================================================================
+.. top_route.rst  Clock tree and global routing of pse_top
+.. ===========================================================================
+
+==========================================
+Top run: clock tree and global routing
+==========================================
+
+1. Runs
+=======
+
+Run 2 took the top from its RTL through placement, the clock tree and
+global routing, against the routed tile's views. It was the first top run
+with the shallower candidate-port logic and the sixteen tile reset
+registers, and with SLVT cells open to the repairs after synthesis.
+Synthesis still maps to LVT and RVT only. Global routing failed, so the top
+has no routed database, no GDS and no whole sign-off run yet.
+
+2. Placement and clock tree
+===========================
+
+With SLVT open to the repairs, the placed worst slack improved from -204 ps
+(the last placement of the previous RTL, without SLVT) to -66 ps. The tree
+was built with 31 delay buffers, which balance the top's registers against
+the tile's insertion delay. The tile's routed views give that delay as a
+clock tree path of 161 to 272 ps behind its clock pin. After the tree the
+port budgets count from the registers' mean arrival, and setup repair
+stopped at -220.7 ps (TNS -4,020 ps) with hold at -67.2 ps.
+
+The misses after the tree, by endpoint group, were read on the clock tree
+database with the flow's SDC and placement parasitics::
+
+    1   worst -192.0  u_ready.cand_ready D
+    28  worst -150.1  u_tile[*]/scan_in[*]
+    4   worst  -94.0  u_cand_in.c0_pass_count[*] D
+    5   worst  -26.4  u_cand_in.c0_patch[*] D
+    3   worst   -8.8  scan_out[*]
+    15  worst   -8.4  tok_data[*]
+
+The ready path now has 545 ps of logic, most of it SLVT. The input delay
+counts from the mean late arrival (695 ps), and the ready register is
+captured at its early arrival (584 ps), so the deep top tree costs this path
+about 110 ps. The C0 pass count registers are clocked 70 ps after the mean,
+and their input hold misses for the same reason. The tree's depth and the
+port registers' place in it, not the logic alone, decide these paths.
+
+3. Global routing
+=================
+
+Global routing failed after 90 extra iterations::
+
+    M2  1347963  339813  25.21%  14 /  2 / 11041
+    M3  1629772  298176  18.30%   2 / 13 /  7470
+    M4  1242769  252977  20.36%  15 /  1 /  5645
+    ...
+    Total  7077201  1124693  15.89%  50 / 35 / 32099
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflow lay within 50 um of the west edge, 27,125 of the entries on
+``cand_patch`` nets. The cell area of the spine in bins of 25 um was 82% and
+68% of the first two bins and under 8% everywhere east of them. C0, C1 and
+C2 (1,024 patch registers each), the compaction multiplexers and 470 um2 of
+hold buffers all stood in the first 50 um, although their fence was 100 um
+long. Routes then spilled over the tiles, where only M7 is free.
+
+The west fence is now split into one fence a stage (C0 with the ready rule,
+C1 with the selector, C2 with the compaction network, and the drain), each
+60 um long, so that the pipeline runs east along the spine in its own order.
+Run 3 judges that change at global routing.
