@@ -10,9 +10,11 @@ Biobio-PSE run table
 =======
 
 Every flow run that decided something is listed below, with a record of its
-own beside this file. Slack is at the slow corner with the parasitics of the
-stage named, ideal clocks, 30 ps setup uncertainty and 5% derates. No run has
-reached global routing, so overflow and DRC counts do not exist yet.
+own beside this file. Placement slack is at the slow corner with placement
+parasitics, ideal clocks, 30 ps setup uncertainty and 5% derates. Slack
+after the clock tree is the flow's own, with the tree propagated and the
+port budgets counted from the registers' mean arrival. Routed figures are
+from the sign-off runs of section 2.
 
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 Run                  Stage reached       WNS (ps)    TNS (ps)    Hold (ps)   Overflow  DRC    Area (um2)
@@ -21,16 +23,22 @@ tile_synth           synthesis           +217        0           --          -- 
 tile_floorplan       floorplan           --          --          --          --        --     7,878.6 core
 tile_place (1)       detailed placement  -11.3       -290.2      -8.3        --        --     4,824.2
 tile_place (2)       detailed placement  +30.3       0           -10.9       --        --     4,817.4
+tile_route (1)       clock tree          -113.2      -3,618      +9.9        --        --     5,057
+tile_route (3)       GDS                 -6.7        -14.2       +0.6        0         0      5,126.7
+tile_route (4)       GDS                 +14.0       0           +3.5        0         0      5,131.1
+tile_route (5)       GDS                 +22.0       0           +4.8        0         0      5,096.9
 top_synth            synthesis           --          --          --          --        --     1,961
 top_place (1)        detailed placement  -382.1      -9,760.5    --          --        --     plan's tile
 top_place (2)        detailed placement  -189.1      -819.1      --          --        --
 top_place (3)        detailed placement  -204.0      -411.1      --          --        --     2,838
+top_route (2)        global routing      -220.7      -4,020      -67.2       32,099    --
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
-Hold is before the clock tree. The tile's first placement missed only on
-``scan_en``, whose input budget was then cut (see tile_place). The top's
-runs are recorded in top_synth, top_floorplan and top_place. Its remaining
-misses all start at the candidate port.
+Tile run 1 missed only at clock gate enables, which the RTL then took from
+registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
+(section 2). Hold before the clock tree is not a sign-off figure. The top's
+run 2 placed at -66.1 ps with SLVT open to the repairs, and global routing
+then failed at the spine's west end (see top_route).
 
 2. Sign-off runs
 ================

@@ -70,8 +70,8 @@ export CTS_CLUSTER_DIAMETER   = 20
 export CTS_CLUSTER_SIZE       = 20
 export MIN_CLK_ROUTING_LAYER  = M4
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(PSE_ROOT)/flow/common/cts_pre.tcl
-export POST_CTS_TCL           = $(PSE_ROOT)/flow/common/cts_post.tcl
+export PRE_CTS_TCL            = $(PSE_ROOT)/flow/tile/cts_pre.tcl
+export POST_CTS_TCL           = $(PSE_ROOT)/flow/tile/cts_post.tcl
 
 # ============================================================================
 # Repair
