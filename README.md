@@ -26,36 +26,46 @@ half of the crossing with the configuration registers in the north gap
 
 ## Status
 
-The RTL, reference model and testbench are complete at full size. The tile is
-synthesized and placed within its timing target. The top is synthesized and
-placed, but four paths from the candidate port miss the clock by up to
-204 ps, because the port part of the ready rule is too deep. The top's
-floorplan check fails one item: scan chain 2 ends on the first stage of the
-core reset synchronizer, which the stitching script must avoid. Nothing is
-routed yet, and the design is not signed off.
+The RTL, reference model and testbenches are complete at full size, and the
+RTL is frozen (see below). The tile is routed to GDS from committed scripts,
+and whole sign-off runs of it pass every check but one: the last run failed
+`clocks` on port skew (its T0 registers were clocked 54 ps ahead of the
+registers' mean, against 47 ps). The flow now delays the tile's free clock
+to correct that, and the tile built with it has not been signed off yet.
+The top is placed and its clock tree built, with four candidate-port
+endpoints still failing setup after the tree, and its global routing failed
+with 32,099 overflow at the spine's west end (runs/top_route.rst). The top
+has no routed database, GDS or sign-off run yet. Nothing is signed off.
+
+RTL freeze: the RTL of both levels is frozen as of this commit. A later RTL
+change needs a reason from a report, a review finding or a failing test.
+The outline is in the plan, section 6.3: die 418.5 x 418.5 um (175,142 um2)
+around sixteen tiles of 46.656 x 173.340 um.
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Placement figures are at the slow
-corner (SS, 0.63 V, 100 C) with placement parasitics, ideal clocks, 30 ps
-setup uncertainty and 5% derates, scan flip-flops in place.
+Each figure names the run that gave it. Routed tile figures are from the
+whole `signoff run signoff/pse_tile.toml` on tile run 5 (SS, 0.63 V, 100 C
+for setup, FF for hold, extracted parasitics, propagated clocks, 5% derates).
+Top figures are the flow's own after the clock tree, with placement
+parasitics.
 
 | Target                                  | Specification        | Measured                          | Run                          |
 |-----------------------------------------|----------------------|-----------------------------------|------------------------------|
-| Core clock, tile                        | 943 ps, setup met    | WNS +30.3 ps, TNS 0 (placed)      | runs/tile_place.rst          |
-| Core clock, top                         | 943 ps, setup met    | WNS -204.0 ps, TNS -411 ps, 4 endpoints (placed) | runs/top_place.rst |
+| Core clock, tile (routed)               | 943 ps, setup met    | setup slack +22.0 ps, hold +4.8 ps | runs/tile_route.rst, sign-off of run 5 |
+| Core clock, top (clock tree)            | 943 ps, setup met    | WNS -220.7 ps, TNS -4,020 ps, hold -67.2 ps | runs/top_route.rst |
 | Token rate, sustained workload          | at least 99 per 100 cycles | 100                         | bench `+test=workload`       |
 | Latency, acceptance to first token      | at most 16 cycles    | 16 (12 into an empty pipeline)    | every bench run              |
-| Cells per tile (first synthesis)        | about 28,000         | 37,606                            | runs/tile_synth.rst          |
+| Cells per tile                          | about 28,000         | 37,546 synthesized, 38,281 routed | sign-off of tile run 5       |
 | Cells in the top (first synthesis)      | about 17,000         | 12,541 (17,399 placed)            | runs/top_synth.rst           |
-| Tile utilization                        | 62%                  | 62.0% at scan replacement, 61.7% placed | runs/tile_place.rst    |
-| SLVT share                              | at most 25%          | 0% in the tile                    | runs/tile_place.rst          |
+| Tile utilization                        | 62%                  | 61.8% with 4,278 scan flip-flops  | scripts/check_floorplan_top.tcl on top run 2's placement |
+| SLVT share                              | at most 25%          | 0% in the tile; the top's repairs may swap to SLVT | tile run 5 |
 | Plain channels                          | at most 10 um        | 4.32 um (feed channel 16.4 um)    | runs/top_floorplan.rst       |
-| Static IR drop per rail                 | 2% (0.5% tile, 1.5% top) | not run                       | not run                      |
-| Hold at FF                              | met                  | not run (no clock tree yet)       | not run                      |
-
-Bench figures are from `make bench` (`signoff run --only lock,design,bench`
-at both levels), which passes all eleven runs.
+| Static IR drop per rail, tile           | 0.5% of the 2%       | 0.27% VDD, 0.27% VSS              | sign-off of tile run 5       |
+| Static IR drop per rail, top            | 1.5% of the 2%       | not run (no routed top)           | not run                      |
+| Tile DRC, LVS, routing                  | clean                | pass                              | sign-off of tile run 5       |
+| Mutants caught, top-level bench         | 85% of 30, 70% of 20 | tile 96.7% and 95%, top 96.7% and 100% | runs/index.rst          |
+| Line and branch coverage                | 90%                  | tile 100% and 100%, top 99.4% and 99.3% | `make coverage`        |
 
 ## Building and testing
 
@@ -63,25 +73,39 @@ The test command is
 
     bash .ci/run
 
-which installs its Debian packages and runs `make ci`: the testbench and the
-mutants at both levels through the sign-off tool, the tile's flow through
-detailed placement, the tile's floorplan check, the tile's abstract views,
-the top's synthesis, and `signoff run --early` at both levels (the tile on its
-placed database, the top on its synthesized netlist). It takes about 45
-minutes on 15 cores.
+which installs its Debian packages and runs `make ci`: the testbench, line
+and branch coverage and the mutants at both levels through the sign-off
+tool, the four-state reset simulation in Icarus, the tile's flow through
+detailed placement with its floorplan check and a scan shift simulation of
+both tile chains, the tile's abstract views, the top's synthesis, and
+`signoff run --early` at both levels (the tile on its placed database, the
+top on its synthesized netlist). It takes about 50 minutes on 15 cores.
 
 Other targets:
 
 | Target              | What it does                                               |
 |---------------------|------------------------------------------------------------|
 | `make bench`        | testbench at both levels                                   |
+| `make coverage`     | line and branch coverage at both levels                    |
 | `make tile-place`   | tile from RTL through detailed placement                   |
+| `make tile-final`   | tile through clock tree, routing, fill and GDS             |
 | `make tile-check`   | floorplan and scan check of the placed tile                |
-| `make tile-views`   | LEF and Liberty (slow, typical, fast) of the placed tile   |
+| `make tile-views`   | LEF and Liberty (slow, typical, fast) of the tile, one corner a session |
 | `make top-place`    | top from RTL through detailed placement                    |
+| `make top-final`    | top through clock tree, routing, fill and GDS              |
 | `make top-check`    | floorplan check of the placed top                          |
 | `make top-handoff`  | hand-off table of the three path groups                    |
+| `make scan-shift`   | scan shift simulation of every chain (`SCAN_ODB`, `SCAN_TILE_ODB`) |
+| `make xprop`        | four-state reset simulation in Icarus                      |
+| `make signoff`      | both levels to GDS, `signoff run` at each level and the project's own checks |
 | `make pictures`     | layout pictures of the placed levels into runs/            |
+
+`make signoff` is not run in CI. Its own checks are the floorplan checks,
+flat timing of the routed top in `sta` with the hand-off table, the scan
+shift simulation of the top with its tiles, the reset simulation and
+`scripts/check_targets.py` (the rail drop summed over both levels and the
+SLVT share). Tile utilization and the channel widths are in the floorplan
+checks. Latency and token rate are goals that the sign-off command judges.
 
 ## Required tools
 
@@ -100,7 +124,7 @@ Other targets:
 | `tb/`          | self-checking top-level testbench                               |
 | `constraints/` | SDC of each level in the modes `func` and `shift`               |
 | `flow/`        | ORFS configuration and Tcl hooks of each level                  |
-| `scripts/`     | floorplan checks, hand-off timing table, layout pictures        |
+| `scripts/`     | floorplan, scan, reset and target checks, hand-off table, pictures |
 | `signoff/`     | sign-off configurations and the specification's limits          |
 | `doc/`         | specification, interface, design review, integration notes      |
 | `runs/`        | run table, run records and layout pictures                      |
