@@ -83,3 +83,37 @@ cluster that also held T0 registers at the far end of the tile. Routing,
 LVS, equivalence, RTL match, crossings, grid, DRC, power, IR drop, gate-level
 simulation, coverage, constraints and exceptions passed on this run. The
 DRC deck ran on 36 of the die's 90 windows, as the command chooses.
+
+6. Later sign-off runs
+======================
+
+Three more routed tiles were judged by whole sign-off runs. Each run's fix
+went into the next.
+
+======  ==========================================  ===========================================================
+Run     Failed items                                Fix for the next run
+======  ==========================================  ===========================================================
+4       clock slew 106 ps at four write registers   long clock leaves get a buffer after the tree
+5       port skew: T0 at 318 ps, mean 372 ps,       write registers moved beside T0 before the tree, two
+        174 of 206 port registers over 47 ps        delay buffers at the root of the free clock's tree
+6       setup -9.3 ps at one endpoint,              open, listed in signoff/pending
+        ``x_0[0]`` to ``offset_1[17]``
+======  ==========================================  ===========================================================
+
+In run 5 the buffers on the long leaves had put the write registers 60 ps
+after the mean while T0 stayed 54 ps before it. In run 6 the flow's own
+timing read the port registers 3 to 15 ps after the mean, and sign-off
+passed every clock item. The 34 ps that the delay buffers added to T0's
+launch came out of the positional lookup from T0 to T1, whose slack had been
++22 ps in run 5. The repair after the tree kept it at the 20 ps margin in the
+flow's placement parasitics, and the extracted slack of the routed run came
+out 9.3 ps short on one endpoint.
+
+=======================  ===========  ===========  ===========
+Figure                   Run 4        Run 5        Run 6
+=======================  ===========  ===========  ===========
+Setup slack (ps)         +14.0        +22.0        -9.3
+Cells (routed)           38,725       38,281       38,626
+Cell area (um2)          5,131.1      5,096.9      5,125.9
+Checks failed            clocks       clocks       slack
+=======================  ===========  ===========  ===========
