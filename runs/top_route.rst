@@ -67,3 +67,28 @@ The west fence is now split into one fence a stage (C0 with the ready rule,
 C1 with the selector, C2 with the compaction network, and the drain), each
 60 um long, so that the pipeline runs east along the spine in its own order.
 Run 3 judges that change at global routing.
+
+4. Runs 3 and 4: one fence a stage
+==================================
+
+Run 3 placed with the four stage fences and diverged in global placement::
+
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low
+    and increasing relative to minimum, and the HPWL has significantly worsened.
+
+The same divergence had been seen in 3 of 4 scratch placements of the new
+port logic at the default step, and none at a step of 1.03. Run 4 set
+``MAX_PLACE_STEP_COEF`` to 1.03, and global placement converged. Detailed
+placement then failed::
+
+    Total Placement Failures:         43
+    [ERROR DPL-0036] Detailed placement failed.
+
+All 43 are port buffers of candidate pins (``input972``, ``input689`` and so
+on). They stood at y = 242.0 to 242.6 um, just north of the spine's top edge
+(241.38 um) and over the north tile row, and belonged to no group. The
+fence hook lets a cell join a fence only when it stands inside it, and the
+spine west of 61 um is now all the C0 fence, so the legalizer found no row
+that these buffers may use. The hook must also let a cell that stands in
+the strip just outside a west fence join it. That fix and its run are
+open, so the per-stage fences have not yet been judged at global routing.

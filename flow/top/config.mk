@@ -93,6 +93,10 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.50
 
+# With one fence a stage at the west end, global placement diverged
+# (GPL-0307) at the default step of 1.05
+export MAX_PLACE_STEP_COEF    = 1.03
+
 export SCAN_CHAINS           = clk_core 0 3 clk_fab 3 1
 export SCAN_END_EXCLUDE      = *first_stage*
 export POST_GLOBAL_PLACE_TCL = $(PSE_ROOT)/flow/common/scan_stitch.tcl
