@@ -32,18 +32,22 @@ top_place (1)        detailed placement  -382.1      -9,760.5    --          -- 
 top_place (2)        detailed placement  -189.1      -819.1      --          --        --
 top_place (3)        detailed placement  -204.0      -411.1      --          --        --     2,838
 top_route (2)        global routing      -220.7      -4,020      -67.2       32,099    --
+top_route (3)        global placement    --          --          --          --        --     diverged
+top_route (4)        global placement    --          --          --          --        --     DPL-0036
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
 (section 2). Hold before the clock tree is not a sign-off figure. The top's
 run 2 placed at -66.1 ps with SLVT open to the repairs, and global routing
-then failed at the spine's west end (see top_route).
+then failed at the spine's west end (see top_route). Runs 3 and 4 placed
+with one fence a stage and did not reach the clock tree.
 
 2. Sign-off runs
 ================
 
-The sign-off command ran with ``--only`` or ``--early`` on these results.
+The sign-off command ran whole on the routed tiles, and with ``--only`` or
+``--early`` on the other results.
 
 ===========================================  ==========  ==========================================
 Command                                      Level       Result
@@ -54,6 +58,11 @@ Command                                      Level       Result
 ``--early 3_place.odb``                      pse_tile    PARTIAL, every judged check passed
 ``--early 1_2_yosys.v``                      pse_top     PARTIAL, every judged check passed
 ``--early 3_place.odb``                      pse_top     PARTIAL, every judged check passed
+whole, tile run 3                            pse_tile    FAIL: slack, clocks, electrical, structure
+whole, tile run 4                            pse_tile    FAIL: clocks (slew)
+whole, tile run 5                            pse_tile    FAIL: clocks (port skew)
+whole, tile run 6                            pse_tile    FAIL: slack (-9.3 ps, one endpoint); OPEN
+                                                         with signoff/pending
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

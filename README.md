@@ -16,8 +16,9 @@ and reset logic.
 
 ![Placed pse_top: sixteen tiles, the spine and the feed channel](runs/pse_top_place.png)
 
-The picture is the placed top (415 x 415 um), written by `make pictures`
-from the database of `make top-place`. The sixteen tiles (grey) stand in two
+The picture is the placed top of an earlier run (415 x 415 um, one west
+fence of 100 um), written by `make pictures` from the database of `make
+top-place`. The sixteen tiles (grey) stand in two
 rows facing the spine. The candidate port, selector, compaction network and
 drain are fenced at the spine's west end (purple), the AHB slave and the
 fabric half of the crossing sit in the feed channel (green) and the core
@@ -33,8 +34,11 @@ misses setup by 9.3 ps on one endpoint, which stands open in
 signoff/pending until an ECO stage on the routed tile repairs it.
 The top is placed and its clock tree built, with four candidate-port
 endpoints still failing setup after the tree, and its global routing failed
-with 32,099 overflow at the spine's west end (runs/top_route.rst). The top
-has no routed database, GDS or sign-off run yet. Nothing is signed off.
+with 32,099 overflow at the spine's west end (runs/top_route.rst). The
+next placement, with one fence a pipeline stage to spread that end, failed
+in legalization on 43 candidate-port buffers (top run 4), so `make
+top-place` stops there at this commit. The top has no routed database, GDS
+or sign-off run yet. Nothing is signed off.
 
 RTL freeze: the RTL of both levels is frozen as of this commit. A later RTL
 change needs a reason from a report, a review finding or a failing test.
