@@ -17,6 +17,8 @@ lassign [dict get $outline feed] feed_x0 feed_x1
 set south_y [lindex [lindex [dict get $outline tiles] 0] 1]
 set north_y [expr {[lindex [lindex [dict get $outline tiles] 8] 1] + [dict get $outline tile_height]}]
 
+set fence_reach [expr {round(10 * [$block getDbUnitsPerMicron])}]
+
 set groups [dict create]
 foreach region [$block getRegions] {
     dict set groups [$region getName] [list [lindex [$region getGroups] 0] [$region getBoundaries] 0]
@@ -32,6 +34,21 @@ foreach inst [$block getInsts] {
         foreach box [lindex $entry 1] {
             if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
                 set target $name
+            }
+        }
+    }
+    # A port buffer of a candidate pin can stand just outside the spine,
+    # over a tile row, where only the fence beside it has rows
+    if {$target eq ""} {
+        dict for {name entry} $groups {
+            if {![string match west_* $name]} {
+                continue
+            }
+            foreach box [lindex $entry 1] {
+                if {$x >= [$box xMin] && $x < [$box xMax]
+                    && $y >= [$box yMin] - $fence_reach && $y < [$box yMax] + $fence_reach} {
+                    set target $name
+                }
             }
         }
     }
