@@ -34,6 +34,7 @@ top_place (3)        detailed placement  -204.0      -411.1      --          -- 
 top_route (2)        global routing      -220.7      -4,020      -67.2       32,099    --
 top_route (3)        global placement    --          --          --          --        --     diverged
 top_route (4)        global placement    --          --          --          --        --     DPL-0036
+top_route (4b)       detailed placement  -47.6       --          --          --        --
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
@@ -41,7 +42,9 @@ registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
 (section 2). Hold before the clock tree is not a sign-off figure. The top's
 run 2 placed at -66.1 ps with SLVT open to the repairs, and global routing
 then failed at the spine's west end (see top_route). Runs 3 and 4 placed
-with one fence a stage and did not reach the clock tree.
+with one fence a stage. Run 4b, the same placement legalized after the fence
+hook was fixed, reads -47.6 ps on functional paths (shift paths timed at the
+core period aside) and did not reach the clock tree.
 
 2. Sign-off runs
 ================

@@ -92,3 +92,25 @@ spine west of 61 um is now all the C0 fence, so the legalizer found no row
 that these buffers may use. The hook must also let a cell that stands in
 the strip just outside a west fence join it. That fix and its run are
 open, so the per-stage fences have not yet been judged at global routing.
+
+5. Run 4 placed
+===============
+
+With the fence hook fixed, run 4 legalized with no failure. Its placement
+was read with the flow's SDC (scan_en free, ideal clocks), by endpoint
+group::
+
+    1  worst  -455.6  u_drain.bc_data[*] SI
+    8  worst  -268.5  u_tile[*]/scan_in[*]
+    3  worst   -26.1  scan_out[*]
+    1  worst   -47.6  _18485_ D
+    1  worst    -0.8  u_ready.cand_ready D
+
+The functional paths are at -47.6 ps, where run 2 placed at -66.1 ps, and
+the candidate-port ready path is at -0.8 ps. The three worst groups are
+shift paths that the flow's SDC times at the core period: a scan hop into
+the drain fence and the top's scan inputs to the tiles across the die. The
+sign-off modes time them at 10 MHz in shift mode, but the tile's Liberty
+view has no scan enable, so the functional mode will still time the paths
+into each tile's ``scan_in``. Those need an exception with its reason in the
+functional SDC. Run 4's clock tree and global routing were not run.
