@@ -56,6 +56,8 @@ ci-flow:
 	$(MAKE) --no-print-directory tile-place
 	TILE_ODB=$(TILE_PLACED) openroad -exit -no_splash scripts/check_floorplan_tile.tcl
 	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory scan-paths
+	$(MAKE) --no-print-directory scan-paths-bad
 	signoff run signoff/pse_tile.toml --early $(TILE_PLACED) -j 4 --out build/signoff/pse_tile.early
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-synth
@@ -83,7 +85,25 @@ pictures: runs/pse_tile_place.png runs/pse_top_place.png
 SCAN_ODB      ?= $(TILE_PLACED)
 SCAN_TILE_ODB ?= $(TILE_PLACED)
 
-.PHONY: scan-shift xprop
+.PHONY: scan-shift xprop scan-paths scan-paths-bad
+
+# Proof that the shift paths are no functional paths, which the top's
+# functional SDC declares false: make scan-paths PROVE_ODB=...
+PROVE_ODB  ?= $(TILE_PLACED)
+PROVE_LIBS  = $(foreach kind,SEQ INVBUF,$(foreach vt,LVT RVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_*.lib*)))
+
+scan-paths:
+	PROVE_ODB=$(PROVE_ODB) PROVE_LIBS="$(PROVE_LIBS)" \
+	openroad -exit -no_splash scripts/scan_paths/prove.tcl | tee build/scan_paths.log
+	grep -q '^PROVE PASS' build/scan_paths.log
+
+# The proof must fail on a scan cell whose next state reads SI with SE at 0
+scan-paths-bad:
+	PROVE_ODB=$(PROVE_ODB) PROVE_LIBS="$(PROVE_LIBS) tests/cases/scan_paths/bad_scan_cells.lib" \
+	openroad -exit -no_splash scripts/scan_paths/prove.tcl > build/scan_paths_bad.log || true
+	cat build/scan_paths_bad.log
+	grep -q '^PROVE FAIL: SDFHx1_ASAP7_75t_L: next state depends on SI' build/scan_paths_bad.log
 
 scan-shift:
 	python3 scripts/scan_shift/scan_shift.py $(SCAN_ODB) $(SCAN_TILE_ODB)

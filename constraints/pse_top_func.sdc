@@ -118,6 +118,26 @@ set_input_delay  {*}$fabric_outside -min 0.0 [get_ports {scan_in[3]}]
 set_output_delay {*}$fabric_outside -max [expr {0.50 * $fabric_period}] [get_ports {scan_out[3]}]
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[3]}]
 
+# ----------------------------------------------------------------------------
+# Shift paths in functional mode
+# ----------------------------------------------------------------------------
+
+# A scan flip-flop's SI and a tile's scan_in feed only the scan multiplexer,
+# which selects D while scan_en is 0, so no shift path is a functional path.
+# The Liberty views still give SI an unconditional setup and hold check, and
+# the tile's view gives scan_in one without its scan enable.
+# scripts/scan_paths/prove.py shows it from the cells' next-state functions
+# and the tile's netlist. Shift mode times these paths at its own period.
+# SI pins exist from scan replacement on; before it the list is empty.
+set shift_pins [concat [get_pins -quiet */SI] [get_pins {u_tile[*]/scan_in[*]}]]
+if {$sdc_use eq "flow"} {
+    # The flow leaves scan_en free and repairs the shift paths for hold only
+    set_false_path -setup -to $shift_pins
+} else {
+    # Functional mode: scan_en is held at 0, so SI and scan_in are never captured
+    set_false_path -to $shift_pins
+}
+
 # ============================================================================
 # Crossings between clk_fab and clk_core
 # ============================================================================

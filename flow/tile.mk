@@ -14,7 +14,7 @@ tile_orfs   = $(call orfs,tile,pse_tile,$(1))
 tile_report = CELLS_ODB=$(1) openroad -exit -no_splash -log $(TILE_BUILD)/$(2) \
 	flow/common/report_cells.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-check tile-early tile-views
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-check tile-early tile-views
 
 # ============================================================================
 # Stages
@@ -40,7 +40,23 @@ tile-grt:
 tile-route:
 	$(call tile_orfs,route)
 
+# Timing ECO on the routed tile: reads the route stage's 5_3_fillcell.odb
+# and writes 5_route.odb, which the finish stage reads. It runs again
+# only when its input's content changes.
+TILE_ECO_IN  = $(TILE_RESULTS)/5_3_fillcell.odb
+TILE_ECO_SUM = $(TILE_RESULTS)/5_4_eco.input.sha1
+
+tile-eco: ORFS_CORES = 6
+tile-eco:
+	rm -f $(TILE_ECO_SUM)
+	$(call tile_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb)
+	grep -q 'ECO after routing' $(TILE_BUILD)/logs/base/5_4_eco.log
+	sha1sum < $(TILE_ECO_IN) > $(TILE_ECO_SUM)
+
 tile-final:
+	$(call tile_orfs,route)
+	sha1sum < $(TILE_ECO_IN) | cmp -s - $(TILE_ECO_SUM) || $(MAKE) --no-print-directory tile-eco
 	$(call tile_orfs,finish)
 	$(call tile_report,$(TILE_FINAL),final_cells.txt)
 

@@ -20,7 +20,7 @@ top_orfs = $(call orfs,top,pse_top,$(1))
 
 .PHONY: top-blackbox top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-early top-handoff
 
-top-%: ORFS_CORES = 4
+top-%: ORFS_CORES = 8
 
 # ABC would put a third of the cells on SLVT. Synthesis is kept off it, and
 # the later repairs may swap cells on failing paths.

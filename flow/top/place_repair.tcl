@@ -10,6 +10,11 @@
 # a fence join it before each legalization.
 set fence_fill [file join [file dirname [info script]] fence_fill.tcl]
 
+# The SDC that ORFS carries from synthesis predates the scan flip-flops, so
+# it lacks the exceptions on their SI pins. Reading the project's SDC again
+# keeps the shift paths out of the setup repair.
+read_sdc $::env(PSE_SDC)
+
 estimate_parasitics -placement
 repair_design -max_wire_length 100
 source $fence_fill

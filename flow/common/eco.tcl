@@ -1,0 +1,193 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed database
+# ============================================================================
+
+# Run by ORFS's 'run' target (flow/tile.mk, flow/top.mk), which sets the
+# platform's variables. It reads the routed and filled database of the route
+# stage, extracts its wires, repairs setup and hold against the extracted
+# parasitics, places the new and resized cells without moving any other,
+# routes again only the nets whose pins changed, fills and writes the
+# database that the finish stage reads:
+#
+#   ECO_IN   database in RESULTS_DIR (5_3_fillcell.odb)
+#   ECO_OUT  database in RESULTS_DIR (5_route.odb)
+#
+# The input stays as the route stage wrote it, so the stage repeats exactly.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN) 5_route.sdc
+
+# Port budgets from the built tree, as in every stage after it
+set ::clock_tree_built 1
+read_sdc $::env(PSE_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set spef  [file join $::env(RESULTS_DIR) eco_in.spef]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires, at every corner
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+
+proc eco_read_spef {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    eco_read_spef $spef
+}
+
+proc eco_report {title} {
+    utl::report "ECO $title"
+    report_worst_slack -max -digits 2
+    report_worst_slack -min -digits 2
+    report_tns -digits 2
+    report_checks -path_delay max -group_path_count 3 -format end
+    report_checks -path_delay min -group_path_count 3 -format end
+}
+
+eco_extract $spef
+eco_report "before repair (extracted)"
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
+# ----------------------------------------------------------------------------
+# Snapshot of the routed netlist
+# ----------------------------------------------------------------------------
+
+# Each instance's master and place, and each net's pins
+proc eco_snapshot {block} {
+    set insts {}
+    foreach inst [$block getInsts] {
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $insts $nets]
+}
+
+lassign [eco_snapshot $block] insts_before nets_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# Sign-off reads a few ps worse than the flow's extraction, so the repair
+# keeps the flow's margins
+estimate_parasitics -global_routing
+eco_read_spef $spef
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+
+# Only new and resized cells move. Every other instance is locked while the
+# legalizer runs and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name]} continue
+    if {[lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+
+lassign [eco_snapshot $block] insts_after nets_after
+
+set changed_insts {}
+dict for {name record} $insts_after {
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $record} {
+        lappend changed_insts $name
+    }
+}
+set removed_insts 0
+dict for {name record} $insts_before {
+    if {![dict exists $insts_after $name]} { incr removed_insts }
+}
+
+set changed_nets {}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set changed_nets $name 1
+    }
+}
+foreach name $changed_insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] 1 }
+    }
+}
+
+set destroyed 0
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::report "ECO: [llength $changed_insts] new, resized or moved instances,\
+    $removed_insts removed, [dict size $changed_nets] nets changed,\
+    $destroyed wires destroyed"
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing, fill and supplies
+# ----------------------------------------------------------------------------
+
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    utl::error FLW 1 "ECO: detailed routing left $violations violations"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+if {![design_is_routed]} {
+    utl::error FLW 2 "ECO: the design has unrouted nets"
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+file delete $spef
+eco_extract $spef
+eco_report "after routing (extracted)"
+file delete $spef
+
+orfs_write_db [file join $::env(RESULTS_DIR) $::env(ECO_OUT)]
