@@ -10,6 +10,11 @@
 # corner. Long clock wires get a buffer.
 repair_clock_nets -max_wire_length 40
 
+# A level may move its port registers to the mean arrival here
+if {[info exists ::env(PSE_PORT_ALIGN_TCL)] && $::env(PSE_PORT_ALIGN_TCL) ne ""} {
+    source $::env(PSE_PORT_ALIGN_TCL)
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(PSE_SDC)
 set_propagated_clock [all_clocks]
@@ -20,8 +25,8 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Setup and hold
-repair_timing_helper
+# Setup and hold, with a level's own arguments
+repair_timing_helper {*}[expr {[info exists ::env(PSE_CTS_REPAIR_ARGS)] ? $::env(PSE_CTS_REPAIR_ARGS) : ""}]
 
 detailed_placement
 check_placement -verbose

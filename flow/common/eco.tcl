@@ -78,13 +78,20 @@ proc eco_snapshot {block} {
     return [list $insts $nets]
 }
 
-lassign [eco_snapshot $block] insts_before nets_before
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 remove_fillers
+lassign [eco_snapshot $block] insts_before nets_before
+
+# As in the flow's own repairs
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# The resizer's buffer moves read the global routes
 global_route -start_incremental
 
 # Sign-off reads a few ps worse than the flow's extraction, so the repair
@@ -142,10 +149,17 @@ foreach name $changed_insts {
     }
 }
 
+global_route -end_incremental
+
+# The repair has already destroyed the wires of the nets that it changed.
+# A detailed route that kept the other wires, with global routes for the
+# changed nets only, ended its first pass with 773,000 violations on the
+# tile, where the route stage's first pass had 8,400. So every signal wire
+# goes, and the nets are routed again from a global route of all of them,
+# as in the route stage.
 set destroyed 0
-foreach name [dict keys $changed_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -156,7 +170,10 @@ utl::report "ECO: [llength $changed_insts] new, resized or moved instances,\
     $removed_insts removed, [dict size $changed_nets] nets changed,\
     $destroyed wires destroyed"
 
-global_route -end_incremental
+pin_access
+set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
+    "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt] {*}$grt_args
 
 # ----------------------------------------------------------------------------
 # Routing, fill and supplies

@@ -127,6 +127,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PSE_ROOT)/flow/top/cts_pre.tcl
 export POST_CTS_TCL           = $(PSE_ROOT)/flow/common/cts_post.tcl
 
+# Port registers that the tree clocks ahead of the mean arrival get
+# delay buffers on their clock pins, to within this many ps
+export PSE_PORT_ALIGN_TCL     = $(PSE_ROOT)/flow/top/port_align.tcl
+export PORT_ALIGN_PS          = 20
+export PORT_LATE_PS           = 40
+export PORT_HOLD_CELL         = HB4xp67_ASAP7_75t_R
+
+# Port budgets count from a register near the mean arrival, whose clock
+# path shares no credit with the port registers' paths. With the tree at
+# about 700 ps, the 5% derates then cost every port path about 70 ps, and
+# the first hold repair stopped at its default buffer limit (RSZ-0060, 4,724
+# buffers, 1,873 endpoints at first, most of them candidate inputs).
+export PSE_CTS_REPAIR_ARGS    = -max_buffer_percent 50
+
 # ============================================================================
 # Repair
 # ============================================================================
