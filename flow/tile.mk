@@ -46,7 +46,7 @@ tile-route:
 TILE_ECO_IN  = $(TILE_RESULTS)/5_3_fillcell.odb
 TILE_ECO_SUM = $(TILE_RESULTS)/5_4_eco.input.sha1
 
-tile-eco: ORFS_CORES = 8
+tile-eco: ORFS_CORES = 6
 tile-eco:
 	rm -f $(TILE_ECO_SUM)
 	$(call tile_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \

@@ -5,7 +5,9 @@
 include flow/common/orfs.mk
 include flow/signoff.mk
 
-TOP_BUILD   = build/pse_top
+# A trial run can build beside the main one: make top-place TOP_NAME=pse_top_b
+TOP_NAME   ?= pse_top
+TOP_BUILD   = build/$(TOP_NAME)
 TOP_RESULTS = $(TOP_BUILD)/results/base
 TOP_SYNTH   = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED  = $(TOP_RESULTS)/3_place.odb
@@ -16,7 +18,7 @@ TOP_FINAL   = $(TOP_RESULTS)/6_final.odb
 TOP_TILE_SIZE = 40 148
 TOP_TILE_ODB  = build/pse_tile/results/base/2_floorplan.odb
 
-top_orfs = $(call orfs,top,pse_top,$(1))
+top_orfs = $(call orfs,top,$(TOP_NAME),$(1))
 
 .PHONY: top-blackbox top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-early top-handoff
 

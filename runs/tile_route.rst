@@ -117,3 +117,46 @@ Cells (routed)           38,725       38,281       38,626
 Cell area (um2)          5,131.1      5,096.9      5,125.9
 Checks failed            clocks       clocks       slack
 =======================  ===========  ===========  ===========
+
+7. Timing ECO on the routed tile (run 7)
+========================================
+
+Run 6's setup miss is repaired by a scripted stage on the routed database,
+``make tile-eco`` (flow/common/eco.tcl through ORFS's ``run`` target). It
+reads the route stage's ``5_3_fillcell.odb``, extracts the wires with the
+platform's RC rules at both corners, repairs setup with the flow's 20 ps
+margin and hold with its 10 ps margin, legalizes only the new and resized
+cells, routes and fills, and writes ``5_route.odb``, which the finish
+stage reads. The input is left as the route stage wrote it, and
+``make tile-final`` reruns the stage only when the input's content changes.
+
+The stage's own extraction read run 6's miss exactly::
+
+    ECO before repair (extracted)
+    worst slack max -9.31
+    worst slack min -5.40    (x_0[3] SE: scan_en is free in the flow)
+
+Repair resized 50 cells (49 by threshold voltage) and cloned one, 178 new,
+resized or moved instances in all. Three attempts decided how it routes:
+
+==========  ==========================================  ====================================================
+Attempt     What happened                               Change
+==========  ==========================================  ====================================================
+7a          detailed routing kept the other wires and   every signal wire is destroyed and the nets are
+            had global routes for the 274 changed nets  routed again from a new global route of all nets
+            only; its first pass reached 773,435
+            violations at 80% (the route stage's first
+            pass: 8,436); stopped
+7b          the resizer crashed in an unbuffer move      the resizer works inside an incremental global
+            (``makeBufferedNetGroute``) with placement   route session, as in 7a
+            parasitics and no global route
+7c          routed with 0 violations; sign-off's         the database is written before the final
+            routing check then found 8,779 spacing and   extraction
+            minimum-area violations, since the final
+            extraction had dropped the router's patches
+            before the database was written
+==========  ==========================================  ====================================================
+
+Run 7 (attempt 7d) routed with 0 violations after 5 iterations (37 minutes
+on 6 threads) and read,
+extracted, setup +13.0 ps and hold +9.0 ps.

@@ -114,3 +114,98 @@ sign-off modes time them at 10 MHz in shift mode, but the tile's Liberty
 view has no scan enable, so the functional mode will still time the paths
 into each tile's ``scan_in``. Those need an exception with its reason in the
 functional SDC. Run 4's clock tree and global routing were not run.
+
+6. Run 5: placement, clock tree and global routing
+==================================================
+
+The functional SDC now declares the shift paths into every SI pin and every
+tile's ``scan_in`` false in functional mode, and setup-false in the flow,
+which leaves scan_en free and repairs those paths for hold only. The cells'
+next-state functions and the netlists show that those pins are never
+captured while scan_en is 0 (scripts/scan_paths/prove.tcl, passed on the
+placed tile and the placed top, and seen to fail on a scan cell whose next
+state reads SI with SE at 0). The placement hook reads the SDC again so that
+its setup repair sees the scan pins' exceptions. Run 5 ran at 8 threads.
+
+Placement, with the flow's SDC and placement parasitics, by endpoint::
+
+    scan_out[20]             -21.2  (u_tile[8]/scan_out[0], across the die)
+    scan_out[1]               -6.3
+    u_ready.cand_ready D      -0.3
+    u_cand_in.c0_pass_count   +5.1
+
+The placed top meets the bound of -47 ps, and its floorplan check passes
+all 31 items.
+
+The first tree (run 5a) took 1 minute. Hold repair then stopped::
+
+    [INFO RSZ-0032] Inserted 4724 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+1,873 endpoints had missed hold, by up to 78.6 ps, most of them the C0
+registers of the candidate inputs. Read on the tree with setup repair
+alone (run 5b)::
+
+    cand_patch[506] -> c0_patch[506] D   hold -64.3  (slow corner)
+      launch: reference register u_select.c1_eow at 627.5 ps (early)
+      capture: c0_patch[506] at 719.8 ps (late)
+    cand_count[21] -> cand_ready D        setup -76.7
+
+Port budgets count from a register near the mean arrival (at_mean_arrival),
+and OpenSTA gives such an input or output delay no reconvergence credit:
+the report shows 0.0 ps of clock reconvergence pessimism although the two
+clock paths share 566 ps, to the last delay buffer before the clock gates.
+The tree's top registers sit at about 700 ps, balanced to the tiles' flops
+(clock pin at 288 ps plus the view's 321 ps clock tree path), so the 5%
+derates cost every port path about 70 ps, in setup and in hold.
+
+Fixes in the tree stage (flow/top/port_align.tcl), in order:
+
+- Port registers more than 20 ps ahead of the mean get a buffer on their
+  clock pins, a round at a time: 13 buffers moved them from -47.7 to -12.3
+  ps. Registers behind the mean stay (the token register up to +44 ps,
+  against 5% of the period, 47.2 ps).
+- Useful skew: a register that captures a failing candidate input path
+  moves later, while it stays 40 ps or less after the mean and its own
+  paths keep 60 ps of slack (2 buffers).
+- A delay cell (``HB4xp67_ASAP7_75t_R``) at each of the 1,037 candidate
+  input registers short of hold, placed at the register. The hold repair
+  after it inserted 1,546 buffers, where run 5a had inserted 4,724 and
+  stopped; 224 stood within 5 um of the west edge, against 1,746.
+
+The hold repair may now insert up to half the design's cell count in
+buffers (``-max_buffer_percent 50``).
+
+Run 5c, with the alignment alone, inserted 5,774 hold buffers, 3,329 of
+them within 15 um of the west edge, beside the 1,099 port buffers. Its
+global routing overflowed there and grew from 595 to 915 overflow between
+the 5th and the 25th extra iteration, every entry within 50 um of the west
+edge and most within 10 um; it was stopped. Run 5f, with the delay cells,
+routed globally without overflow:
+
+=======  ==========  ========  ========  ==========
+Layer    Resources   Demand    Usage     Overflow
+=======  ==========  ========  ========  ==========
+M2       1,352,852   328,905   24.3%     0
+M3       1,636,438   167,754   10.3%     0
+M4       1,247,515   302,595   24.3%     0
+M5       1,189,942    70,766    6.0%     0
+M6         831,740   116,923   14.1%     0
+M7         844,117     2,844    0.3%     0
+=======  ==========  ========  ========  ==========
+
+=====================================  ===========  ===========  ===========
+Figure                                 Run 5a tree  Run 5f tree  Run 5f GRT
+=====================================  ===========  ===========  ===========
+Setup WNS (ps)                         -66.7        -59.2        -78.8
+Setup TNS (ps)                         --           -215.8       -243.7
+Hold WNS (ps)                          stopped      +7.8         +8.5
+Hold buffers                           4,724        1,546        +1
+Failing setup endpoints                52           6            5
+=====================================  ===========  ===========  ===========
+
+The setup misses are the candidate count paths: ``cand_count`` through the
+eight threshold comparisons and the pass-count thermometer into the C0 pass
+count registers and into ``cand_ready``. Their logic takes about 440 ps
+after an input delay of 425 ps, and the derates take 70 ps more. The RTL is
+unchanged in this run.

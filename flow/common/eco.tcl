@@ -202,9 +202,11 @@ if {![design_is_routed]} {
 # Result
 # ----------------------------------------------------------------------------
 
+# The extraction drops the router's patches, so the database is written
+# before it
+orfs_write_db [file join $::env(RESULTS_DIR) $::env(ECO_OUT)]
+
 file delete $spef
 eco_extract $spef
 eco_report "after routing (extracted)"
 file delete $spef
-
-orfs_write_db [file join $::env(RESULTS_DIR) $::env(ECO_OUT)]

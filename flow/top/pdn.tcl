@@ -63,8 +63,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # to the M8 strap of the same net above them, and take only a few of the
 # M7 tracks that the top routes over the tile. V6 needs the wider cut pitch
 # to meet its spacing rule.
+#
+# The tiles' pins are 24 nm wide on M5 along the edge that faces the spine.
+# With no halo, the core grid's M5 straps ran up to 0.1 um from that edge,
+# and a pin within a strap's width of one could only be reached across the
+# strap's end: top run 5 ended detailed routing with about 110 M5 shorts and
+# spacing violations there. A halo of 1 um above and below each tile stops
+# the straps short of the pins.
 define_pdn_grid -name tile -macro -cells pse_tile -voltage_domains CORE \
-    -halo {0 0 0 0} -grid_over_boundary
+    -halo {0 1 0 1} -grid_over_boundary
 
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -pitch [pse_um $pitch $dbu] \
     -spacing [expr {[pse_um $pitch $dbu] / 2 - 0.544}] -offset 2.0
