@@ -27,6 +27,8 @@ tile_route (1)       clock tree          -113.2      -3,618      +9.9        -- 
 tile_route (3)       GDS                 -6.7        -14.2       +0.6        0         0      5,126.7
 tile_route (4)       GDS                 +14.0       0           +3.5        0         0      5,131.1
 tile_route (5)       GDS                 +22.0       0           +4.8        0         0      5,096.9
+tile_route (6)       GDS                 -9.3        -9.3        +4.3        0         0      5,125.9
+tile_route (7)       GDS after ECO       +13.0       0           +9.6        0         0      5,135.3
 top_synth            synthesis           --          --          --          --        --     1,961
 top_place (1)        detailed placement  -382.1      -9,760.5    --          --        --     plan's tile
 top_place (2)        detailed placement  -189.1      -819.1      --          --        --
@@ -66,6 +68,9 @@ whole, tile run 4                            pse_tile    FAIL: clocks (slew)
 whole, tile run 5                            pse_tile    FAIL: clocks (port skew)
 whole, tile run 6                            pse_tile    FAIL: slack (-9.3 ps, one endpoint); OPEN
                                                          with signoff/pending
+whole, tile run 7c (ECO, patches dropped)    pse_tile    FAIL: routing (8,779 markers), lvs
+                                                         (gds/wires); slack passed; stopped
+whole, tile run 7                            pse_tile    SIGNOFF PASS, 26 checks; recorded
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

@@ -5,15 +5,15 @@ pse_tile,bench_spent_accept_pct,100
 pse_tile,bench_token_rate_pct,100
 pse_tile,bench_workload_end_ns,43315
 pse_tile,bench_workload_start_ns,38944
-pse_tile,cell_area_um2,5125.92
+pse_tile,cell_area_um2,5135.29
 pse_tile,core_area_um2,7962.55
 pse_tile,die_area_um2,8087.35
 pse_tile,excepted_endpoints,0
 pse_tile,exceptions,4
-pse_tile,hold_slack_ns,0.004345
+pse_tile,hold_slack_ns,0.009598
 pse_tile,period_ns,0.943
-pse_tile,power_mw,2.65971
-pse_tile,setup_slack_ns,-0.009311
+pse_tile,power_mw,2.66379
+pse_tile,setup_slack_ns,0.013031
 pse_tile,synth_cells,37546
 pse_tile,timed_endpoints,17328
-pse_tile,wire_length_um,153409
+pse_tile,wire_length_um,153851

@@ -49,27 +49,27 @@ around sixteen tiles of 46.656 x 173.340 um.
 ## Targets and measured results
 
 Each figure names the run that gave it. Routed tile figures are from the
-whole `signoff run signoff/pse_tile.toml` on tile run 6 (SS, 0.63 V, 100 C
+whole `signoff run signoff/pse_tile.toml` on tile run 7 (SS, 0.63 V, 100 C
 for setup, FF for hold, extracted parasitics, propagated clocks, 5% derates).
 Top figures are the flow's own after the clock tree, with placement
 parasitics.
 
 | Target                                  | Specification        | Measured                          | Run                          |
 |-----------------------------------------|----------------------|-----------------------------------|------------------------------|
-| Core clock, tile (routed)               | 943 ps, setup met    | setup slack -9.3 ps (one endpoint), hold +4.3 ps | runs/tile_route.rst, sign-off of run 6 |
+| Core clock, tile (routed)               | 943 ps, setup met    | setup slack +13.0 ps, hold +9.6 ps | runs/tile_route.rst, sign-off of run 7 |
 | Core clock, top (placed, run 4)         | 943 ps, setup met    | WNS -47.6 ps on functional paths  | runs/top_route.rst           |
 | Core clock, top (clock tree, run 2)     | 943 ps, setup met    | WNS -220.7 ps, TNS -4,020 ps, hold -67.2 ps | runs/top_route.rst |
 | Token rate, sustained workload          | at least 99 per 100 cycles | 100                         | bench `+test=workload`       |
 | Latency, acceptance to first token      | at most 16 cycles    | 16 (12 into an empty pipeline)    | every bench run              |
-| Cells per tile                          | about 28,000         | 37,546 synthesized, 38,626 routed | sign-off of tile run 6       |
+| Cells per tile                          | about 28,000         | 37,546 synthesized, 38,754 routed | sign-off of tile run 7       |
 | Cells in the top (first synthesis)      | about 17,000         | 12,541 (17,399 placed)            | runs/top_synth.rst           |
 | Tile utilization                        | 62%                  | 61.8% with 4,278 scan flip-flops  | scripts/check_floorplan_top.tcl on top run 2's placement |
-| SLVT share                              | at most 25%          | 0% in the tile; the top's repairs may swap to SLVT | tile run 6 |
+| SLVT share                              | at most 25%          | 0% in the tile; the top's repairs may swap to SLVT | tile run 7 |
 | Plain channels                          | at most 10 um        | 4.32 um (feed channel 16.4 um)    | runs/top_floorplan.rst       |
-| Static IR drop per rail, tile           | 0.5% of the 2%       | 0.46% VDD, 0.32% VSS              | sign-off of tile run 6       |
+| Static IR drop per rail, tile           | 0.5% of the 2%       | 0.46% (worst rail)                | sign-off of tile run 7       |
 | Static IR drop per rail, top            | 1.5% of the 2%       | not run (no routed top)           | not run                      |
-| Tile DRC, LVS, routing, clocks          | clean                | pass                              | sign-off of tile run 6       |
-| Mutants caught                          | 85% of 30, 70% of 20 | tile 100% and 100% with its own bench (96.7% and 95% with the top's), top 96.7% and 100% | sign-off of tile run 6, runs/index.rst |
+| Tile DRC, LVS, routing, clocks          | clean                | pass                              | sign-off of tile run 7       |
+| Mutants caught                          | 85% of 30, 70% of 20 | tile 100% and 100% with its own bench (96.7% and 95% with the top's), top 96.7% and 100% | sign-off of tile run 7, runs/index.rst |
 | Line and branch coverage                | 90%                  | tile 100% and 100%, top 99.4% and 99.3% | `make coverage`        |
 
 ## Building and testing
