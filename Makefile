@@ -74,7 +74,12 @@ runs/%_place.png: build/%/results/base/3_place.odb
 	PICTURE_ODB=$< PICTURE_BOXES=build/$*/place_boxes.txt openroad -exit -no_splash scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py build/$*/place_boxes.txt $@ $(if $(filter pse_tile,$*),200,600)
 
-pictures: runs/pse_tile_place.png runs/pse_top_place.png
+# The routed top, fill left out
+runs/%_final.png: build/%/results/base/6_final.odb
+	PICTURE_ODB=$< PICTURE_BOXES=build/$*/final_boxes.txt openroad -exit -no_splash scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py build/$*/final_boxes.txt $@ 600
+
+pictures: runs/pse_tile_place.png runs/pse_top_place.png runs/pse_top_final.png
 
 # ============================================================================
 # Scan shift and reset simulation

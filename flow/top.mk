@@ -61,8 +61,11 @@ top-grt:
 top-route:
 	$(call top_orfs,route)
 
+# The supply feed points that the power grid hook wrote go to the sign-off
+# configuration (a generated file, committed)
 top-final:
 	$(call top_orfs,finish)
+	cp $(TOP_RESULTS)/power_sources.toml signoff/pse_top.power.toml
 	CELLS_ODB=$(TOP_FINAL) openroad -exit -no_splash -log $(TOP_BUILD)/final_cells.txt \
 	flow/common/report_cells.tcl
 

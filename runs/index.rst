@@ -37,6 +37,12 @@ top_route (2)        global routing      -220.7      -4,020      -67.2       32,
 top_route (3)        global placement    --          --          --          --        --     diverged
 top_route (4)        global placement    --          --          --          --        --     DPL-0036
 top_route (4b)       detailed placement  -47.6       --          --          --        --
+top_route (5)        detailed placement  -21.2       -27.9       --          --        --
+top_route (5a)       clock tree          --          --          stopped     --        --     RSZ-0060
+top_route (5c)       global routing      -59.2       --          +7.8        915       --     stopped
+top_route (5f)       detailed routing    -78.8       -243.7      +8.5        0         ~140   stopped
+top_route (6)        detailed placement  -51.7       -81.7       --          --        --
+top_route (6)        GDS                 -62.4       -553        -18.9       0         0      132,701 (tiles in)
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from

@@ -209,3 +209,41 @@ eight threshold comparisons and the pass-count thermometer into the C0 pass
 count registers and into ``cand_ready``. Their logic takes about 440 ps
 after an input delay of 425 ps, and the derates take 70 ps more. The RTL is
 unchanged in this run.
+
+Detailed routing of run 5f stalled between 114 and 156 violations from the
+4th iteration on, 107 of 142 of them on M5 at y = 241.1 to 241.3 um, the
+edge of the north tile row (241.38 um), each between VDD and a signal net::
+
+    Short | srcs: net:VDD net:net9347 | bbox = (136.8960, 241.1890) -
+            (136.9020, 241.2840) on Layer M5
+
+VDD there is the core grid's M5 strap (x = 136.782 to 136.902 um), which ran
+up to 241.284 um, with its stack to the M8 strap above. The tiles' pins are
+24 nm wide on M5 along the spine edge, and one within a strap's width of a
+strap could only be reached across the strap's end. Run 5 was stopped in
+its 30th routing iteration. The tile grid now has a halo of 1 um above and
+below each tile, and the M5 straps end at 240.284 um (checked on run 6's
+floorplan database).
+
+7. Run 6
+========
+
+Run 6 is run 5f with the grid's halo, built beside it
+(``TOP_NAME=pse_top_b``) and then moved into build/pse_top. The different
+grid changed the placement:
+
+=====================================  ===========  ===========
+Figure                                 Run 5f       Run 6
+=====================================  ===========  ===========
+Placed WNS (ps)                        -21.2        -51.7
+Placed TNS (ps)                        -27.9        -81.7
+Tree setup WNS (ps)                    -59.2        -67.7
+Tree setup TNS (ps)                    -215.8       -271.1
+Tree hold WNS (ps)                     +7.8         +9.3
+Hold buffers after the tree            1,546        2,149
+Global routing overflow                0            0
+Global routing setup WNS (ps)          -78.8        -105.8
+=====================================  ===========  ===========
+
+The failing endpoints are the same in both runs: the C0 pass count
+registers and ``cand_ready``, from ``cand_count``.

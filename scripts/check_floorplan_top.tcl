@@ -341,18 +341,43 @@ foreach net {VDD VSS} {
 }
 verdict $top_grid power_layers "VDD on [lsort [dict keys [dict get $grid_layers VDD]]], VSS on [lsort [dict keys [dict get $grid_layers VSS]]]"
 
+# Layers of a routed net's wire, from its paths and their shapes
+proc wire_layers {wire} {
+    set layers {}
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        dict set layers [[$path cget -layer] getName] 1
+        while {[$paths getNextShape $shape]} {
+            dict set layers [[$shape cget -layer] getName] 1
+        }
+    }
+    return [dict keys $layers]
+}
+
+# Signal wires stay on the routing layers; CHECK_MAX_SIGNAL_LAYER lowers the
+# bound to see the check fail
+set max_signal [expr {[info exists ::env(CHECK_MAX_SIGNAL_LAYER)] ? $::env(CHECK_MAX_SIGNAL_LAYER) : "M7"}]
+set above {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $max_signal] getRoutingLevel]} {
+        lappend above [$layer getName]
+    }
+}
 set high 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} {
         continue
     }
-    foreach {shape} [lmap box [$wire getGeometry] { [$box getTechLayer] getName }] {
-        if {$shape in {M8 M9}} {
+    foreach layer [wire_layers $wire] {
+        if {$layer in $above} {
             incr high
         }
     }
 }
-verdict [expr {$high == 0}] signal_layers "$high signal wire shapes above M7"
+verdict [expr {$high == 0}] signal_layers "$high signal nets with wires above $max_signal"
 
 # ============================================================================
 # Scan chains

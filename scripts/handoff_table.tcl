@@ -41,11 +41,13 @@ if {[info exists ::env(HANDOFF_ODB)]} {
     read_verilog $::env(HANDOFF_TILE_V)
     read_verilog $::env(HANDOFF_TOP_V)
     link_design pse_top
-    read_sdc [file join $root constraints pse_top_func.sdc]
     read_spef $::env(HANDOFF_TOP_SPEF)
     foreach tile [get_cells u_tile*] {
         read_spef -path [get_full_name $tile] $::env(HANDOFF_TILE_SPEF)
     }
+    # The tree is built: port budgets count from the registers' mean arrival
+    set ::clock_tree_built 1
+    read_sdc [file join $root constraints pse_top_func.sdc]
     set_propagated_clock [all_clocks]
 }
 

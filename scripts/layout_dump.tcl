@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
         set kind tile
     } elseif {[string match TAP* [$master getName]]} {
         set kind tap
-    } elseif {![$inst isPlaced]} {
+    } elseif {![$inst isPlaced] || [regexp {^(FILLER|DECAP)} [$master getName]]} {
         continue
     } elseif {[set group [$inst getGroup]] ne "NULL"} {
         set kind "cell_[$group getName]"

@@ -14,32 +14,41 @@ and `pse_top`, the selector top that holds the candidate port, selector,
 compaction network, drain, token port, configuration crossing and the clock
 and reset logic.
 
-![Placed pse_top: sixteen tiles, the spine and the feed channel](runs/pse_top_place.png)
+![Routed pse_top: sixteen tiles, the spine and the feed channel](runs/pse_top_final.png)
 
-The picture is the placed top of run 4 (418.5 x 418.5 um), drawn by
-scripts/layout_picture.py from the detailed placement database. The sixteen
-tiles (grey) stand in two rows facing the spine. The candidate port,
-selector, compaction network and drain are fenced one stage after another
-along the spine's west end (purple), the AHB slave and the fabric half of
-the crossing sit in the south feed channel (green) and the core half of the
-crossing with the configuration registers in the north gap (orange). The
-placed tile is in runs/pse_tile_place.png.
+The picture is the routed top of run 6 (418.5 x 418.5 um), drawn by
+scripts/layout_picture.py from the final database, with fill left out. The
+sixteen tiles (grey) stand in two rows facing the spine. The candidate port,
+selector, compaction network and drain run east along the spine's west end,
+one fenced stage after another during placement; the AHB slave and the
+fabric half of the crossing sit in the south feed channel and the core half
+of the crossing with the configuration registers in the north gap. The
+placed top of the same run, with its fences coloured, is
+runs/pse_top_place.png, and the placed tile runs/pse_tile_place.png.
 
 ## Status
 
 The RTL, reference model and testbenches are complete at full size, and the
-RTL is frozen (see below). The tile is routed to GDS from committed scripts,
-and the last whole sign-off run of it (tile run 6) passes 25 checks and
-misses setup by 9.3 ps on one endpoint, which stands open in
-signoff/pending until an ECO stage on the routed tile repairs it.
-The top is placed and its clock tree built, with four candidate-port
-endpoints still failing setup after the tree, and its global routing failed
-with 32,099 overflow at the spine's west end (runs/top_route.rst). The
-next placement, with one fence a pipeline stage to spread that end, failed
-in legalization on 43 candidate-port buffers (top run 4). With the fence
-hook fixed, the same placement legalized and reads -47.6 ps on functional
-paths, -0.8 ps on the candidate ready path. The top has no routed database,
-GDS or sign-off run yet. Nothing is signed off.
+RTL is frozen (see below).
+
+- `pse_tile` is signed off: the whole `signoff run signoff/pse_tile.toml` on
+  tile run 7 ended `SIGNOFF PASS pse_tile: 26 passed`. Run 7 is run 6 with a
+  scripted timing ECO on the routed database (`make tile-eco`), which
+  repaired run 6's setup miss of 9.3 ps (runs/tile_route.rst).
+- `pse_top` is routed to GDS from committed scripts (top run 6: 0 routing
+  violations, 0 global routing overflow) and was judged by a whole
+  `signoff run signoff/pse_top.toml`. It is not signed off: the misses that
+  remain stand in signoff/pending with their figures and causes, and are
+  summarized in runs/top_signoff.rst. In short: setup misses of up to 62 ps
+  on the configuration crossing's read path (a weak buffer driving 22 loads
+  across the die) and up to 48 ps on the candidate count paths, which the
+  5% derates on a 700 ps clock tree cost about 70 ps; hold misses of up to
+  19 ps on `cand_sow`; 29 pins over the slew limit; and `cand_ready`'s
+  register, moved late for useful skew, 68 ps after the mean clock arrival
+  against 47 ps.
+- Next: the ECO stage on the routed top (resizing and repair against the
+  extracted wires, as on the tile), a smaller useful-skew bound, and the
+  candidate count paths (see runs/top_signoff.rst).
 
 RTL freeze: the RTL of both levels is frozen as of this commit. A later RTL
 change needs a reason from a report, a review finding or a failing test.
