@@ -28,5 +28,7 @@ signoff: signoff-tile signoff-top
 	HANDOFF_TILE_V=$(TILE_RESULTS)/6_final.v HANDOFF_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
 	sta -exit scripts/handoff_table.tcl
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(TOP_FINAL) SCAN_TILE_ODB=$(TILE_FINAL)
+	$(MAKE) --no-print-directory scan-paths PROVE_ODB=$(TILE_FINAL)
+	$(MAKE) --no-print-directory scan-paths PROVE_ODB=$(TOP_FINAL)
 	$(MAKE) --no-print-directory xprop
 	python3 scripts/check_targets.py

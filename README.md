@@ -60,23 +60,25 @@ around sixteen tiles of 46.656 x 173.340 um.
 Each figure names the run that gave it. Routed tile figures are from the
 whole `signoff run signoff/pse_tile.toml` on tile run 7 (SS, 0.63 V, 100 C
 for setup, FF for hold, extracted parasitics, propagated clocks, 5% derates).
-Top figures are the flow's own after the clock tree, with placement
-parasitics.
+Routed top figures are from the whole `signoff run signoff/pse_top.toml`
+on top run 6, placed figures the flow's own with placement parasitics.
 
 | Target                                  | Specification        | Measured                          | Run                          |
 |-----------------------------------------|----------------------|-----------------------------------|------------------------------|
 | Core clock, tile (routed)               | 943 ps, setup met    | setup slack +13.0 ps, hold +9.6 ps | runs/tile_route.rst, sign-off of run 7 |
-| Core clock, top (placed, run 4)         | 943 ps, setup met    | WNS -47.6 ps on functional paths  | runs/top_route.rst           |
-| Core clock, top (clock tree, run 2)     | 943 ps, setup met    | WNS -220.7 ps, TNS -4,020 ps, hold -67.2 ps | runs/top_route.rst |
+| Core clock, top (placed)               | 943 ps, WNS at least -47 ps | -21.2 ps (run 5), -51.7 ps (run 6, the same flow with the grid's halo) | runs/top_route.rst |
+| Core clock, top (routed)                | 943 ps, setup met    | setup -62.4 ps (18 endpoints), hold -18.9 ps (4 endpoints); open | whole sign-off of top run 6, runs/top_signoff.rst |
 | Token rate, sustained workload          | at least 99 per 100 cycles | 100                         | bench `+test=workload`       |
 | Latency, acceptance to first token      | at most 16 cycles    | 16 (12 into an empty pipeline)    | every bench run              |
 | Cells per tile                          | about 28,000         | 37,546 synthesized, 38,754 routed | sign-off of tile run 7       |
-| Cells in the top (first synthesis)      | about 17,000         | 12,541 (17,399 placed)            | runs/top_synth.rst           |
-| Tile utilization                        | 62%                  | 61.8% with 4,278 scan flip-flops  | scripts/check_floorplan_top.tcl on top run 2's placement |
-| SLVT share                              | at most 25%          | 0% in the tile; the top's repairs may swap to SLVT | tile run 7 |
+| Static IR drop per rail, top            | 1.5% of the 2%       | 0.69% VDD, 0.91% VSS at the 54 um bump pattern | `signoff run --only ir` on top run 6 |
+| Static IR drop, both levels             | 2%                   | 1.16% VDD, 1.23% VSS              | scripts/check_targets.py     |
+| Top DRC, LVS, routing                   | clean                | LVS and routing pass; DRC fails M6.W.2 (567) and V6.S.1-2-3 (38,481) in the grid's M5-to-M8 stacks; open | whole sign-off of top run 6 |
+| Tile utilization                        | 62%                  | 61.8% with 4,278 scan flip-flops  | scripts/check_floorplan_top.tcl on top run 6's final database |
+| SLVT share                              | at most 25%          | tile 0%, top 2.1%                 | scripts/check_targets.py on tile run 7 and top run 6 |
 | Plain channels                          | at most 10 um        | 4.32 um (feed channel 16.4 um)    | runs/top_floorplan.rst       |
 | Static IR drop per rail, tile           | 0.5% of the 2%       | 0.46% (worst rail)                | sign-off of tile run 7       |
-| Static IR drop per rail, top            | 1.5% of the 2%       | not run (no routed top)           | not run                      |
+| Cells in the top                        | about 17,000         | 12,569 synthesized, 22,131 routed, of them 1,037 delay cells and 2,149 hold buffers from the tree stage | sign-off of top run 6, build/pse_top/final_cells.txt |
 | Tile DRC, LVS, routing, clocks          | clean                | pass                              | sign-off of tile run 7       |
 | Mutants caught                          | 85% of 30, 70% of 20 | tile 100% and 100% with its own bench (96.7% and 95% with the top's), top 96.7% and 100% | sign-off of tile run 7, runs/index.rst |
 | Line and branch coverage                | 90%                  | tile 100% and 100%, top 99.4% and 99.3% | `make coverage`        |
@@ -90,8 +92,9 @@ The test command is
 which installs its Debian packages and runs `make ci`: the testbench, line
 and branch coverage and the mutants at both levels through the sign-off
 tool, the four-state reset simulation in Icarus, the tile's flow through
-detailed placement with its floorplan check and a scan shift simulation of
-both tile chains, the tile's abstract views, the top's synthesis, and
+detailed placement with its floorplan check, a scan shift simulation of
+both tile chains and the proof that shift paths are no functional paths
+(also run on a bad scan cell, which it must reject), the tile's abstract views, the top's synthesis, and
 `signoff run --early` at both levels (the tile on its placed database, the
 top on its synthesized netlist). It takes about 50 minutes on 15 cores.
 
@@ -102,7 +105,8 @@ Other targets:
 | `make bench`        | testbench at both levels                                   |
 | `make coverage`     | line and branch coverage at both levels                    |
 | `make tile-place`   | tile from RTL through detailed placement                   |
-| `make tile-final`   | tile through clock tree, routing, fill and GDS             |
+| `make tile-final`   | tile through clock tree, routing, the timing ECO, fill and GDS |
+| `make tile-eco`     | timing ECO on the routed tile (reads 5_3_fillcell.odb, writes 5_route.odb) |
 | `make tile-check`   | floorplan and scan check of the placed tile                |
 | `make tile-views`   | LEF and Liberty (slow, typical, fast) of the tile, one corner a session |
 | `make top-place`    | top from RTL through detailed placement                    |
@@ -110,9 +114,10 @@ Other targets:
 | `make top-check`    | floorplan check of the placed top                          |
 | `make top-handoff`  | hand-off table of the three path groups                    |
 | `make scan-shift`   | scan shift simulation of every chain (`SCAN_ODB`, `SCAN_TILE_ODB`) |
+| `make scan-paths`   | proof that SI and tile `scan_in` pins are never captured with scan_en at 0 (`PROVE_ODB`) |
 | `make xprop`        | four-state reset simulation in Icarus                      |
 | `make signoff`      | both levels to GDS, `signoff run` at each level and the project's own checks |
-| `make pictures`     | layout pictures of the placed levels into runs/            |
+| `make pictures`     | layout pictures of the placed levels and the routed top into runs/ |
 
 `make signoff` is not run in CI. Its own checks are the floorplan checks,
 flat timing of the routed top in `sta` with the hand-off table, the scan
