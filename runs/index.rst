@@ -77,6 +77,10 @@ whole, tile run 6                            pse_tile    FAIL: slack (-9.3 ps, o
 whole, tile run 7c (ECO, patches dropped)    pse_tile    FAIL: routing (8,779 markers), lvs
                                                          (gds/wires); slack passed; stopped
 whole, tile run 7                            pse_tile    SIGNOFF PASS, 26 checks; recorded
+whole, top run 6                             pse_top     FAIL: structure, crossings, grid, ir,
+                                                         drc, slack, clocks, electrical, record
+``--only``, three runs, top run 6            pse_top     PASS: structure and crossings, grid, ir;
+                                                         after the configuration's additions
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

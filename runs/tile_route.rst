@@ -144,22 +144,21 @@ Attempt     What happened                               Change
 ==========  ==========================================  ====================================================
 7a          detailed routing kept the other wires and   every signal wire is destroyed and the nets are
             had global routes for the 274 changed nets  routed again from a new global route of all nets
-            only; its first pass reached 773,435
+            only; its first pass reached 773,631
             violations at 80% (the route stage's first
             pass: 8,436); stopped
-7b          the resizer crashed in an unbuffer move      the resizer works inside an incremental global
-            (``makeBufferedNetGroute``) with placement   route session, as in 7a
-            parasitics and no global route
-7c          routed with 0 violations; sign-off's         the database is written before the final
-            routing check then found 8,779 spacing and   extraction
-            minimum-area violations, since the final
-            extraction had dropped the router's patches
-            before the database was written
+7b          the resizer crashed in an unbuffer          the resizer works inside an incremental global
+            move (``makeBufferedNetGroute``) with       route session, as in 7a
+            placement parasitics and no global route
+7c          routed with 0 violations; sign-off's        the database is written before the final
+            routing check then found 8,779 spacing      extraction
+            and minimum-area violations, since the
+            final extraction had dropped the router's
+            patches before the database was written
 ==========  ==========================================  ====================================================
 
 Run 7 (attempt 7d) routed with 0 violations after 5 iterations (37 minutes
-on 6 threads) and read,
-extracted, setup +13.0 ps and hold +9.0 ps.
+on 6 threads) and read, extracted, setup +13.0 ps and hold +9.0 ps.
 
 The whole sign-off run on tile run 7 (``signoff run signoff/pse_tile.toml
 -j 6 --record``) ended ``SIGNOFF PASS pse_tile: 26 passed``, and
