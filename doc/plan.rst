@@ -382,6 +382,9 @@ on the same M8 pattern. Stacked vias through M7 join each M6 strap to the M8
 strap of its net. P is one variable of the floorplan scripts, and the heights
 are snapped to it.
 
+The top's core grid keeps 1 um from the tiles' edges above and below, so
+that its M5 straps end short of the tiles' M5 pins on the spine edge.
+
 The specification's static IR-drop limit of 2% per rail is divided between
 the levels, whose drops add, as 0.5% in the tile and 1.5% in the top. The
 top's power sources are placed on the M9 straps at the SoC's bump pattern.
@@ -417,6 +420,17 @@ delay left, and the first tile tree missed setup at the datapath gate by
 105 ps and at the word gates by 71 ps for that reason. A table write
 therefore takes effect one cycle after it reaches the tile, which no access
 can observe, since table writes are refused while the core is busy.
+
+As built (top runs 5 and 6), the tree reaches the tiles' clock pins at about
+290 ps and the top's registers at about 700 ps, balanced to the tiles' flops
+behind their 320 ps clock tree path. Port budgets count from a register near
+the mean arrival, and the timer gives such a path no reconvergence credit,
+so the 5% derates cost each port path about 70 ps in setup and in hold.
+After the tree, the flow moves early port registers to within 20 ps of the
+mean with buffers on their clock pins, moves registers that capture failing
+candidate inputs later for useful skew, and puts a delay cell at each
+candidate input register that misses hold, so that the hold delay stands in
+the register's fence and not beside the west edge (flow/top/port_align.tcl).
 
 9. Scan
 =======
