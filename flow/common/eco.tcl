@@ -153,10 +153,10 @@ global_route -end_incremental
 
 # The repair has already destroyed the wires of the nets that it changed.
 # A detailed route that kept the other wires, with global routes for the
-# changed nets only, ended its first pass with 773,000 violations on the
-# tile, where the route stage's first pass had 8,400. So every signal wire
-# goes, and the nets are routed again from a global route of all of them,
-# as in the route stage.
+# changed nets only, reached 773,631 violations at 80% of its first pass on
+# the tile and was stopped; the route stage's first pass ended at 8,436.
+# So every signal wire goes, and the nets are routed again from a global
+# route of all of them, as in the route stage.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
