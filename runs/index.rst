@@ -81,6 +81,8 @@ whole, top run 6                             pse_top     FAIL: structure, crossi
                                                          drc, slack, clocks, electrical, record
 ``--only``, three runs, top run 6            pse_top     PASS: structure and crossings, grid, ir;
                                                          after the configuration's additions
+whole, top run 6, second                     pse_top     SIGNOFF OPEN, 25 passed; open: drc,
+                                                         slack, clocks, electrical; recorded
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

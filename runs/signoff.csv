@@ -17,3 +17,22 @@ pse_tile,setup_slack_ns,0.013031
 pse_tile,synth_cells,37546
 pse_tile,timed_endpoints,17328
 pse_tile,wire_length_um,153851
+pse_top,bench_k1_accept_pct,100
+pse_top,bench_latency_cycles,16
+pse_top,bench_spent_accept_pct,100
+pse_top,bench_token_rate_pct,100
+pse_top,bench_workload_end_ns,43315
+pse_top,bench_workload_start_ns,38944
+pse_top,cell_area_um2,3303.35
+pse_top,core_area_um2,172890
+pse_top,die_area_um2,175142
+pse_top,excepted_endpoints,4804
+pse_top,exceptions,21
+pse_top,hold_slack_ns,-0.018854
+pse_top,max_delays_ns,5.636
+pse_top,period_ns,0.943
+pse_top,power_mw,46.1692
+pse_top,setup_slack_ns,-0.062404
+pse_top,synth_cells,12569
+pse_top,timed_endpoints,18600
+pse_top,wire_length_um,562479

@@ -37,18 +37,21 @@ RTL is frozen (see below).
   repaired run 6's setup miss of 9.3 ps (runs/tile_route.rst).
 - `pse_top` is routed to GDS from committed scripts (top run 6: 0 routing
   violations, 0 global routing overflow) and was judged by a whole
-  `signoff run signoff/pse_top.toml`. It is not signed off: the misses that
-  remain stand in signoff/pending with their figures and causes, and are
-  summarized in runs/top_signoff.rst. In short: setup misses of up to 62 ps
+  `signoff run signoff/pse_top.toml`, which ended `SIGNOFF OPEN pse_top: 25
+  passed; open: drc, slack, clocks, electrical` and is recorded in
+  runs/signoff.csv. It is not signed off: the misses stand in
+  signoff/pending with their figures and causes, and are summarized in
+  runs/top_signoff.rst. In short: setup misses of up to 62 ps
   on the configuration crossing's read path (a weak buffer driving 22 loads
   across the die) and up to 48 ps on the candidate count paths, which the
   5% derates on a 700 ps clock tree cost about 70 ps; hold misses of up to
   19 ps on `cand_sow`; 29 pins over the slew limit; and `cand_ready`'s
   register, moved late for useful skew, 68 ps after the mean clock arrival
-  against 47 ps.
-- Next: the ECO stage on the routed top (resizing and repair against the
-  extracted wires, as on the tile), a smaller useful-skew bound, and the
-  candidate count paths (see runs/top_signoff.rst).
+  against 47 ps; and two DRC rules broken in the top grid's M5-to-M8 via
+  stacks (M6.W.2, 567 markers; V6.S.1-2-3, 38,481 markers).
+- Next: the grid's via stacks, a smaller useful-skew bound, the ECO stage
+  on the routed top (resizing and repair against the extracted wires, as on
+  the tile) and the candidate count paths (see runs/top_signoff.rst).
 
 RTL freeze: the RTL of both levels is frozen as of this commit. A later RTL
 change needs a reason from a report, a review finding or a failing test.
