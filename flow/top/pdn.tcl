@@ -52,7 +52,12 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch \
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# The stacks from the M5 straps to the M8 straps take the V6 cut pitch of
+# the tile grid (V6.S.1-2-3: 45 nm between cuts; the default array of top
+# run 6 stood 34 nm apart) and at most seven rows of cuts, which keeps each
+# stack's M6 landing under the 640 nm that M6.W.2 allows a horizontal M6
+# shape across (run 6's landings took the M8 strap's 1.6 um).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================

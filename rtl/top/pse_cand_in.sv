@@ -31,7 +31,7 @@ module pse_cand_in (
   logic [7:0] port_pass;
   logic [4:0] first_at_least;
   logic [4:0] second_at_least;
-  logic [3:0] port_pass_count;
+  logic [7:0] c0_at_least;
   logic       c0_clk;
 
   // Bit a is set when at least a of the four pass bits are set
@@ -76,13 +76,6 @@ module pse_cand_in (
     end
   end
 
-  // Thermometer to binary
-  assign port_pass_count[3] = port_at_least[7];
-  assign port_pass_count[2] = port_at_least[3] && !port_at_least[7];
-  assign port_pass_count[1] = (port_at_least[1] && !port_at_least[3]) || (port_at_least[5] && !port_at_least[7]);
-  assign port_pass_count[0] = (port_at_least[0] && !port_at_least[1]) || (port_at_least[2] && !port_at_least[3])
-                            || (port_at_least[4] && !port_at_least[5]) || (port_at_least[6] && !port_at_least[7]);
-
   assign accept = cand_valid && cand_ready;
 
   // ---------------------------------------------------------------------------
@@ -111,7 +104,21 @@ module pse_cand_in (
     c0_sow        <= cand_sow;
     c0_eow        <= cand_eow;
     c0_pass       <= port_pass;
-    c0_pass_count <= port_pass_count;
+    c0_at_least   <= port_at_least;
   end
+
+  // ---------------------------------------------------------------------------
+  // Pass count of the beat in C0
+  // ---------------------------------------------------------------------------
+
+  // The thermometer code is registered and converted after C0: the
+  // conversion's two gate levels sat on the port path, whose budget loses
+  // about 70 ps to the derates (top run 6, cand_count to the count register
+  // at -48 ps).
+  assign c0_pass_count[3] = c0_at_least[7];
+  assign c0_pass_count[2] = c0_at_least[3] && !c0_at_least[7];
+  assign c0_pass_count[1] = (c0_at_least[1] && !c0_at_least[3]) || (c0_at_least[5] && !c0_at_least[7]);
+  assign c0_pass_count[0] = (c0_at_least[0] && !c0_at_least[1]) || (c0_at_least[2] && !c0_at_least[3])
+                          || (c0_at_least[4] && !c0_at_least[5]) || (c0_at_least[6] && !c0_at_least[7]);
 
 endmodule

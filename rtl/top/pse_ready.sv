@@ -33,7 +33,6 @@ module pse_ready (
   logic [7:0]  room_select;
   logic        budget_fits;
   logic        queue_fits;
-  logic        pass_fits;
   logic        latency_alone;
   logic        size_fits;
   logic        credit_one;
@@ -48,6 +47,8 @@ module pse_ready (
   logic        stage_with_port;
   logic        ready_alone;
   logic        ready_with_port;
+  (* keep *) logic       ready_early;
+  (* keep *) logic [7:0] fit_select;
   logic        ready_next;
 
   // ---------------------------------------------------------------------------
@@ -84,9 +85,8 @@ module pse_ready (
 
   // max(1, min(pass, bound)) <= room reduces to pass <= room or
   // bound <= room, so only the pass bits and cand_sow arrive late. The room
-  // is early and selects its pass bit through a one-hot AND-OR.
+  // is early and selects its pass bit (see the ready register).
   assign room_select = 8'b1 << room;
-  assign pass_fits   = !(|(port_at_least & room_select));
   assign size_fits   = cand_sow ? budget_fits : queue_fits;
 
   // ---------------------------------------------------------------------------
@@ -114,10 +114,16 @@ module pse_ready (
   assign ready_alone     = enable_next && latency_alone && stage_alone;
   assign ready_with_port = enable_next && (wait_c0 <= 5'd6) && stage_with_port;
 
-  // pass_fits is the last input to settle, so it enters the final gate
-  assign ready_next = (!accept && ready_alone)
-                      || (accept && ready_with_port && size_fits)
-                      || (accept && ready_with_port && pass_fits);
+  // The pass bits settle last, so the rest is gathered ahead of them: the
+  // terms that do not read them, and the room's one-hot select qualified by
+  // the accept. A beat's pass count fits the room when the thermometer bit
+  // that the room selects is clear. Both are kept nets, which stops
+  // synthesis from merging the room's adders into the cone of the pass bits,
+  // where they put seven gate levels behind the last pass bit (top run 6,
+  // cand_count to cand_ready at -25 ps).
+  assign ready_early = (!accept && ready_alone) || (accept && ready_with_port && size_fits);
+  assign fit_select  = (accept && ready_with_port) ? room_select : 8'b0;
+  assign ready_next  = ready_early || (|(fit_select & ~port_at_least));
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
