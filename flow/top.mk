@@ -20,7 +20,7 @@ TOP_TILE_ODB  = build/pse_tile/results/base/2_floorplan.odb
 
 top_orfs = $(call orfs,top,$(TOP_NAME),$(1))
 
-.PHONY: top-blackbox top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check top-early top-handoff
+.PHONY: top-blackbox top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check top-early top-handoff
 
 top-%: ORFS_CORES = 8
 
@@ -61,9 +61,24 @@ top-grt:
 top-route:
 	$(call top_orfs,route)
 
+# Timing and slew ECO on the routed top (flow/common/eco.tcl), as at the
+# tile: reads 5_3_fillcell.odb, writes 5_route.odb, and runs again only
+# when its input's content changes
+TOP_ECO_IN  = $(TOP_RESULTS)/5_3_fillcell.odb
+TOP_ECO_SUM = $(TOP_RESULTS)/5_4_eco.input.sha1
+
+top-eco:
+	rm -f $(TOP_ECO_SUM)
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb ECO_DESIGN_MARGIN=10)
+	grep -q 'ECO after routing' $(TOP_BUILD)/logs/base/5_4_eco.log
+	sha1sum < $(TOP_ECO_IN) > $(TOP_ECO_SUM)
+
 # The supply feed points that the power grid hook wrote go to the sign-off
 # configuration (a generated file, committed)
 top-final:
+	$(call top_orfs,route)
+	sha1sum < $(TOP_ECO_IN) | cmp -s - $(TOP_ECO_SUM) || $(MAKE) --no-print-directory top-eco
 	$(call top_orfs,finish)
 	cp $(TOP_RESULTS)/power_sources.toml signoff/pse_top.power.toml
 	CELLS_ODB=$(TOP_FINAL) openroad -exit -no_splash -log $(TOP_BUILD)/final_cells.txt \

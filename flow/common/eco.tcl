@@ -98,6 +98,12 @@ global_route -start_incremental
 # keeps the flow's margins
 estimate_parasitics -global_routing
 eco_read_spef $spef
+# Slew and capacitance first where the level asks for it (the top's long
+# nets between placement buffers outgrew the global route's estimate),
+# with margins in percent
+if {[env_var_exists_and_non_empty ECO_DESIGN_MARGIN]} {
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
 
