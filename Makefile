@@ -103,12 +103,19 @@ scan-paths:
 	openroad -exit -no_splash scripts/scan_paths/prove.tcl | tee build/scan_paths.log
 	grep -q '^PROVE PASS' build/scan_paths.log
 
-# The proof must fail on a scan cell whose next state reads SI with SE at 0
+# The proof must fail on a scan cell whose next state reads SI with SE at 0,
+# and on a functional output taken for a scan output: a register in the
+# middle of a chain drives res_data[0] of the tile and cand_ready of the top
+PROVE_BAD_OUT = $(if $(findstring pse_top,$(PROVE_ODB)),cand_ready,res_data\[0\])
 scan-paths-bad:
 	PROVE_ODB=$(PROVE_ODB) PROVE_LIBS="$(PROVE_LIBS) tests/cases/scan_paths/bad_scan_cells.lib" \
 	openroad -exit -no_splash scripts/scan_paths/prove.tcl > build/scan_paths_bad.log || true
 	cat build/scan_paths_bad.log
 	grep -q '^PROVE FAIL: SDFHx1_ASAP7_75t_L: next state depends on SI' build/scan_paths_bad.log
+	PROVE_ODB=$(PROVE_ODB) PROVE_LIBS="$(PROVE_LIBS)" PROVE_SCAN_OUT='$(PROVE_BAD_OUT)' \
+	openroad -exit -no_splash scripts/scan_paths/prove.tcl > build/scan_paths_bad_out.log || true
+	cat build/scan_paths_bad_out.log
+	grep -q '^PROVE FAIL: .*not the end of a chain' build/scan_paths_bad_out.log
 
 scan-shift:
 	python3 scripts/scan_shift/scan_shift.py $(SCAN_ODB) $(SCAN_TILE_ODB)

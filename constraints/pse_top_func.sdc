@@ -126,7 +126,7 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[3]}]
 # which selects D while scan_en is 0, so no shift path is a functional path.
 # The Liberty views still give SI an unconditional setup and hold check, and
 # the tile's view gives scan_in one without its scan enable.
-# scripts/scan_paths/prove.py shows it from the cells' next-state functions
+# scripts/scan_paths/prove.tcl shows it from the cells' next-state functions
 # and the tile's netlist. Shift mode times these paths at its own period.
 # SI pins exist from scan replacement on; before it the list is empty.
 set shift_pins [concat [get_pins -quiet */SI] [get_pins {u_tile[*]/scan_in[*]}]]
@@ -137,6 +137,20 @@ if {$sdc_use eq "flow"} {
     # Functional mode: scan_en is held at 0, so SI and scan_in are never captured
     set_false_path -to $shift_pins
 }
+
+# ----------------------------------------------------------------------------
+# Scan outputs in functional mode
+# ----------------------------------------------------------------------------
+
+# Each scan_out port carries the last flip-flop of a chain, or a tile's
+# scan_out, through buffers only; the tester reads it in shift mode, at the
+# shift clock's period, and in functional mode it carries nothing that the
+# interface specification defines. Its setup paths are false here; shift
+# mode times them, and the ports keep their hold check. Tile 0's chain runs
+# about 350 um from the tile's spine edge to the feed channel and read
+# -477 ps at the core period in top run 7's placement. The fourth fact of
+# scripts/scan_paths/prove.tcl shows that the ports carry nothing else.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # ============================================================================
 # Crossings between clk_fab and clk_core

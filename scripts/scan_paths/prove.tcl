@@ -16,10 +16,20 @@
 #      pins of scan flip-flops or the scan_in pin of a hardened block, whose
 #      own proof covers what lies behind it.
 #
+# The functional SDC of the top also declares the setup paths to the scan_out
+# ports false: the ports carry the chains' last bits, which a tester reads
+# in shift mode only. The fourth fact is that they carry nothing else:
+#
+#   4. Every scan_out port is driven, through buffers and inverters only,
+#      by the output of a scan flip-flop that ends a chain (its output
+#      reaches no SI pin and no block's scan_in pin) or by a hardened
+#      block's scan_out pin.
+#
 # Environment:
 #   PROVE_ODB   database to read
 #   PROVE_LIBS  Liberty files that hold the scan flip-flops' functions
 #   PROVE_SCAN_EN  name of the scan enable port (default scan_en)
+#   PROVE_SCAN_OUT pattern of the scan output ports (default scan_out*)
 #
 # It prints PROVE PASS or stops with PROVE FAIL and the first reason.
 
@@ -241,5 +251,59 @@ foreach bterm [$block getBTerms] {
 }
 if {$ports == 0} { fail "the design has no scan_in port" }
 puts "3. $ports scan_in ports reach $sinks_total pins, each an SI pin or a hardened block's scan_in"
+
+# ----------------------------------------------------------------------------
+# 4. scan_out ports carry only the ends of chains
+# ----------------------------------------------------------------------------
+
+set scan_out_pattern [expr {[info exists ::env(PROVE_SCAN_OUT)] ? $::env(PROVE_SCAN_OUT) : "scan_out*"}]
+
+# The one output pin that drives a net, or NULL
+proc net_driver {net} {
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $drivers] != 1} { return "NULL" }
+    return [lindex $drivers 0]
+}
+
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {![string match $scan_out_pattern [$bterm getName]]} continue
+    if {[$bterm getIoType] ne "OUTPUT"} { fail "[$bterm getName] is no output" }
+    incr ports
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { fail "[$bterm getName] is unconnected" }
+    # Back through buffers and inverters to the first other driver
+    set steps 0
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { fail "[$bterm getName]: net [$net getName] has no single driving pin" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $buffer_masters $master] && ![dict exists $inverter_masters $master]} break
+        set input [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set net [[lindex $input 0] getNet]
+        if {$net eq "NULL"} { fail "[$bterm getName]: [$inst getName] has no input net" }
+        if {[incr steps] > 1000} { fail "[$bterm getName]: buffer chain does not end" }
+    }
+    set pin [[$driver getMTerm] getName]
+    if {[[$inst getMaster] isBlock]} {
+        if {![string match "scan_out*" $pin]} { fail "[$bterm getName] is driven by [$inst getName]/$pin of a block" }
+        continue
+    }
+    if {![dict exists $scan_masters $master]} {
+        fail "[$bterm getName] is driven by [$inst getName]/$pin ($master), no scan flip-flop"
+    }
+    foreach sink [reach [$driver getNet] 0 $buffer_masters $inverter_masters] {
+        set iterm [lindex $sink 0]
+        set sink_pin [[$iterm getMTerm] getName]
+        set sink_master [[$iterm getInst] getMaster]
+        if {($sink_pin eq "SI" && [dict exists $scan_masters [$sink_master getName]])
+            || ([$sink_master isBlock] && [string match "scan_in*" $sink_pin])} {
+            fail "[$bterm getName] is driven by [$inst getName], which shifts on into [[$iterm getInst] getName]/$sink_pin: not the end of a chain"
+        }
+    }
+}
+if {$ports == 0} { fail "the design has no port matching $scan_out_pattern" }
+puts "4. $ports ports matching $scan_out_pattern: each carries a chain's last flip-flop or a block's scan_out"
 
 puts "PROVE PASS"
