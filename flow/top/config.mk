@@ -131,7 +131,11 @@ export POST_CTS_TCL           = $(PSE_ROOT)/flow/common/cts_post.tcl
 # delay buffers on their clock pins, to within this many ps
 export PSE_PORT_ALIGN_TCL     = $(PSE_ROOT)/flow/top/port_align.tcl
 export PORT_ALIGN_PS          = 20
-export PORT_LATE_PS           = 40
+# Useful skew at the candidate port is off: top run 6's bound of 40 ps,
+# judged on placement parasitics, ended at 68 ps after routing, over the
+# port-skew limit of 47 ps, and cost hold at cand_ready. At 20 ps (run 7,
+# variant b) it moved cand_ready by one buffer and 16 ps.
+export PORT_LATE_PS           = 0
 export PORT_HOLD_CELL         = HB4xp67_ASAP7_75t_R
 
 # Port budgets count from a register near the mean arrival, whose clock
