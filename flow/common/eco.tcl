@@ -53,6 +53,10 @@ proc eco_report {title} {
 }
 
 eco_extract $spef
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read: again, now with the extracted wires,
+# as sign-off reads it
+read_sdc $::env(PSE_SDC)
 eco_report "before repair (extracted)"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
