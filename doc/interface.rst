@@ -62,7 +62,11 @@ Port                Dir   Width  Clock     Function
 ==================  ====  =====  ========  ==============================================
 
 In functional mode ``scan_en`` and ``test_mode`` are 0. Before scan
-insertion ``scan_out`` is driven low and ``scan_in`` is not read. Chains 0
+insertion ``scan_out`` is driven low and ``scan_in`` is not read. After it,
+each ``scan_out`` carries the last flip-flop of its chain, through buffers
+only; a tester reads it in shift mode, and in functional mode it carries no
+value of this specification, so the functional constraints leave its setup
+untimed and keep its hold check. Chains 0
 to 3 are the top's own, and chains 4 + 2t and 5 + 2t belong to tile t.
 
 1.2 Patch layout

@@ -383,7 +383,12 @@ strap of its net. P is one variable of the floorplan scripts, and the heights
 are snapped to it.
 
 The top's core grid keeps 1 um from the tiles' edges above and below, so
-that its M5 straps end short of the tiles' M5 pins on the spine edge.
+that its M5 straps end short of the tiles' M5 pins on the spine edge. Its
+stacked vias from the M5 straps to the M8 straps place their cuts 78 nm
+apart, as the tile's M6-to-M7 vias do, for the 45 nm spacing between V6
+cuts, and hold at most seven rows of cuts, which keeps each M6 landing
+under the 640 nm that a horizontal M6 shape may measure across (top run 6
+broke both rules there).
 
 The specification's static IR-drop limit of 2% per rail is divided between
 the levels, whose drops add, as 0.5% in the tile and 1.5% in the top. The
@@ -421,16 +426,22 @@ delay left, and the first tile tree missed setup at the datapath gate by
 therefore takes effect one cycle after it reaches the tile, which no access
 can observe, since table writes are refused while the core is busy.
 
-As built (top runs 5 and 6), the tree reaches the tiles' clock pins at about
+As built (top runs 5 to 7), the tree reaches the tiles' clock pins at about
 290 ps and the top's registers at about 700 ps, balanced to the tiles' flops
-behind their 320 ps clock tree path. Port budgets count from a register near
-the mean arrival, and the timer gives such a path no reconvergence credit,
-so the 5% derates cost each port path about 70 ps in setup and in hold.
-After the tree, the flow moves early port registers to within 20 ps of the
-mean with buffers on their clock pins, moves registers that capture failing
-candidate inputs later for useful skew, and puts a delay cell at each
-candidate input register that misses hold, so that the hold delay stands in
-the register's fence and not beside the west edge (flow/top/port_align.tcl).
+behind their 320 ps clock tree path. Port budgets count from the mean
+arrival. Given as a reference register near the mean, as in the flow, the
+timer derates that register's own clock path too and gives the port path no
+reconvergence credit, so the 5% derates cost each port path about 110 ps.
+Sign-off sessions, one corner each, give the clk_core ports the mean as a
+number instead, which leaves the derate on the capturing register's path
+alone (the functional SDC). After the tree, the flow moves early port
+registers to within 20 ps of the mean with buffers on their clock pins and
+puts a delay cell at each candidate input register that misses hold, so
+that the hold delay stands in the register's fence and not beside the west
+edge (flow/top/port_align.tcl). Useful skew for the candidate count's paths
+comes in the ECO stage on the routed top, on extracted wires: one buffer on
+the clock pin of the ready register and of each C0 thermometer register,
+which keeps them within the port-skew bound of 47 ps.
 
 9. Scan
 =======

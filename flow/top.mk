@@ -67,10 +67,22 @@ top-route:
 TOP_ECO_IN  = $(TOP_RESULTS)/5_3_fillcell.odb
 TOP_ECO_SUM = $(TOP_RESULTS)/5_4_eco.input.sha1
 
+# The ready and C0 thermometer registers take useful skew on the extracted
+# wires: one buffer of about 17 ps while a register stands within 20 ps of
+# the mean, which keeps it under the port-skew bound of 5% of the period
+# (47 ps), and while the paths that it starts keep 35 ps. cand_count to
+# cand_ready and to the C0 pass thermometer are the longest port paths
+# (top run 7; the ready register stood 16.4 ps after the mean and the
+# thermometer's paths out had 35.5 to 46.2 ps).
+TOP_ECO_LATE_PINS = u_ready.cand_ready*/CLK u_cand_in.c0_at_least*/CLK
+TOP_ECO_LATE_PS   = 40
+TOP_ECO_LATE_KEEP = 35
+
 top-eco:
 	rm -f $(TOP_ECO_SUM)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb ECO_DESIGN_MARGIN=10)
+	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb ECO_DESIGN_MARGIN=10 \
+	    ECO_LATE_PINS='$(TOP_ECO_LATE_PINS)' ECO_LATE_PS=$(TOP_ECO_LATE_PS) ECO_LATE_KEEP_PS=$(TOP_ECO_LATE_KEEP))
 	grep -q 'ECO after routing' $(TOP_BUILD)/logs/base/5_4_eco.log
 	sha1sum < $(TOP_ECO_IN) > $(TOP_ECO_SUM)
 
