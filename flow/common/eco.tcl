@@ -108,6 +108,48 @@ eco_read_spef $spef
 if {[env_var_exists_and_non_empty ECO_DESIGN_MARGIN]} {
     repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
 }
+# Useful skew where the level asks for it: each register whose clock pin
+# matches ECO_LATE_PINS moves later, one buffer at its clock pin a round,
+# while it stays ECO_LATE_PS after the mean arrival of its clock's registers
+# at the slow corner, less a buffer's delay, and every path that it starts
+# keeps ECO_LATE_KEEP_PS of setup slack. Timed on the extracted wires, so
+# the port-skew bound holds as sign-off measures it.
+if {[env_var_exists_and_non_empty ECO_LATE_PINS]} {
+    set late_limit $::env(ECO_LATE_PS)
+    set late_keep  [expr {[env_var_exists_and_non_empty ECO_LATE_KEEP_PS] ? $::env(ECO_LATE_KEEP_PS) : 60.0}]
+    set late_count 0
+    for {set round 0} {$round < 4} {incr round} {
+        lassign [::clock_arrival::measure clk_core] name pins means
+        set mean [dict get $means slow]
+        set moved 0
+        dict for {pin corners} $pins {
+            set label [sta::get_full_name $pin]
+            set match 0
+            foreach pattern $::env(ECO_LATE_PINS) { if {[string match $pattern $label]} { set match 1 } }
+            if {!$match} continue
+            set offset [sta::time_sta_ui [expr {[dict get $corners slow] - $mean}]]
+            set out [find_timing_paths -from [get_pins $label] -path_delay max -group_path_count 1]
+            set out_slack [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e9}]
+            utl::report [format "ECO useful skew, round %d: %s at %.1f ps from the mean, launched paths %.1f ps" $round $label $offset $out_slack]
+            if {$offset > $late_limit - 20.0 || $out_slack < $late_keep} continue
+            set sink [sta::sta_to_db_inst [get_cells -of_objects [get_pins $label]]]
+            set buffer "eco_late_[incr late_count]"
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $label] \
+                -buffer_name $buffer -net_name ${buffer}_net
+            set cell [$block findInst $buffer]
+            if {$cell ne "NULL"} {
+                $cell setLocation {*}[$sink getLocation]
+                $cell setPlacementStatus PLACED
+            }
+            incr moved
+        }
+        if {!$moved} break
+        estimate_parasitics -global_routing
+        eco_read_spef $spef
+    }
+    utl::report "ECO useful skew: $late_count buffers"
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
 
