@@ -43,6 +43,9 @@ top_route (5c)       global routing      -59.2       --          +7.8        915
 top_route (5f)       detailed routing    -78.8       -243.7      +8.5        0         ~140   stopped
 top_route (6)        detailed placement  -51.7       -81.7       --          --        --
 top_route (6)        GDS                 -62.4       -553        -18.9       0         0      132,701 (tiles in)
+top_route (7)        detailed placement  -20.3       --          --          --        --
+top_route (7)        clock tree          -117.4      -196.2      +7.1        --        --
+top_route (7)        routed, after ECO   -86.5       -161.7      +0.8        0         0      132,807 (flow's)
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from

@@ -247,3 +247,49 @@ Global routing setup WNS (ps)          -78.8        -105.8
 
 The failing endpoints are the same in both runs: the C0 pass count
 registers and ``cand_ready``, from ``cand_count``.
+
+8. Run 7
+========
+
+Run 7 changed the C0 stage and the ready rule (the pass thermometer is
+registered at C0 and converted after it, and cand_ready gathers its early
+terms in kept nets ahead of the pass bits), the core grid's M5-to-M8 stacks
+(V6 cuts 78 nm apart, at most seven rows, probed on the floorplan database:
+0.5 um M6 landings), and the functional SDC (scan_out setup false, with the
+fourth fact of scripts/scan_paths/prove.tcl). Useful skew at the tree stage
+was off; an ECO stage with useful skew on extracted wires followed routing.
+Slack in this table is the flow's, with the reference-register port form.
+
+=====================================  ===========
+Figure                                 Run 7
+=====================================  ===========
+Placed WNS, scan_out false (ps)        -20.3 (cand_ready)
+Placed WNS as the stage ran (ps)       -476.7 (scan_out[4], before the
+                                       exception)
+Tree setup WNS (ps)                    -117.4
+Tree hold WNS (ps)                     +7.1
+Hold buffers after the tree            2,162
+Global routing overflow                0
+Global routing setup WNS (ps)          -143.2 before repair, -139.2 after
+Detailed routing violations            0
+ECO before repair, extracted (ps)      -97.6 setup, -3.7 hold
+ECO useful-skew buffers                9
+ECO after routing, extracted (ps)      -86.5 setup, +0.8 hold
+Cells after the ECO                    23,189 (SLVT 2.4%)
+=====================================  ===========
+
+Two side runs from run 7's placement were judged at the tree and not
+continued: useful skew of 20 ps at the tree stage (-101.7 ps), and a run
+with the pass bits and half counts kept as well (placed -15.8 ps, tree
+-114.2 ps; cand_ready -115.4 ps against -117.1 ps without them).
+
+The misses after the ECO are the candidate count's port paths: cand_ready
+at -86.5 ps and the C0 thermometer registers at -51.6 ps and less. On top
+run 6's final database, sign-off's own timing with the port budgets given
+as the mean arrival in numbers (the functional SDC as committed) read
+cand_count to the C0 pass count at +1.7 ps instead of -48.0 ps, and its
+sdc check passed 21 of 21 items. Run 7 has not been judged by sign-off:
+the finish stage wrote 6_final.odb but no GDS (the GDS target was not run),
+so there is no DRC run and no whole sign-off run of run 7. A timing-only
+sign-off run (slack, clocks, electrical) was started on 6_final.odb at the
+end of the session; its result is not recorded here.

@@ -49,12 +49,24 @@ RTL is frozen (see below).
   register, moved late for useful skew, 68 ps after the mean clock arrival
   against 47 ps; and two DRC rules broken in the top grid's M5-to-M8 via
   stacks (M6.W.2, 567 markers; V6.S.1-2-3, 38,481 markers).
-- Next: the grid's via stacks, a smaller useful-skew bound, the ECO stage
-  on the routed top (resizing and repair against the extracted wires, as on
-  the tile) and the candidate count paths (see runs/top_signoff.rst).
+- Top run 7 (runs/top_route.rst, section 8) is routed with 0 violations
+  and a scripted ECO (`make top-eco`), but has no GDS yet and has not been
+  judged by sign-off; the figures above are run 6's. It carries the fixes
+  for run 6's misses: the grid's via stacks at the V6 cut pitch, the C0
+  pass thermometer registered before its conversion, scan_out setup false
+  in functional mode (with a proof), clk_core port budgets given as the
+  mean arrival in numbers in sign-off, no useful skew at the tree and one
+  buffer of useful skew in the ECO. The flow's own extracted timing after
+  its ECO still reads -86.5 ps at `cand_ready` and -51.6 ps at the C0
+  thermometer, with the flow's reference-register form of the budgets.
+- Next: GDS and a whole sign-off run of top run 7, and the candidate
+  count's port logic if `cand_ready` still misses there.
 
-RTL freeze: the RTL of both levels is frozen as of this commit. A later RTL
-change needs a reason from a report, a review finding or a failing test.
+RTL freeze: the RTL of both levels was frozen; the top's C0 stage and
+ready rule changed since, for top run 6's candidate count misses (a reason
+from a report), with the top bench passing 15 of 15 items and the top's
+mutants passing. A later RTL change needs a reason from a report, a review
+finding or a failing test.
 The outline is in the plan, section 6.3: die 418.5 x 418.5 um (175,142 um2)
 around sixteen tiles of 46.656 x 173.340 um.
 
