@@ -56,9 +56,10 @@ RTL is frozen (see below).
   pass thermometer registered before its conversion, scan_out setup false
   in functional mode (with a proof), clk_core port budgets given as the
   mean arrival in numbers in sign-off, no useful skew at the tree and one
-  buffer of useful skew in the ECO. The flow's own extracted timing after
-  its ECO still reads -86.5 ps at `cand_ready` and -51.6 ps at the C0
-  thermometer, with the flow's reference-register form of the budgets.
+  buffer of useful skew in the ECO. A timing-only sign-off run on it
+  (`--only slack,clocks,electrical`) read setup -37.5 ps at `cand_ready`
+  alone (2 endpoints), hold and port skew passing at every corner, and 6
+  pins over the slew limit (29 in run 6).
 - Next: GDS and a whole sign-off run of top run 7, and the candidate
   count's port logic if `cand_ready` still misses there.
 
