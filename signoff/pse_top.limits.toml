@@ -58,3 +58,7 @@ min = 99
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 175143
