@@ -4,7 +4,9 @@
     "rtl/common/pse_sync.sv",
     "rtl/common/pse_clock_gate.sv",
     "rtl/top/pse_reset.sv",
+    "rtl/top/pse_pass_test.sv",
     "rtl/top/pse_cand_in.sv",
+    "rtl/top/pse_ready_fit.sv",
     "rtl/top/pse_ready.sv",
     "rtl/top/pse_select.sv",
     "rtl/top/pse_compact.sv",

@@ -154,7 +154,13 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[3]}]
 # scripts/scan_paths/prove.tcl shows it from the cells' next-state functions
 # and the tile's netlist. Shift mode times these paths at its own period.
 # SI pins exist from scan replacement on; before it the list is empty.
-set shift_pins [concat [get_pins -quiet */SI] [get_pins {u_tile[*]/scan_in[*]}]]
+# Where the tiles are linked as netlists (flat timing of the top), their
+# scan_in pins are hierarchical and end no path, so the exception goes to
+# the SI pins inside them, as the tile's own constraints set it.
+set shift_pins [get_pins -quiet -hierarchical */SI]
+if {![llength [get_pins -quiet {u_tile[0]/*/SI}]]} {
+    lappend shift_pins {*}[get_pins {u_tile[*]/scan_in[*]}]
+}
 if {$sdc_use eq "flow"} {
     # The flow leaves scan_en free and repairs the shift paths for hold only
     set_false_path -setup -to $shift_pins

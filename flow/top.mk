@@ -81,7 +81,7 @@ TOP_ECO_LATE_KEEP = 35
 top-eco:
 	rm -f $(TOP_ECO_SUM)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb ECO_DESIGN_MARGIN=10 \
+	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb ECO_DESIGN_MARGIN=10 ECO_MAX_WIRE_LENGTH=100 \
 	    ECO_LATE_PINS='$(TOP_ECO_LATE_PINS)' ECO_LATE_PS=$(TOP_ECO_LATE_PS) ECO_LATE_KEEP_PS=$(TOP_ECO_LATE_KEEP))
 	grep -q 'ECO after routing' $(TOP_BUILD)/logs/base/5_4_eco.log
 	sha1sum < $(TOP_ECO_IN) > $(TOP_ECO_SUM)

@@ -7,15 +7,21 @@
 set module $::env(EQUIV_MODULE)
 set common $::env(EQUIV_COMMON)
 
-proc elaborate {source side} {
+proc elaborate {sources side} {
     global module common boxes
     yosys design -reset
     yosys read_verilog -sv -lib $common/pse_clock_gate.sv
-    yosys read_slang --top $module $source $common/pse_sync.sv
+    yosys read_slang --top $module {*}$sources $common/pse_sync.sv
     yosys hierarchy -top $module
     yosys proc
     yosys flatten
     yosys opt_clean
+
+    # The pair's own nets between its two modules change form between
+    # revisions, so they are no matching points
+    if {$module eq "pse_port_pair"} {
+        yosys rename -hide w:port_at_least w:first_at_least w:second_at_least
+    }
     yosys rename $module $side
     set boxes [yosys tee -q -s result.string select -list-mod =A:blackbox]
     yosys design -stash $side

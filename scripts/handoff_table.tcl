@@ -8,6 +8,7 @@
 #   sta -exit scripts/handoff_table.tcl
 # or, with the tile as its Liberty view, in openroad:
 #   HANDOFF_ODB=<placed or routed top> HANDOFF_TILE_LIB=<tile slow Liberty>
+#   [HANDOFF_SPEF=<top SPEF of the routed top>]
 #   openroad -exit -no_splash scripts/handoff_table.tcl
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -27,9 +28,17 @@ if {[info exists ::env(HANDOFF_ODB)]} {
     set source "$::env(HANDOFF_ODB) with the tile as $::env(HANDOFF_TILE_LIB)"
     read_liberty $::env(HANDOFF_TILE_LIB)
     read_db $::env(HANDOFF_ODB)
-    read_sdc [file join $root constraints pse_top_func.sdc]
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
+    if {[info exists ::env(HANDOFF_SPEF)]} {
+        # Routed top with its extracted wires, timed as sign-off times it
+        append source " and [file tail $::env(HANDOFF_SPEF)]"
+        read_spef $::env(HANDOFF_SPEF)
+        set ::clock_tree_built 1
+        read_sdc [file join $root constraints pse_top_func.sdc]
+    } else {
+        read_sdc [file join $root constraints pse_top_func.sdc]
+        source $platform/setRC.tcl
+        estimate_parasitics -placement
+    }
 
     # Before the clock tree the clocks stay ideal, since the clock port's
     # driving cell would otherwise drive every register directly.

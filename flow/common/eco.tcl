@@ -104,9 +104,16 @@ estimate_parasitics -global_routing
 eco_read_spef $spef
 # Slew and capacitance first where the level asks for it (the top's long
 # nets between placement buffers outgrew the global route's estimate),
-# with margins in percent
+# with margins in percent. A wire limit in um also buffers the long nets
+# whose repeaters the legalizer moved off a tile into a channel: their slew
+# after the ECO's new routes came out higher than before it (top run 7, six
+# such nets up to 541 ps against 320).
 if {[env_var_exists_and_non_empty ECO_DESIGN_MARGIN]} {
-    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN) -verbose
+    set design_args [list -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)]
+    if {[env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH]} {
+        lappend design_args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+    }
+    repair_design {*}$design_args -verbose
 }
 # Useful skew where the level asks for it: each register whose clock pin
 # matches ECO_LATE_PINS moves later, one buffer at its clock pin a round,

@@ -17,7 +17,8 @@ module pse_cand_in (
   input  logic [7:0]        threshold,
   input  logic              c1_free,
   output logic              accept,
-  output logic [7:0]        port_at_least,
+  output logic [4:1]        first_at_least,
+  output logic [4:1]        second_at_least,
   output logic              c0_valid,
   output logic [7:0][127:0] c0_patch,
   output logic [5:0]        c0_row,
@@ -29,48 +30,39 @@ module pse_cand_in (
 );
 
   logic [7:0] port_pass;
-  logic [4:0] first_at_least;
-  logic [4:0] second_at_least;
+  logic [4:0] first_count;
+  logic [4:0] second_count;
+  logic [7:0] port_at_least;
   logic [7:0] c0_at_least;
   logic       c0_clk;
-
-  // Bit a is set when at least a of the four pass bits are set
-  function automatic logic [4:0] at_least_of_four(input logic [3:0] pass);
-    logic [4:0] at_least;
-    at_least[0] = 1'b1;
-    at_least[1] = |pass;
-    at_least[2] = (pass[0] && pass[1]) || (pass[2] && pass[3]) || ((pass[0] || pass[1]) && (pass[2] || pass[3]));
-    at_least[3] = (pass[0] && pass[1] && (pass[2] || pass[3])) || (pass[2] && pass[3] && (pass[0] || pass[1]));
-    at_least[4] = &pass;
-    return at_least;
-  endfunction
 
   // ---------------------------------------------------------------------------
   // Pass test at the port
   // ---------------------------------------------------------------------------
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      port_pass[i] = cand_count[8*i +: 8] >= threshold;
-    end
-  end
+  pse_pass_test u_pass_test (
+    .cand_count      (cand_count),
+    .threshold       (threshold),
+    .port_pass       (port_pass),
+    .first_at_least  (first_at_least),
+    .second_at_least (second_at_least)
+  );
 
   // ---------------------------------------------------------------------------
   // Pass count as a thermometer code
   // ---------------------------------------------------------------------------
 
-  assign first_at_least  = at_least_of_four(port_pass[3:0]);
-  assign second_at_least = at_least_of_four(port_pass[7:4]);
+  assign first_count  = {first_at_least, 1'b1};
+  assign second_count = {second_at_least, 1'b1};
 
   // Bit m - 1 is set when at least m of the eight pass, that is at least a
-  // in the first half and m - a in the second for some a. With the half
-  // counts this is four gate levels, against six for a sort of all eight.
+  // in the first half and m - a in the second for some a
   always_comb begin
     for (int m = 1; m <= 8; m++) begin
       port_at_least[m-1] = 1'b0;
       for (int a = 0; a <= 4; a++) begin
         if ((m - a >= 0) && (m - a <= 4)) begin
-          port_at_least[m-1] = port_at_least[m-1] || (first_at_least[a] && second_at_least[m-a]);
+          port_at_least[m-1] = port_at_least[m-1] || (first_count[a] && second_count[m-a]);
         end
       end
     end

@@ -8,7 +8,8 @@ module pse_ready (
   input  logic        enable_next,
   input  logic        accept,
   input  logic        cand_sow,
-  input  logic [7:0]  port_at_least,
+  input  logic [4:1]  first_at_least,
+  input  logic [4:1]  second_at_least,
   input  logic [12:0] budget,
   input  logic [12:0] remaining_budget,
   input  logic        c0_valid,
@@ -30,7 +31,6 @@ module pse_ready (
   logic [4:0]  c1_cycles;
   logic [4:0]  c0_cycles;
   logic [2:0]  room;
-  logic [7:0]  room_select;
   logic        budget_fits;
   logic        queue_fits;
   logic        latency_alone;
@@ -47,8 +47,8 @@ module pse_ready (
   logic        stage_with_port;
   logic        ready_alone;
   logic        ready_with_port;
-  (* keep *) logic       ready_early;
-  (* keep *) logic [7:0] fit_select;
+  logic        ready_early;
+  logic [5:1]  fit_select;
   logic        ready_next;
 
   // ---------------------------------------------------------------------------
@@ -85,9 +85,8 @@ module pse_ready (
 
   // max(1, min(pass, bound)) <= room reduces to pass <= room or
   // bound <= room, so only the pass bits and cand_sow arrive late. The room
-  // is early and selects its pass bit (see the ready register).
-  assign room_select = 8'b1 << room;
-  assign size_fits   = cand_sow ? budget_fits : queue_fits;
+  // is early and selects its pass test (see the ready register).
+  assign size_fits = cand_sow ? budget_fits : queue_fits;
 
   // ---------------------------------------------------------------------------
   // Term B
@@ -116,14 +115,24 @@ module pse_ready (
 
   // The pass bits settle last, so the rest is gathered ahead of them: the
   // terms that do not read them, and the room's one-hot select qualified by
-  // the accept. A beat's pass count fits the room when the thermometer bit
-  // that the room selects is clear. Both are kept nets, which stops
-  // synthesis from merging the room's adders into the cone of the pass bits,
-  // where they put seven gate levels behind the last pass bit (top run 6,
-  // cand_count to cand_ready at -25 ps).
+  // the accept. A beat fits the room that it selects when no more than that
+  // many pass. Only rooms 1 to 5 occur with ready_with_port, which needs
+  // wait_c0 <= 6.
   assign ready_early = (!accept && ready_alone) || (accept && ready_with_port && size_fits);
-  assign fit_select  = (accept && ready_with_port) ? room_select : 8'b0;
-  assign ready_next  = ready_early || (|(fit_select & ~port_at_least));
+
+  always_comb begin
+    for (int r = 1; r <= 5; r++) begin
+      fit_select[r] = accept && ready_with_port && (room == 3'(r));
+    end
+  end
+
+  pse_ready_fit u_fit (
+    .first_at_least  (first_at_least),
+    .second_at_least (second_at_least),
+    .fit_select      (fit_select),
+    .ready_early     (ready_early),
+    .ready_next      (ready_next)
+  );
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin

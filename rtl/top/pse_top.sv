@@ -52,7 +52,8 @@ module pse_top (
 
   // Candidate port and C0
   logic              accept;
-  logic [7:0]        port_at_least;
+  logic [4:1]        first_at_least;
+  logic [4:1]        second_at_least;
   logic              c0_valid;
   logic [7:0][127:0] c0_patch;
   logic [5:0]        c0_row;
@@ -156,7 +157,8 @@ module pse_top (
     .threshold       (threshold),
     .c1_free         (c1_free),
     .accept          (accept),
-    .port_at_least   (port_at_least),
+    .first_at_least  (first_at_least),
+    .second_at_least (second_at_least),
     .c0_valid        (c0_valid),
     .c0_patch        (c0_patch),
     .c0_row          (c0_row),
@@ -173,7 +175,8 @@ module pse_top (
     .enable_next      (enable_next),
     .accept           (accept),
     .cand_sow         (cand_sow),
-    .port_at_least    (port_at_least),
+    .first_at_least   (first_at_least),
+    .second_at_least  (second_at_least),
     .budget           (budget),
     .remaining_budget (remaining_budget),
     .c0_valid         (c0_valid),
