@@ -542,12 +542,16 @@ Run                        Contents
 ``test=random``            random beats, valid gaps, credit return and configuration
 ``test=config``            each register and error case over AHB-Lite, sticky bits, a write
                            in the first ``clk_fab`` cycle after ``rst_fab_n`` rises
-``test=reset_traffic``     core reset alone in mid-traffic, reset releases offset by 0, 1
+``test=reset_traffic``     each reset alone in mid-traffic, a beat held through a core reset
+                           and taken once ENABLE is set, a read in the first ``clk_fab``
+                           cycle after ``rst_fab_n`` rises, reset releases offset by 0, 1
                            and 2 cycles either way
 ``test=reset_handshake``   core reset in each handshake phase, fabric reset mid-transfer, an
                            access in the first cycle after each reset
-``test=reset_minimum``         both resets at their minimum length, alone and together, in each
-                           cycle of a transfer, from a random start state
+``test=reset_minimum``     both resets at their minimum length at power-up, then alone and
+                           together in each ``clk_fab`` cycle of a transfer from a random
+                           start state, a read in the first ``clk_fab`` cycle after
+                           ``rst_fab_n`` rises
 ``test=edges``             threshold and budget edges, windows with no survivor, rounding
                            ties and saturation
 ``test=latency``           k = 8 and k = 1 streams, one k = 8 beat among k = 1 beats, a
@@ -555,6 +559,35 @@ Run                        Contents
 ``test=budget_spent``      beats that keep nothing after the budget is spent
 ``test=markers``           end-of-window markers with no credit available
 =========================  ===================================================================
+
+The runs that apply each reset case are listed below.
+
+=========================================================  ==========================================
+Reset case                                                 Runs
+=========================================================  ==========================================
+``rst_core_n`` alone, asserted in mid-traffic              ``test=reset_traffic``,
+                                                           ``test=reset_minimum``
+``rst_fab_n`` alone, asserted in mid-traffic               ``test=reset_traffic``,
+                                                           ``test=reset_minimum``
+Candidate beat in the first cycle after ``rst_core_n``     ``test=reset_traffic``
+AHB access in the first cycle after ``rst_fab_n``          ``test=config``, ``test=reset_traffic``,
+                                                           ``test=reset_minimum``
+Each reset alone at its minimum length                     ``test=reset_minimum``
+Both resets together at their minimum length               ``test=reset_minimum``
+Minimum length from a random start state                   ``test=reset_minimum``
+Minimum length in each cycle of a configuration transfer   ``test=reset_minimum``,
+                                                           ``test=reset_handshake``
+=========================================================  ==========================================
+
+The core reset clears ENABLE, so a beat offered from the core reset on is
+refused until CTRL is written and is then accepted at the first edge with
+``cand_ready`` high. The run checks that the beat is on the port as
+``tok_active`` rises, and that its first token or its marker leaves 12 edges
+after acceptance. The random start state is a random THRESHOLD, BUDGET, token
+buffer size, credit rate and beat stream with one transfer in flight. The
+power-up of ``test=reset_minimum`` starts from the simulator's initial
+register state, which is zero in the RTL runs and all ones or random in the
+gate-level runs.
 
 The workload run prints ``FIGURE token_rate_pct N``, the tokens per hundred
 core cycles over its sustained stretch. Each run that sends beats prints

@@ -2239,9 +2239,22 @@ module pse_tb;
     drain();
   endtask
 
-  // Core reset in mid-traffic, then releases of the two resets offset
+  // Each reset alone in mid-traffic, a beat held through a core reset, then
+  // releases of the two resets offset
   task automatic run_reset_traffic();
     int          offsets [10];
+    logic [31:0] data;
+    int          id;
+    int          budget;
+    int          wait_pct;
+    bit          sow;
+    real         minimum;
+    real         asserted;
+    longint      release_edge;
+    longint      start_beats;
+    longint      start_tokens;
+    longint      start_markers;
+    minimum = (8.0 * core_period > 3.0 * FAB_PERIOD) ? 8.0 * core_period : 3.0 * FAB_PERIOD;
     stray_pulse_pct = 30;
     power_up();
     for (int round = 0; round < 3; round++) begin
@@ -2262,6 +2275,94 @@ module pse_tb;
       read_all_registers();
       configure(range(0, 120), range(20, 200));
       wait_core(300);
+    end
+
+    // Fabric reset alone in mid-traffic, with a transfer in flight
+    for (int round = 0; round < 4; round++) begin
+      buffer_resize(range(8, 64));
+      credits_flowing();
+      pop_pct   = range(30, 90);
+      pulse_pct = range(50, 100);
+      configure(range(0, 120), range(20, 200));
+      traffic_mode = TRAFFIC_RANDOM;
+      gap_pct      = range(0, 30);
+      wait_core(range(50, 200));
+      case (range(0, 2))
+        0: post(1'b0, ADDR_DROP, '0, id);
+        1: post(1'b1, ADDR_STATUS, 32'hF, id);
+        default: post(1'b1, ADDR_CTRL, 32'h1, id);
+      endcase
+      wait_data_phase(id);
+      wait_fab(range(0, 10));
+      #(0.001 * real'(range(0, 2400)));
+      rst_fab_n = 1'b0;
+      #(minimum + 0.001 * real'(range(1, 20000)));
+
+      // The address phase driven in the first cycle after the release must be
+      // taken at that edge, so no other slave may insert a wait state there.
+      wait_pct       = other_wait_pct;
+      other_wait_pct = 0;
+      release_fab();
+      post(1'b0, ADDR_CTRL, '0, id);
+      release_edge = fab_edge + 2;
+      finish_request(id);
+      other_wait_pct = wait_pct;
+      if (results[id].error || results[id].take_edge != release_edge) begin
+        fail($sformatf("CTRL read in the first cycle after rst_fab_n rose was taken at fab edge %0d (ERROR %b), expected edge %0d with OKAY",
+                       results[id].take_edge, results[id].error, release_edge));
+      end
+      read_all_registers();
+      wait_core(range(50, 150));
+    end
+
+    // Beat held on the port through a core reset. It is refused until ENABLE
+    // is set again. THRESHOLD is 0 after the reset, so a beat with cand_sow
+    // keeps BUDGET patches and one without keeps nothing and sends a marker.
+    for (int round = 0; round < 4; round++) begin
+      credits_flowing();
+      buffer_resize(64);
+      configure(range(0, 120), range(20, 200));
+      traffic_mode = TRAFFIC_RANDOM;
+      gap_pct      = 0;
+      wait_core(range(40, 150));
+      #(0.001 * real'(range(0, 900)));
+      rst_core_n = 1'b0;
+      asserted   = $realtime;
+      wait_core(CORE_ENTER + 1);
+      sow          = (round % 2 == 1);
+      budget       = range(1, 8);
+      traffic_mode = TRAFFIC_NONE;
+      withdraw     = 1'b1;
+      offer_q.push_back(random_beat(range(0, 59), range(0, 9), sow, 1'b1));
+      if (round < 2) begin
+        #(asserted + minimum + 0.001 - $realtime);
+      end else begin
+        wait_core(range(8, 30));
+      end
+      start_beats = beats_accepted;
+      rst_core_n  = 1'b1;
+      wait_run();
+      if (!have_beat || cand_valid !== 1'b1 || beats_accepted != start_beats) begin
+        fail("the beat held through the core reset is not on the port as the core leaves reset");
+      end
+
+      wait_core(range(0, 20));
+      write_register(ADDR_BUDGET, 32'(budget));
+      start_tokens  = tokens_seen;
+      start_markers = markers_seen;
+      set_enable(1'b1);
+      wait_empty(200);
+      if (beats_accepted != start_beats + 1) begin
+        fail($sformatf("%0d beats accepted after the core reset, expected the held beat alone", beats_accepted - start_beats));
+      end
+      if (tokens_seen - start_tokens != (sow ? budget : 0) || markers_seen - start_markers != (sow ? 0 : 1)) begin
+        fail($sformatf("held beat gave %0d tokens and %0d markers, expected %0d and %0d", tokens_seen - start_tokens,
+                       markers_seen - start_markers, sow ? budget : 0, sow ? 0 : 1));
+      end
+      if (latency_last != LATENCY_EMPTY) begin
+        fail($sformatf("held beat has latency %0d, expected %0d", latency_last, LATENCY_EMPTY));
+      end
+      read_register(ADDR_DROP, data);
     end
     drain();
 
@@ -2368,14 +2469,28 @@ module pse_tb;
     drain();
   endtask
 
-  // Resets at their minimum length from a random state, in every cycle of a transfer
+  // Resets at their minimum length from power-up and from a random state, in
+  // every cycle of a transfer. After a fabric reset the next address phase is
+  // on the bus in the first cycle and must be taken at that edge.
   task automatic run_reset_minimum();
-    int  id;
-    int  which;
-    real core_minimum;
+    int     id;
+    int     which;
+    int     wait_pct;
+    longint release_edge;
+    real    core_minimum;
     core_minimum = (8.0 * core_period > 3.0 * FAB_PERIOD) ? 8.0 * core_period : 3.0 * FAB_PERIOD;
     stray_pulse_pct = 30;
-    power_up();
+
+    // Power-up at the minimum length. The length is counted from the first
+    // edge of the later clock, and the registers start from whatever state
+    // the simulator gives them.
+    rst_core_n = 1'b0;
+    rst_fab_n  = 1'b0;
+    #(0.5 + fab_offset + core_minimum + 0.001 - $realtime);
+    release_fab();
+    rst_core_n = 1'b1;
+    wait_run();
+
     which = 0;
     for (int step = 0; step < 39; step++) begin
       credits_flowing();
@@ -2405,14 +2520,22 @@ module pse_tb;
         rst_fab_n = 1'b0;
       end
       #(core_minimum + 0.001);
+      wait_pct = other_wait_pct;
       if (which != 0) begin
+        other_wait_pct = 0;
         release_fab();
       end
       if (which != 1) begin
         rst_core_n = 1'b1;
       end
       post(1'b0, ADDR_STATUS, '0, id);
+      release_edge = fab_edge + 2;
       finish_request(id);
+      other_wait_pct = wait_pct;
+      if (which != 0 && results[id].take_edge != release_edge) begin
+        fail($sformatf("STATUS read in the first cycle after rst_fab_n rose was taken at fab edge %0d, expected %0d",
+                       results[id].take_edge, release_edge));
+      end
       wait_run();
       read_all_registers();
     end
