@@ -8,6 +8,7 @@ SHELL := /bin/bash
 
 include flow/tile.mk
 include flow/top.mk
+include flow/handoff.mk
 
 SIGNOFF_CORES ?= 6
 
@@ -19,6 +20,7 @@ help:
 	@echo "make ci         what CI runs: bench, mutants, tile flow to placement, early checks"
 	@echo "make tile-place tile flow through detailed placement"
 	@echo "make top-place  top flow through detailed placement"
+	@echo "make handoff    views of both levels for the SoC, read back, into build/handoff"
 
 # ============================================================================
 # Function

@@ -11,35 +11,69 @@ Biobio-PSE integration notes
 
 Biobio-PSE is delivered as one hard block, ``pse_top``, with sixteen copies
 of the hardened tile ``pse_tile`` inside. The SoC carries two blocks, one for
-each sensor port. The outline is square, about 363 um on a side in the first
-floorplan, and is fixed at RTL freeze. The ports and registers are given in
-the Biobio-PSE interface specification, and the floorplan and clocking in the
-Biobio-PSE implementation specification.
+each sensor port. The outline is a square of 418.5 um on a side, fixed at RTL
+freeze, and each tile measures 46.656 x 173.340 um. The ports and registers
+are given in the Biobio-PSE interface specification, and the floorplan and
+clocking in the Biobio-PSE implementation specification.
 
-The views handed over for each level are listed below. The Makefile builds
-all of them from a clean checkout.
+Every figure below names the run that produced it. The views and the layout
+figures are from top run 7 and tile run 7. A clean build of both levels will
+replace them, and ``make handoff`` then writes the views and their summary
+again.
 
-=========  ===========================================  ==============================
-View       Contents                                     Use
-=========  ===========================================  ==============================
-GDS        routed layout of ``pse_top`` and              SoC layout, DRC and LVS
-           ``pse_tile``
-LEF        abstract of each level                       SoC placement and routing
-Liberty    timing model of each level, slow and fast    SoC timing
-           corners
-netlist    final Verilog of each level                  LVS, gate-level simulation,
-                                                        flat timing
-SPEF       extracted parasitics of each level           flat timing
-SDC        constraints of each level, one file for      SoC constraints, per mode
-           ``func`` and one for ``shift``
-=========  ===========================================  ==============================
+2. Pins and abutment
+====================
 
-2. Clocks and resets
+The block's pins are placed by side as listed below. Counts, layers and
+spans are read from the abstract LEF of top run 7, with the spans measured
+from the block's south-west corner.
+
+=====  ====  ==============  ===========  ==============================================  =========================
+Side   Pins  Layers          Span (um)    Pins                                            Neighbour
+=====  ====  ==============  ===========  ==============================================  =========================
+west   1102  M4 630, M6 472  y 177.68 to  ``cand_*``                                      binner, abutted
+                             240.88
+east   273   M4 156, M6 117  y 177.68 to  ``tok_*``                                       route to the token buffer
+                             240.88
+south  175   M5 103, M7 72   x 201.42 to  AHB-Lite, ``clk_core``, ``clk_fab``, resets,    SoC fabric, clock and test
+                             216.78       ``scan_en``, ``test_mode``, ``scan_in``,
+                                          ``scan_out``
+north  0     none            none         none                                            none
+=====  ====  ==============  ===========  ==============================================  =========================
+
+The west and east pins face the spine that runs through the middle of the
+block. Each signal pin is a single shape at the die edge, 0.24 um deep and
+24 nm wide on M4 and M5 or 32 nm wide on M6 and M7. VDD and VSS are pins of
+the LEF on M1 to M3 and M5 to M9 (section 8).
+
+3. Clocks and resets
 ====================
 
 ``clk_core`` and ``clk_fab`` enter on the south edge and need no phase
 relation. Their periods are given in the Biobio-PSE interface specification,
 section 2.1. In scan shift both run at 100 MHz.
+
+The insertion delay of each clock is the mean arrival at its registers, the
+tiles' registers excluded at the top. The figures below are sign-off's at
+each corner, with a BUFx2 driving the clock port: for ``pse_top`` the
+timing-only sign-off run of top run 7, and for ``pse_tile`` the whole
+sign-off run of tile run 7. The top's trunk to the tiles' clock pins is the
+difference between the two ``clk_core`` figures, because the top's tree is
+balanced to the tiles' own registers.
+
+=====  =====================  =====================  ==================  =====================
+PVT    ``clk_core``, top      ``clk_core``, tile     Trunk to the tiles  ``clk_fab``, top
+=====  =====================  =====================  ==================  =====================
+SS     661.6 ps               362.1 ps               299.5 ps            64.6 ps
+TT     493.6 ps               265.8 ps               227.9 ps            47.7 ps
+FF     399.1 ps               212.2 ps               186.9 ps            37.9 ps
+=====  =====================  =====================  ==================  =====================
+
+The Liberty views count from an ideal edge at the clock pin. Measured that
+way in the views' sessions, the top's ``clk_core`` arrives 14.5 ps earlier at
+SS (647.1 ps, ``make handoff`` on top run 7). The SoC clocks the binner and
+the token buffer at the mean arrival of the block's port registers (section
+4).
 
 ``rst_core_n`` may be asserted and released at any time. ``rst_fab_n`` must
 be released on a rising edge of ``clk_fab``, and the AHB reset of the fabric
@@ -55,7 +89,65 @@ ENABLE. AHB transfers receive ERROR while the core domain is in reset. The
 tables are unknown after power-up and must be written before the first
 ENABLE.
 
-3. Candidate port
+4. Port budgets
+===============
+
+Each port budget is the time that the neighbour's path may take outside the
+block in one cycle of the port's clock. It counts from the mean clock arrival
+at the block's registers of that clock, at each corner. The neighbour must
+therefore be clocked at that mean arrival. The block keeps its port
+registers within 5% of the period of the mean arrival (47 ps for
+``clk_core``) at every corner. The least time outside is 0 for every port, which sets the
+hold checks. The budgets of the functional mode are listed below.
+
+=================  ============  ==============  ===================================================
+Ports              Clock         Budget          Counted from
+=================  ============  ==============  ===================================================
+``cand_*``         ``clk_core``  425 ps, in      the mean arrival, as a number for each corner
+                                 and out
+``tok_*``          ``clk_core``  470 ps, in      the mean arrival, as a number for each corner
+                                 and out
+AHB-Lite           ``clk_fab``   1,250 ps, in    the ``clk_fab`` register nearest the mean arrival
+                                 and out
+``rst_fab_n``      ``clk_fab``   1,250 ps, in    the ``clk_fab`` register nearest the mean arrival
+``scan_in``,       the chain's   half the        as the clock's other ports, with ``scan_out``
+``scan_out``       clock         period          untimed for setup in functional mode
+=================  ============  ==============  ===================================================
+
+``scan_en`` and ``test_mode`` are held by case analysis and have no budget.
+In shift mode the candidate, token and AHB ports keep the same budgets at the
+100 MHz period. The handed-off SDC files state every budget in the form that
+sign-off read (section 9).
+
+The port timing of the SS Liberty view of top run 7 is compared with the
+budgets in the table below, from build/handoff/summary.txt. The allowed setup
+constraint is the period less the mean arrival less the budget, the allowed
+hold constraint is the mean arrival, and the allowed clock-to-output delay
+at 5 fF is the period plus the mean arrival less the budget. The mean
+arrivals of the view are 647.1 ps for ``clk_core`` and 48.3 ps for
+``clk_fab``.
+
+==========  ===  =====  ========  =========  ==========  ===========================
+Ports       Dir  Check  Liberty   Allowed    Margin      Worst pin
+==========  ===  =====  ========  =========  ==========  ===========================
+``cand_*``  in   setup  -186.2    -129.1     +57.0       ``cand_count[10]``
+``cand_*``  in   hold   536.7     647.1      +110.5      ``cand_count[23]``
+``cand_*``  out  c2q    924.4     1165.1     +240.8      ``cand_ready``
+``tok_*``   in   setup  -422.4    -174.1     +248.3      ``tok_credit``
+``tok_*``   in   hold   485.6     647.1      +161.6      ``tok_credit``
+``tok_*``   out  c2q    1026.6    1120.1     +93.6       ``tok_data[190]``
+AHB-Lite    in   setup  472.6     1201.7     +729.1      ``hready``
+AHB-Lite    in   hold   3.7       48.3       +44.6       ``hwdata[30]``
+AHB-Lite    out  c2q    227.4     1298.3     +1070.9     ``hrdata[23]``
+==========  ===  =====  ========  =========  ==========  ===========================
+
+All values are in ps. The Liberty views hold nominal delays of each corner,
+without the 5% derates of on-chip variation and without clock uncertainty,
+and are therefore optimistic against sign-off (section 12). Sign-off's own
+timing of top run 7 read setup -37.5 ps from ``cand_count`` to the
+``cand_ready`` register at SS, where the view shows +57.0 ps.
+
+5. Candidate port
 =================
 
 The binner abuts the west edge. Its obligations are listed below.
@@ -74,7 +166,7 @@ The binner abuts the west edge. Its obligations are listed below.
 The patch layout is given in the Biobio-PSE interface specification, section
 1.2.
 
-4. Token port
+6. Token port
 =============
 
 The token buffer sits across the NPU and is joined to the east edge. Its
@@ -90,7 +182,7 @@ obligations are listed below.
 * The paths from the ``tok_*`` outputs and to ``tok_credit`` fit in 470 ps of
   the core cycle outside the block.
 
-5. Configuration
+7. Configuration
 ================
 
 The block is configured over AHB-Lite on ``clk_fab`` while it is idle. The
@@ -109,17 +201,101 @@ only one is in flight at a time. ``hburst`` and ``hprot`` are ignored. The
 AHB paths have 1.25 ns of each ``clk_fab`` cycle outside the block, in and
 out.
 
-6. Power
+8. Power
 ========
 
-VDD and VSS are brought out on the block's M9 straps. The block's IR-drop
-analysis places the supply sources on these straps at the SoC's bump
-pattern, and the SoC must connect its bumps there. A different pattern needs
-the analysis repeated. The block uses all layers up to M9, and no SoC signal
-is routed over it.
+The block's grid ends in straps on M8 and M9, 1.6 um wide, at a pitch of
+10.8 um for each net, with VDD and VSS alternating 5.4 um apart. The M9
+straps run north to south and the M8 straps west to east, as listed below
+(centre lines in the LEF of top run 7, from the block's south-west corner).
 
-7. Scan
-=======
+=====  ===========  ======  ===========================  ======
+Layer  Direction    Net     Centre lines (um)            Straps
+=====  ===========  ======  ===========================  ======
+M9     north-south  VDD     x = 8.75 + 10.8 n            38
+M9     north-south  VSS     x = 3.35 + 10.8 n            39
+M8     west-east    VDD     y = 3.25 + 10.8 n            39
+M8     west-east    VSS     y = 8.65 + 10.8 n            38
+=====  ===========  ======  ===========================  ======
+
+The block is fed through the M9 straps from the SoC's bumps. The IR-drop
+analysis places its supply sources at a square bump array of 54 um pitch
+(``BUMP_PITCH`` of the top's flow configuration), seven columns by seven
+rows, with VDD and VSS alternating like a checkerboard and VDD at the
+corners. The rows lie at y = 47.25 + 54 j um (j = 0 to 6). Each bump is taken
+on the nearest M9 strap of its net, which puts the VDD bumps at x = 51.95 +
+54 i um and the VSS bumps at x = 46.55 + 54 i um (i = 0 to 6). The 25 VDD and
+24 VSS points are generated by the grid step of the top's flow and are listed
+in the top's sign-off configuration. The SoC must connect its bumps at these
+points, and a different pattern needs the analysis repeated.
+
+The specification's static drop of 2% per rail is shared between the levels,
+whose drops add, and the rest is left to the SoC. The figures at 0.7 V are
+listed below.
+
+========  ============================  ============================  ========================
+Rail      Tile (tile run 7)             Top (top run 6)               Left to the SoC
+========  ============================  ============================  ========================
+VDD       0.46% (3.24 mV)               0.69% (4.84 mV)               0.84% (5.9 mV)
+VSS       0.32% (2.27 mV)               0.91% (6.36 mV)               0.77% (5.4 mV)
+========  ============================  ============================  ========================
+
+The top's figure is from ``signoff run --only ir`` on top run 6 and the sum
+from scripts/check_targets.py. Top run 7 changed the vias between the M5 and
+M8 straps and has no IR-drop run, so its figure is still open (section 12).
+The block uses all layers up to M9, and no SoC signal is routed over it.
+
+9. Views
+========
+
+``make handoff`` builds the views of both levels from the final databases
+into build/handoff/pse_tile/ and build/handoff/pse_top/, reads each of them
+back with the tool that uses it and writes build/handoff/summary.txt. On top
+run 7 and tile run 7 it took 2 min 57 s on 3 cores. The views of each level
+are listed below.
+
+=========  ===============================  ===========================================  ===========================
+View       File                             Contents                                     Use
+=========  ===============================  ===========================================  ===========================
+GDS        ``LEVEL.gds``                    the flow's routed layout, with the tile's    SoC layout, DRC and LVS
+                                            layout inside ``pse_top``'s
+LEF        ``LEVEL.lef``                    abstract of the level (write_abstract_lef,   SoC placement and routing
+                                            occupied layers blocked)
+Liberty    ``LEVEL_SS.lib``,                timing model, functional mode, one corner    SoC timing
+           ``LEVEL_TT.lib``,                in each file
+           ``LEVEL_FF.lib``
+netlist    ``LEVEL.v``                      final Verilog                                LVS, gate-level simulation,
+                                                                                         flat timing
+SPEF       ``LEVEL.spef``                   the flow's extracted parasitics              flat timing
+SDC        ``LEVEL_MODE_CORNER.sdc``        constraints of ``func`` and ``shift`` at     flat timing, SoC
+                                            each corner, as sign-off read them           constraints per mode
+=========  ===============================  ===========================================  ===========================
+
+The corners are those of the ASAP7 libraries, listed below. ASAP7 has one
+set of extraction rules, so one SPEF serves every corner.
+
+======  =======  ===========
+Corner  Supply   Temperature
+======  =======  ===========
+SS      0.63 V   100 C
+TT      0.70 V   25 C
+FF      0.77 V   0 C
+======  =======  ===========
+
+Each Liberty view is written in a session of its own from the final database
+and the flow's SPEF, with the functional SDC and without driving cells, and
+the top's views link the tile's view of the same corner. The SDC files state
+times in ns and capacitances in fF. Where the port budgets of ``clk_core``
+are numbers, they hold that corner's mean arrival. An SDC file is copied from
+sign-off where a sign-off run timed the same database with the same SDC, and
+otherwise written by a session that reads the SDC as sign-off does. Its
+first lines say which. For top run 7 the shift-mode files are sign-off's and
+the functional ones are written, because the functional SDC has changed
+since that run. The flat timing of both levels together is described in
+section 11.
+
+10. Scan
+========
 
 The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``.
 Chains 0 to 3 belong to the top, and one of them holds the fabric domain
@@ -130,24 +306,8 @@ flip-flop has only a QN output, and each chain inverts from one flip-flop to
 the next. Pattern generation must read the chain order and inversions from
 the final netlist.
 
-8. Pins and abutment
-====================
-
-The block's pins are placed by side as listed below.
-
-=====  ==============================================  ==========================
-Side   Pins                                            Neighbour
-=====  ==============================================  ==========================
-west   ``cand_*``                                      binner, abutted
-east   ``tok_*``                                       route to the token buffer
-south  AHB-Lite, ``clk_core``, ``clk_fab``, resets,    SoC fabric, clock and test
-       ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-north  none
-=====  ==============================================  ==========================
-
-9. Hand-off timing
-==================
+11. Hand-off timing
+===================
 
 The hand-off table gives the worst slack of three path groups from flat
 timing of the routed top, with both levels' netlists and the SPEF of each
@@ -165,3 +325,42 @@ result      tile result registers                       token register and ``tok
 
 scripts/handoff_table.tcl writes the table and fails on a group with no path.
 The figures of each build are recorded in runs/.
+
+12. Limits and open items
+=========================
+
+``pse_tile`` is signed off on tile run 7. ``pse_top`` is not signed off.
+Top run 7 is routed with no violations and has a GDS, but no whole sign-off
+run and no DRC run of it is recorded. The known misses and limits are listed
+below.
+
+====================================  ==================================================================
+Item                                  State
+====================================  ==================================================================
+Setup at the candidate port           -37.5 ps at SS from ``cand_count`` to the ``cand_ready``
+                                      register, 2 endpoints (timing-only sign-off of top run 7). The
+                                      port logic takes about 470 ps after the 425 ps input budget.
+Slew                                  6 pins over 320 ps at SS and 5 at TT and FF, worst 541.9 ps, on
+                                      long repeater nets (top run 7).
+DRC                                   M6.W.2 (567 markers) and V6.S.1-2-3 (38,481 markers) in the
+                                      grid's M5-to-M8 via stacks of top run 6. Top run 7 carries the
+                                      fix and has not been checked.
+IR drop                               The figure of section 8 is top run 6's, at the 54 um bump
+                                      pattern that stands in for the SoC's.
+Liberty views                         Nominal delays without the 5% derates. At SS the model gives
+                                      ``cand_count[12]`` a setup constraint of -197 ps and the
+                                      derated paths give -142 ps (top run 7). Constraints are scalars,
+                                      taken with an ideal input transition.
+Liberty clock tree paths              ``pse_top``'s views give ``clk_core`` a minimum clock tree path
+                                      longer than the maximum (524 to 576 ps against 398 to 411 ps at
+                                      SS). The insertion delays of section 3 apply instead.
+Tile views read by the top's          The views of ``make tile-views`` are timed without wire
+sign-off                              parasitics, because the extraction in that session annotates no
+                                      net. They give ``res_data`` a clock-to-output of 393 ps at SS
+                                      and 5 fF, the views of ``make handoff`` 490 to 505 ps. The top
+                                      has not been timed with the handed-off tile views.
+Tile Liberty supply pins              The tile's views list VDD and VSS as plain inputs.
+====================================  ==================================================================
+
+The next steps are a whole sign-off run of top run 7 and, if ``cand_ready``
+still misses there, shorter port logic for the candidate count.

@@ -39,8 +39,16 @@ if {$routed} {
 read_sdc constraints/pse_tile_func.sdc
 if {$routed} {
     set_propagated_clock [all_clocks]
+    # The extraction only fills the database; the timer reads the wires
+    # from the SPEF. Without it every net had no parasitics and the view no
+    # wire delay (tile run 7's first views: res_data clock-to-output 393 ps
+    # at SS, against about 500 with the wires).
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $out/pse_tile_$corner.spef
+    write_spef $spef
+    read_spef $spef
+    report_parasitic_annotation
 } else {
     estimate_parasitics -placement
 }

@@ -1,0 +1,6 @@
+# ============================================================================
+# lef.tcl  Abstract LEF of one level
+# ============================================================================
+
+read_db $::env(HANDOFF_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_OUT)

@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+# ============================================================================
+# readback.py  Read every hand-off view back with its tool
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import os
+import pathlib
+import subprocess
+import sys
+import time
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(pathlib.Path(__file__).parent))
+import parse  # noqa: E402
+
+HERE = pathlib.Path(__file__).parent
+CORNERS = ["SS", "TT", "FF"]
+MODES = ["func", "shift"]
+TIMEOUT = 1200
+
+
+def checks(root, level, macros):
+    """(view, file, command, environment) of every view of one level."""
+    folder = root / level
+    base = {"HANDOFF_LEVEL": level, "HANDOFF_VERILOG": str(folder / f"{level}.v")}
+
+    def macro_libs(corner):
+        return " ".join(str(root / macro / f"{macro}_{corner}.lib") for macro in macros)
+
+    def tcl(view, path, tool, corner="SS"):
+        environment = dict(base, HANDOFF_VIEW=view, HANDOFF_FILE=str(path), HANDOFF_CORNER=corner,
+                           HANDOFF_MACRO_LIBS=macro_libs(corner))
+        command = [tool, "-no_splash", "-exit", str(HERE / "readback.tcl")]
+        if tool == "openroad":
+            command[1:1] = ["-threads", "1"]
+        return (view, path, command, environment)
+
+    found = [(
+        "gds", folder / f"{level}.gds",
+        [os.environ.get("PYTHON_EXE", sys.executable), str(HERE / "read_gds.py"),
+         str(folder / f"{level}.gds"), level, *macros], {})]
+    found.append(tcl("lef", folder / f"{level}.lef", "openroad"))
+    found += [tcl("lib", folder / f"{level}_{corner}.lib", "sta", corner) for corner in CORNERS]
+    found.append(tcl("verilog", folder / f"{level}.v", "sta"))
+    found.append(tcl("spef", folder / f"{level}.spef", "sta"))
+    found += [tcl("sdc", folder / f"{level}_{mode}_{corner}.sdc", "sta", corner)
+              for mode in MODES for corner in CORNERS]
+    return found
+
+
+def run(check):
+    view, path, command, environment = check
+    start = time.time()
+    try:
+        result = subprocess.run(command, env=dict(os.environ, **environment), capture_output=True,
+                                text=True, timeout=TIMEOUT)
+        output = (result.stdout + result.stderr).strip().splitlines()
+        verdicts = [line for line in output if line.startswith("READBACK ")]
+        if result.returncode == 0 and verdicts and verdicts[-1].startswith("READBACK PASS"):
+            line = verdicts[-1]
+        elif verdicts and verdicts[-1].startswith("READBACK FAIL"):
+            errors = [line for line in output if line.startswith(("[ERROR", "Error"))]
+            line = verdicts[-1]
+            if errors and errors[-1] not in line:
+                line += f" ({errors[-1]})"
+        else:
+            line = f"READBACK FAIL {view} {path}: exit {result.returncode}, " + (output[-1] if output else "no output")
+    except subprocess.TimeoutExpired:
+        line = f"READBACK FAIL {view} {path}: no answer in {TIMEOUT} s"
+    return f"{line} ({time.time() - start:.0f} s)"
+
+
+# The LEF's signal pins, every Liberty view's pins and the netlist's ports
+# must be the same bits. write_timing_model keeps a supply port of the
+# database as a plain input, so the LEF's supply pins are set aside.
+def same_ports(root, level):
+    folder = root / level
+    try:
+        netlist = set(parse.verilog_ports(folder / f"{level}.v", level))
+        _, pins = parse.lef_macro(folder / f"{level}.lef", level)
+        supplies = {name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
+        views = {"lef": set(pins) - supplies}
+        for corner in CORNERS:
+            views[f"lib {corner}"] = set(parse.liberty_cell(folder / f"{level}_{corner}.lib", level))
+    except (OSError, ValueError) as error:
+        return f"READBACK FAIL ports {folder}: {error}"
+    kept = sorted(set.union(*views.values()) & supplies)
+    for view, names in views.items():
+        if names - supplies != netlist:
+            apart = sorted((names - supplies) ^ netlist)
+            return (f"READBACK FAIL ports {folder}: {view} differs from the netlist in {len(apart)} bits, "
+                    f"first {apart[0]}")
+    note = f"; supply pins {', '.join(kept)} are plain inputs in the Liberty views" if kept else ""
+    return f"READBACK PASS ports {folder}: {len(netlist)} bits alike in netlist, LEF and {len(CORNERS)} Liberty views{note}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("handoff")
+    parser.add_argument("--levels", nargs="+", default=["pse_tile", "pse_top"])
+    parser.add_argument("--macros", nargs="*", default=["pse_top:pse_tile"],
+                        help="LEVEL:MACRO, a macro whose views the level links with")
+    parser.add_argument("--jobs", type=int, default=3)
+    arguments = parser.parse_args()
+    root = pathlib.Path(arguments.handoff)
+
+    macros = {}
+    for pair in arguments.macros:
+        level, macro = pair.split(":")
+        macros.setdefault(level, []).append(macro)
+    work = [check for level in arguments.levels for check in checks(root, level, macros.get(level, []))]
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        lines = list(pool.map(run, work))
+    lines += [same_ports(root, level) for level in arguments.levels]
+
+    (root / "readback.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    failed = [line for line in lines if not line.startswith("READBACK PASS")]
+    if failed:
+        sys.exit(f"readback: {len(failed)} of {len(lines)} views failed")
+    print(f"readback: all {len(lines)} views read back")
+
+
+if __name__ == "__main__":
+    main()
