@@ -76,10 +76,19 @@ proc core_input_delay {max ports} {
     set_input_delay {*}$core_outside -min $core_mean $ports
 }
 
-# Output budgets of clk_core ports, as the time before the next mean arrival
+# Output budgets of clk_core ports, as the time before the next mean arrival.
+# The reference form credits the launch clock's shared path with its
+# reconvergence pessimism, so on top run 8 it read every clk_core output
+# 48.6 ps better than sign-off does. The timing ECO repairs against sign-off's
+# figure by tightening the budget by PSE_FLOW_OUTPUT_MARGIN ps in the flow.
+set core_output_margin 0.0
+if {$sdc_use eq "flow" && [info exists ::env(PSE_FLOW_OUTPUT_MARGIN)]} {
+    set core_output_margin $::env(PSE_FLOW_OUTPUT_MARGIN)
+}
+
 proc core_output_delay {max ports} {
-    global core_outside core_mean
-    set_output_delay {*}$core_outside -max [expr {$max - $core_mean}] $ports
+    global core_outside core_mean core_output_margin
+    set_output_delay {*}$core_outside -max [expr {$max - $core_mean + $core_output_margin}] $ports
     set_output_delay {*}$core_outside -min [expr {-$core_mean}] $ports
 }
 

@@ -46,8 +46,26 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_outside   [at_mean_arrival clk_core]
 set fabric_outside [at_mean_arrival clk_fab]
+
+# clk_core's port budgets count from the mean arrival given as a number, as
+# in functional mode. In the reference form, the early derate on the
+# reference register's 400 ps clock path at FF came off the hold budget of
+# every input: cand_count to cand_ready missed hold by 0.07 ps on top run 9.
+set core_outside [list -clock clk_core]
+set core_mean    [mean_clock_arrival clk_core]
+
+proc core_input_delay {max ports} {
+    global core_outside core_mean
+    set_input_delay {*}$core_outside -max [expr {$core_mean + $max}] $ports
+    set_input_delay {*}$core_outside -min $core_mean $ports
+}
+
+proc core_output_delay {max ports} {
+    global core_outside core_mean
+    set_output_delay {*}$core_outside -max [expr {$max - $core_mean}] $ports
+    set_output_delay {*}$core_outside -min [expr {-$core_mean}] $ports
+}
 
 # ============================================================================
 # Candidate port on clk_core
@@ -55,10 +73,8 @@ set fabric_outside [at_mean_arrival clk_fab]
 
 # The binner abuts the block, and cand_ready carries the same budget
 set candidate_inputs [get_ports {cand_valid cand_patch[*] cand_count[*] cand_row[*] cand_seg[*] cand_sow cand_eow}]
-set_input_delay  {*}$core_outside -max 425.0 $candidate_inputs
-set_input_delay  {*}$core_outside -min 0.0   $candidate_inputs
-set_output_delay {*}$core_outside -max 425.0 [get_ports cand_ready]
-set_output_delay {*}$core_outside -min 0.0   [get_ports cand_ready]
+core_input_delay  425.0 $candidate_inputs
+core_output_delay 425.0 [get_ports cand_ready]
 
 # ============================================================================
 # Token port on clk_core
@@ -66,10 +82,8 @@ set_output_delay {*}$core_outside -min 0.0   [get_ports cand_ready]
 
 # The token buffer sits across the NPU, and tok_credit carries the same budget
 set token_outputs [get_ports {tok_valid tok_data[*] tok_x[*] tok_y[*] tok_eow tok_active}]
-set_output_delay {*}$core_outside -max 470.0 $token_outputs
-set_output_delay {*}$core_outside -min 0.0   $token_outputs
-set_input_delay  {*}$core_outside -max 470.0 [get_ports tok_credit]
-set_input_delay  {*}$core_outside -min 0.0   [get_ports tok_credit]
+core_output_delay 470.0 $token_outputs
+core_input_delay  470.0 [get_ports tok_credit]
 
 # ============================================================================
 # AHB-Lite port and fabric reset on clk_fab
@@ -100,10 +114,8 @@ for {set chain 0} {$chain < 36} {incr chain} {
     }
 }
 
-set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_inputs
-set_input_delay  {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+core_input_delay  [expr {0.50 * $core_period}] $core_scan_inputs
+core_output_delay [expr {0.50 * $core_period}] $core_scan_outputs
 
 set_input_delay  {*}$fabric_outside -max [expr {0.50 * $fabric_period}] [get_ports {scan_in[3]}]
 set_input_delay  {*}$fabric_outside -min 0.0 [get_ports {scan_in[3]}]

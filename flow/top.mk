@@ -20,7 +20,7 @@ TOP_TILE_ODB  = build/pse_tile/results/base/2_floorplan.odb
 
 top_orfs = $(call orfs,top,$(TOP_NAME),$(1))
 
-.PHONY: top-blackbox top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-check top-early top-handoff
+.PHONY: top-blackbox top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-vt top-final top-check top-early top-handoff
 
 top-%: ORFS_CORES = 8
 
@@ -78,13 +78,40 @@ TOP_ECO_LATE_PINS = u_ready.cand_ready*/CLK u_cand_in.c0_at_least*/CLK
 TOP_ECO_LATE_PS   = 40
 TOP_ECO_LATE_KEEP = 35
 
+# The token registers sit behind their own clock gate, whose branch the
+# tree left 48.0 ps ahead of the mean arrival at SS (top run 8, against
+# 47.15 ps). One buffer at the gate moves the branch about 17 ps later.
+TOP_ECO_ALIGN_PINS = u_result.u_token_gate.gate/CLK
+
+# clk_core outputs repair against sign-off's budget (see the functional SDC)
+TOP_ECO_OUTPUT_MARGIN = 50
+
+# Slew margin in percent: after the ECO's own routes, top run 8 ended with
+# three pins up to 338 ps against 320 from a repair at 10%
+TOP_ECO_DESIGN_MARGIN = 20
+
+# Output paths that the ECO's routes left short of sign-off's budget take
+# SLVT twins of their cells, with no new wires (flow/common/eco_vt.tcl)
+TOP_ECO_VT_MARGIN = 10
+
 top-eco:
 	rm -f $(TOP_ECO_SUM)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb ECO_DESIGN_MARGIN=10 ECO_MAX_WIRE_LENGTH=100 \
+	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco.odb ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) \
+	    ECO_MAX_WIRE_LENGTH=100 ECO_ALIGN_PINS='$(TOP_ECO_ALIGN_PINS)' \
+	    PSE_FLOW_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) \
 	    ECO_LATE_PINS='$(TOP_ECO_LATE_PINS)' ECO_LATE_PS=$(TOP_ECO_LATE_PS) ECO_LATE_KEEP_PS=$(TOP_ECO_LATE_KEEP))
 	grep -q 'ECO after routing' $(TOP_BUILD)/logs/base/5_4_eco.log
+	$(MAKE) --no-print-directory top-eco-vt
 	sha1sum < $(TOP_ECO_IN) > $(TOP_ECO_SUM)
+
+top-eco-vt:
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
+	    ECO_IN=5_4_eco.odb ECO_VT_PHASE=list ECO_VT_LIST=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_vt.txt \
+	    ECO_VT_MARGIN_PS=$(TOP_ECO_VT_MARGIN) PSE_FLOW_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN))
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply \
+	    ECO_IN=5_4_eco.odb ECO_OUT=5_route.odb ECO_VT_PHASE=apply \
+	    ECO_VT_LIST=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_vt.txt)
 
 # The supply feed points that the power grid hook wrote go to the sign-off
 # configuration (a generated file, committed)

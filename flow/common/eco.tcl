@@ -115,6 +115,34 @@ if {[env_var_exists_and_non_empty ECO_DESIGN_MARGIN]} {
     }
     repair_design {*}$design_args -verbose
 }
+# Clock pins that take one buffer each before the repair, where the level
+# names them: the clock gate of a branch whose port registers the tree
+# clocked too far ahead of the mean arrival for the port-skew bound
+if {[env_var_exists_and_non_empty ECO_ALIGN_PINS]} {
+    set align_count 0
+    foreach label $::env(ECO_ALIGN_PINS) {
+        set pin [get_pins $label]
+        if {![llength $pin]} {
+            utl::error FLW 3 "ECO: no clock pin matches $label"
+        }
+        set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set buffer "eco_align_[incr align_count]"
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
+            -buffer_name $buffer -net_name ${buffer}_net
+        # The buffer is the new driver of the gate's clock pin, whatever
+        # name the resizer gave it
+        set cell [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$cell eq "NULL" || [set cell [$cell getInst]] eq $sink} {
+            utl::error FLW 4 "ECO: no buffer ahead of $label"
+        }
+        $cell setLocation {*}[$sink getLocation]
+        $cell setPlacementStatus PLACED
+        utl::report "ECO clock alignment: [$cell getName] ([[$cell getMaster] getName]) ahead of $label"
+    }
+    estimate_parasitics -global_routing
+    eco_read_spef $spef
+}
+
 # Useful skew where the level asks for it: each register whose clock pin
 # matches ECO_LATE_PINS moves later, one buffer at its clock pin a round,
 # while it stays ECO_LATE_PS after the mean arrival of its clock's registers

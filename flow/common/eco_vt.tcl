@@ -1,0 +1,108 @@
+# ============================================================================
+# eco_vt.tcl  Threshold-voltage swaps on the routed database
+# ============================================================================
+
+# Run twice by ORFS's 'run' target (flow/top.mk). The 'list' pass extracts
+# the routed wires and swaps every cell on the output paths that still miss
+# ECO_VT_MARGIN_PS to its SLVT twin, in the timer only, round by round, and
+# writes the swaps to ECO_VT_LIST. The 'apply' pass reads ECO_IN afresh,
+# swaps those masters and writes ECO_OUT. Twins share their footprint and
+# pins, so no wire changes. Two passes, because the extraction drops the
+# router's patches from the database that it runs on.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN) 5_route.sdc
+
+set block [ord::get_db_block]
+set list  $::env(ECO_VT_LIST)
+
+proc slvt_twin {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {
+        return ""
+    }
+    return ${base}_ASAP7_75t_SL
+}
+
+# ----------------------------------------------------------------------------
+# Apply
+# ----------------------------------------------------------------------------
+
+if {$::env(ECO_VT_PHASE) eq "apply"} {
+    set db [ord::get_db]
+    set count 0
+    set file [open $list r]
+    foreach line [split [read $file] "\n"] {
+        if {[llength $line] != 2} continue
+        lassign $line name twin
+        set inst   [$block findInst $name]
+        set master [$db findMaster $twin]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            utl::error FLW 5 "ECO VT: cannot swap $name to $twin"
+        }
+        $inst swapMaster $master
+        incr count
+    }
+    close $file
+    utl::report "ECO VT: $count cells swapped"
+    orfs_write_db [file join $::env(RESULTS_DIR) $::env(ECO_OUT)]
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# List
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(PSE_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) eco_vt.spef]
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+read_sdc $::env(PSE_SDC)
+
+set margin $::env(ECO_VT_MARGIN_PS)
+set swaps  {}
+for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -to [all_outputs] -path_delay max \
+                   -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
+    utl::report "ECO VT, round $round: [llength $paths] output paths under $margin ps"
+    foreach path $paths {
+        utl::report "  [get_full_name [get_property $path startpoint]] to\
+            [get_full_name [get_property $path endpoint]]: [format %.1f [get_property $path slack]] ps"
+    }
+    if {![llength $paths]} break
+    set changed 0
+    foreach path $paths {
+        # Data cells only, from the endpoint back to the launching register:
+        # the clock tree ahead of it stays
+        set start [get_full_name [get_property $path startpoint]]
+        foreach pin [[$path path] pins] {
+            if {[get_full_name $pin] eq $start} break
+            if {![$pin is_driver] || [$pin is_top_level_port]} continue
+            set cell   [get_cells -of_objects $pin]
+            set name   [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            set twin   [slvt_twin $master]
+            if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+            dict set swaps $name $twin
+            incr changed
+        }
+    }
+    if {!$changed} break
+}
+
+set file [open $list w]
+dict for {name twin} $swaps {
+    puts $file [list $name $twin]
+}
+close $file
+utl::report "ECO VT: [dict size $swaps] cells to swap"
+report_checks -to [all_outputs] -path_delay max -format end -group_path_count 5
