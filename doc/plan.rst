@@ -469,21 +469,30 @@ Chains                 Level     Contents
 10.1 Size
 ---------
 
-The size estimates are listed below. They are first values, to be set from
-the first synthesis, and synthesis settings alone can move them by half.
+The sizes were first estimated before synthesis at 28,000 cells a tile and
+17,000 in the top, about 465,000 in all. The built design is larger, and
+the table below gives its counts. The tile's counts are the clean build's
+(commit 90f5846), the top's those of top run 8 and its final ECO stages
+(top run 10). Cells include the clock
+tree, repeaters, hold buffers and tap cells, and exclude filler.
 
-============  ===========  ===================================================
-Level         Cells        Main contents
-============  ===========  ===================================================
-``pse_tile``  28,000       64 4x8 multipliers, two 32-term trees, two 17x16
-                           multipliers, 2,800 table flip-flops with 88 clock
-                           gates, two 80:1 and two 60:1 table reads
-``pse_top``   17,000       about 4,100 flip-flops, compaction network, drain
-                           multiplexer, repeaters on the broadcast and result
-                           buses
-============  ===========  ===================================================
+============  ===========  ===========  ===========  ==================================
+Level         Synthesized  Placed       Final        Main contents
+============  ===========  ===========  ===========  ==================================
+``pse_tile``  37,546       36,830       38,693       64 4x8 multipliers, two 32-term
+                                                     trees, two 17x16 multipliers, 4,278
+                                                     scan flip-flops, 90 clock gates
+``pse_top``   12,805       18,668       23,958       4,016 scan flip-flops, compaction
+                                                     network, drain multiplexer,
+                                                     repeaters on the broadcast and
+                                                     result buses
+============  ===========  ===========  ===========  ==================================
 
-With sixteen tiles the block places about 465,000 cells and no macros.
+With sixteen tiles the block holds 643,046 cells and no macros. The
+top grew between synthesis and placement by its repeaters and port buffers,
+and after the tree by its hold buffers. No unit was resized to meet the
+estimate. COLUMNS stays at 32, because 16 columns would give one token
+every two cycles, below the specification's sustained rate of 99 tokens per hundred cycles (section 4).
 
 10.2 Port budgets
 -----------------

@@ -46,6 +46,12 @@ top_route (6)        GDS                 -62.4       -553        -18.9       0  
 top_route (7)        detailed placement  -20.3       --          --          --        --
 top_route (7)        clock tree          -117.4      -196.2      +7.1        --        --
 top_route (7)        routed, after ECO   -86.5       -161.7      +0.8        0         0      132,807 (flow's)
+top_route (8)        detailed placement  +1.5        0           --          --        --
+top_route (8)        global routing      -84.5       -151.5      --          0         --
+top_route (8)        GDS after ECO       -5.2        -5.2        +1.4        0         --     sign-off, outputs
+top_route (9)        GDS after ECO       -5.1        -5.1        -0.07       0         0      sign-off
+top_route (10)       GDS after ECO       +9.0        0           +7.6        0         0      133,030.5 (cells)
+clean build          tile GDS, top place --          --          --          --        --     DPL-0036 at the top
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
@@ -86,6 +92,17 @@ whole, top run 6                             pse_top     FAIL: structure, crossi
                                                          after the configuration's additions
 whole, top run 6, second                     pse_top     SIGNOFF OPEN, 25 passed; open: drc,
                                                          slack, clocks, electrical; recorded
+``--only drc``, top run 7                    pse_top     the grid's stacks pass M6.W.2, V6.S.1-2-3
+``--only slack,clocks,electrical``, run 7    pse_top     setup -37.5 ps at cand_ready, 6 slew pins
+``--only slack,clocks,electrical``, run 8    pse_top     output setup -5.2 ps, port skew 48.0 ps,
+                                                         3 slew pins
+whole, top run 9                             pse_top     FAIL: slack (-5.1 ps output, -0.07 ps
+                                                         shift hold), levels; recorded
+whole, clean build, tile                     pse_tile    SIGNOFF PASS, 26 checks; recorded
+whole, tile run 7 with views with wires      pse_tile    SIGNOFF PASS, 28 checks
+whole, top run 10                            pse_top     FAIL: levels only, 28 passed (the tile's
+                                                         run was rewriting its report); recorded;
+                                                         ``--only levels`` then PASS
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

@@ -305,3 +305,152 @@ slack,clocks,electrical`` on run 7's 6_final.odb, read:
 It ended SIGNOFF FAIL only because the pending rows of run 6 that now pass
 were still listed; they were removed after it. It was not run with
 --record, and no other group was run on run 7.
+
+GDS and DRC of run 7 came afterwards, from the same final database
+(``make top-do-gds``, 14 s, then ``signoff run signoff/pse_top.toml
+--only drc``, 52 minutes on 8 cores over 353 of the 1,764 windows). The
+grid's M5-to-M8 stacks no longer break M6.W.2 or V6.S.1-2-3, so their
+pending rows were removed. The 177,961 remaining markers lie in the 18
+rules that stock blocks break too, which sign-off does not judge.
+
+9. Run 8
+========
+
+Sign-off's path of run 7 ran 14 cells from ``cand_count`` to
+``cand_ready``: five for the threshold comparison, four for the half counts
+and the thermometer, and five for the ready term. Synthesis had mapped them
+for area, because ABC maps the flattened top for the top's own longest path
+and counts the port inputs as early as registers. Run 8 puts the pass test
+(``pse_pass_test``) and the ready rule's late term (``pse_ready_fit``) in
+modules that keep their hierarchy, so that ABC maps each for its own depth.
+scripts/equiv_port.sh proves the port modules equal to the previous
+revision. The synthesized netlists, timed by scripts/port_timing.tcl at SS
+with no wires:
+
+=====================================  ===========  ===========
+Figure                                 Run 7        Run 8
+=====================================  ===========  ===========
+Cells, cand_count to cand_ready        14           12
+Slack at cand_ready (ps)               -77.4        +37.8
+=====================================  ===========  ===========
+
+A first attempt kept every level of the logic as a kept net instead. Yosys
+then merged the levels across the kept nets and ABC buffered them: 21 cells
+and -48.0 ps, so it was dropped before layout.
+
+Run 8 also took the tile's views with their wires (the views of tile run 7
+had been written with no parasitics read, which gave the tile's outputs
+about 100 ps too little clock-to-output at SS), and an ECO wire limit of
+100 um. It was built beside run 7 (``TOP_NAME=pse_top_d``); placement ran
+against the old tile views, the later stages against the new ones.
+
+=====================================  ===========  ===========
+Figure                                 Run 7        Run 8
+=====================================  ===========  ===========
+Placed WNS (ps)                        -20.3        +1.5
+Tree setup WNS, flow form (ps)         -117.4       -64.7
+Hold buffers after the tree            2,162        2,387
+Global routing overflow                0            0
+Global routing setup WNS (ps)          -139.2       -84.5
+=====================================  ===========  ===========
+
+At the tree, timed as sign-off times the port budgets (placement
+parasitics), the worst ``cand_ready`` path is no longer from the port. It
+starts at the C0 thermometer register ``c0_at_least[7]``, whose gated
+clock arrives 53 ps after ``cand_ready``'s at SS, and ends at -4.2 ps.
+
+After routing and the ECO (9 useful-skew buffers), the flow's extracted
+setup was -14.2 ps at ``cand_ready`` and hold +2.7 ps. A timing-only
+sign-off run (``--only slack,clocks,electrical``) on run 8's final
+database read:
+
+=====================================  ==================  ==================
+Item                                   Run 7               Run 8
+=====================================  ==================  ==================
+Setup, func, SS (ps)                   -37.5 (cand_ready)  passes
+Output setup, func, SS (ps)            passes              -5.2 (tok_data[63])
+Hold, every mode and corner (ps)       +1.1                +1.4
+Port skew at SS, clk_core (ps)         35.2                48.0, against 47.15
+Pins over the slew limit at SS         6 (541.9 ps)        3 (338 ps)
+Pins over the slew limit at TT, FF     5                   0
+=====================================  ==================  ==================
+
+The candidate port now meets its budget. The new misses come from the tree
+being longer: the tile's views with their wires moved the mean arrival at
+SS from 661.6 to 719.5 ps. The token registers sit behind their own clock
+gate, and the tree clocked that branch 48.0 ps ahead of the mean. The
+reference form that the flow's sessions use read every clk_core output
+48.6 ps better than sign-off (tok_data[63]: +43.4 ps in the flow's form,
+-5.2 ps in sign-off's), so the ECO had not repaired it.
+
+10. Runs 9 and 10
+=================
+
+Run 9 is run 8's routed database with the ECO stage run again
+(``make top-eco``) with three additions. One buffer at the token clock
+gate's clock pin moves that branch later. The flow repairs clk_core outputs
+against sign-off's budget, since the functional SDC tightens their budget
+by 50 ps in the flow (``PSE_FLOW_OUTPUT_MARGIN``). The slew margin is 20%.
+Its whole sign-off run read:
+
+- port skew, slew and functional setup passing;
+- output setup -5.1 ps at ``tok_data[190]`` (1 of 307 endpoints), a path
+  that the ECO's new routes left short;
+- shift-mode hold at FF -0.07 ps from ``cand_count[11]`` to
+  ``cand_ready``, because the shift SDC still counted clk_core's port
+  budgets from a reference register, whose early-derated clock path came off
+  the hold budget of every input;
+- DRC passing on 353 of 1,764 windows, and every other check passing except
+  ``levels``, since the tile's sign-off report in the checkout predated the
+  top's RTL change.
+
+Run 10 adds a last ECO step that needs no new wires (flow/common/eco_vt.tcl,
+``make top-eco-vt``). It extracts the routed database and swaps every data
+cell on an output path still under 10 ps (in the flow's form with the output
+margin) to its SLVT twin, which has the same footprint and pins. Three paths
+qualified, and 18 cells were swapped. The shift SDC now gives clk_core's port
+budgets as the mean arrival in numbers, as the functional SDC does. Run 10
+went through the finish stage and GDS again from the swapped database.
+Its 5_4_eco.odb is run 9's ECO output, copied, since the ECO now writes
+that name.
+
+Run 10's whole sign-off run (``--record``) passed 28 checks: setup +9.0 ps
+and hold +7.6 ps over every mode and corner, port skew 39.5 ps against
+47.15, no pin over the slew limit, IR drop 0.45% (VDD) and 0.46% (VSS),
+DRC on 353 windows, LVS, routing and mutants (29 of 30, 20 of 20). It failed
+``levels`` alone: the tile's sign-off run on tile run 7 with the new views
+(SIGNOFF PASS, 28 checks) was still rewriting its report when the top's run
+started. ``signoff run --only levels`` then passed. scripts/check_targets.py
+passed (drop summed over both levels 0.91% VDD, 0.78% VSS; SLVT 0% and
+3.2%).
+
+The project's own checks (``make signoff-checks``) ran on run 10 with tile
+run 7 in the working checkout: both floorplan checks, the scan-path proof
+at both levels, the scan shift of all 36 chains (242 s) and the reset
+simulation passed. scripts/check_targets.py ran while the tile's sign-off
+folder was being rewritten and failed for want of its report; it was run
+again after both sign-off runs. The hand-off groups at SS, in flat timing of
+both netlists and in sign-off's timing with the tile's Liberty view:
+
+======================================  ===========  ============
+Group                                   Flat (ps)    Liberty (ps)
+======================================  ===========  ============
+Candidate port to C0                    +83.0        +59.5
+Port, C0 and C1 to C1 and C2            +142.7       +142.7
+C3 to tile input registers              +155.1       +201.0
+Tile result registers to R and port     +297.6       +309.6
+======================================  ===========  ============
+
+Flat timing now applies the shift exceptions to the SI pins inside the tiles
+(warning 1551 no longer appears). The groups that cross the tile's edge
+differ by up to 46 ps, because the Liberty view ends at the tile's pins and
+the flat netlist runs on to the tile's registers. The candidate group
+differs because the flat session's mean clock arrival includes every tile
+register.
+
+The clock split at SS, from the sign-off runs: the mean arrival at the
+top's port registers is 719.5 ps in run 8 (661.6 ps in run 7), and the
+tile's own mean arrival is 362 ps, so the top's trunk to the tiles is about
+357 ps. The tree builder balances the top's registers to the tiles' clock
+latency as their Liberty views give it, and the views with wires raised it.
+A shorter trunk was not tried in this round.

@@ -16,88 +16,80 @@ and reset logic.
 
 ![Routed pse_top: sixteen tiles, the spine and the feed channel](runs/pse_top_final.png)
 
-The picture is the routed top of run 6 (418.5 x 418.5 um), drawn by
-scripts/layout_picture.py from the final database, with fill left out. The
+The picture is the routed top of top run 10 (418.5 x 418.5 um), drawn by
+scripts/layout_picture.py from its final database, with fill left out. The
 sixteen tiles (grey) stand in two rows facing the spine. The candidate port,
 selector, compaction network and drain run east along the spine's west end,
-one fenced stage after another during placement; the AHB slave and the
-fabric half of the crossing sit in the south feed channel and the core half
+one fenced stage after another during placement. The AHB slave and the
+fabric half of the crossing sit in the south feed channel, and the core half
 of the crossing with the configuration registers in the north gap. The
-placed top of the same run, with its fences coloured, is
+placed top of an earlier run, with its fences coloured, is
 runs/pse_top_place.png, and the placed tile runs/pse_tile_place.png.
 
 ## Status
 
-The RTL, reference model and testbenches are complete at full size, and the
-RTL is frozen (see below).
+Top runs 8 to 10 were built from commits 90f5846 and 72170fc.
 
-- `pse_tile` is signed off: the whole `signoff run signoff/pse_tile.toml` on
-  tile run 7 ended `SIGNOFF PASS pse_tile: 26 passed`. Run 7 is run 6 with a
-  scripted timing ECO on the routed database (`make tile-eco`), which
-  repaired run 6's setup miss of 9.3 ps (runs/tile_route.rst).
-- `pse_top` is routed to GDS from committed scripts (top run 6: 0 routing
-  violations, 0 global routing overflow) and was judged by a whole
-  `signoff run signoff/pse_top.toml`, which ended `SIGNOFF OPEN pse_top: 25
-  passed; open: drc, slack, clocks, electrical` and is recorded in
-  runs/signoff.csv. It is not signed off: the misses stand in
-  signoff/pending with their figures and causes, and are summarized in
-  runs/top_signoff.rst. In short: setup misses of up to 62 ps
-  on the configuration crossing's read path (a weak buffer driving 22 loads
-  across the die) and up to 48 ps on the candidate count paths, which the
-  5% derates on a 700 ps clock tree cost about 70 ps; hold misses of up to
-  19 ps on `cand_sow`; 29 pins over the slew limit; and `cand_ready`'s
-  register, moved late for useful skew, 68 ps after the mean clock arrival
-  against 47 ps; and two DRC rules broken in the top grid's M5-to-M8 via
-  stacks (M6.W.2, 567 markers; V6.S.1-2-3, 38,481 markers).
-- Top run 7 (runs/top_route.rst, section 8) is routed with 0 violations
-  and a scripted ECO (`make top-eco`), but has no GDS yet and has not been
-  judged by sign-off; the figures above are run 6's. It carries the fixes
-  for run 6's misses: the grid's via stacks at the V6 cut pitch, the C0
-  pass thermometer registered before its conversion, scan_out setup false
-  in functional mode (with a proof), clk_core port budgets given as the
-  mean arrival in numbers in sign-off, no useful skew at the tree and one
-  buffer of useful skew in the ECO. A timing-only sign-off run on it
-  (`--only slack,clocks,electrical`) read setup -37.5 ps at `cand_ready`
-  alone (2 endpoints), hold and port skew passing at every corner, and 6
-  pins over the slew limit (29 in run 6).
-- Next: GDS and a whole sign-off run of top run 7, and the candidate
-  count's port logic if `cand_ready` still misses there.
+- `pse_tile` is signed off. A clean `make signoff` from a fresh clone of
+  commit 90f5846, with an empty build folder, rebuilt the tile from RTL to
+  GDS with its ECO and ended `SIGNOFF PASS pse_tile: 26 passed` (setup
+  +16.2 ps, hold +9.0 ps; runs/clean_build.rst). The tile's sources have not
+  changed since.
+- `pse_top`, top run 10: the whole `signoff run signoff/pse_top.toml
+  --record` passed 28 checks (setup +9.0 ps, hold +7.6 ps, port skew 39.5
+  ps, DRC, LVS, IR drop) and failed only `levels`. That check found no
+  sign-off report of the tile, because the tile's own run was rewriting it
+  when the top's run started; `signoff run --only levels` afterwards passed.
+  The top is therefore not yet signed off by one whole run, and
+  signoff/pending is empty.
+- The clean build's top stopped at detailed placement (DPL-0036, 34
+  candidate input buffers beyond the fence hook's reach), so no clean build
+  has yet judged the top (runs/clean_build.rst). This is the next fix. The top runs above were built by
+  the same Makefile targets stage by stage in one checkout, and runs 9 and 10
+  repeat only the ECO stages (runs/top_route.rst, section 10).
+- Release 1.0 is not declared: it waits for one clean `make signoff` that
+  passes at both levels.
 
-RTL freeze: the RTL of both levels was frozen; the top's C0 stage and
-ready rule changed since, for top run 6's candidate count misses (a reason
-from a report), with the top bench passing 15 of 15 items and the top's
-mutants passing. A later RTL change needs a reason from a report, a review
-finding or a failing test.
-The outline is in the plan, section 6.3: die 418.5 x 418.5 um (175,142 um2)
-around sixteen tiles of 46.656 x 173.340 um.
+RTL freeze: the RTL of both levels is frozen. The top's candidate port was
+restructured since, for top run 7's `cand_ready` miss (a reason from a
+report): the pass test and the ready rule's late term are modules that keep
+their hierarchy, and scripts/equiv_port.sh proves the port modules equal to
+the previous revision. The outline is in the plan, section 6.3: die
+418.5 x 418.5 um (175,142 um2) around sixteen tiles of 46.656 x 173.340 um.
 
 ## Targets and measured results
 
 Each figure names the run that gave it. Routed tile figures are from the
-whole `signoff run signoff/pse_tile.toml` on tile run 7 (SS, 0.63 V, 100 C
-for setup, FF for hold, extracted parasitics, propagated clocks, 5% derates).
-Routed top figures are from the whole `signoff run signoff/pse_top.toml`
-on top run 6, placed figures the flow's own with placement parasitics.
+whole `signoff run signoff/pse_tile.toml` of the clean build (SS, 0.63 V,
+100 C for setup, FF for hold, extracted parasitics, propagated clocks, 5%
+derates). Routed top figures are from the whole `signoff run
+signoff/pse_top.toml` on top run 10. runs/signoff.csv is written by
+`signoff run --record`: its tile rows by the clean build's run, its top rows
+by top run 10's.
 
 | Target                                  | Specification        | Measured                          | Run                          |
 |-----------------------------------------|----------------------|-----------------------------------|------------------------------|
-| Core clock, tile (routed)               | 943 ps, setup met    | setup slack +13.0 ps, hold +9.6 ps | runs/tile_route.rst, sign-off of run 7 |
-| Core clock, top (placed)               | 943 ps, WNS at least -47 ps | -21.2 ps (run 5), -51.7 ps (run 6, the same flow with the grid's halo) | runs/top_route.rst |
-| Core clock, top (routed)                | 943 ps, setup met    | setup -62.4 ps (18 endpoints), hold -18.9 ps (4 endpoints); open | whole sign-off of top run 6, runs/top_signoff.rst |
+| Core clock, tile (routed)               | 943 ps, setup met    | setup +16.2 ps, hold +9.0 ps      | clean build, sign-off        |
+| Core clock, top (placed)                | 943 ps, WNS at least -47 ps | +1.5 ps                    | top run 8, runs/top_route.rst |
+| Core clock, top (routed)                | 943 ps, setup met    | setup +9.0 ps, hold +7.6 ps      | top run 10, sign-off         |
 | Token rate, sustained workload          | at least 99 per 100 cycles | 100                         | bench `+test=workload`       |
 | Latency, acceptance to first token      | at most 16 cycles    | 16 (12 into an empty pipeline)    | every bench run              |
-| Cells per tile                          | about 28,000         | 37,546 synthesized, 38,754 routed | sign-off of tile run 7       |
-| Static IR drop per rail, top            | 1.5% of the 2%       | 0.69% VDD, 0.91% VSS at the 54 um bump pattern | `signoff run --only ir` on top run 6 |
-| Static IR drop, both levels             | 2%                   | 1.16% VDD, 1.23% VSS              | scripts/check_targets.py     |
-| Top DRC, LVS, routing                   | clean                | LVS and routing pass; DRC fails M6.W.2 (567) and V6.S.1-2-3 (38,481) in the grid's M5-to-M8 stacks; open | whole sign-off of top run 6 |
-| Tile utilization                        | 62%                  | 61.8% with 4,278 scan flip-flops  | scripts/check_floorplan_top.tcl on top run 6's final database |
-| SLVT share                              | at most 25%          | tile 0%, top 2.1%                 | scripts/check_targets.py on tile run 7 and top run 6 |
+| Cells per tile                          | about 28,000         | 37,546 synthesized, 38,693 routed | clean build                  |
+| Cells in the top                        | about 17,000         | 12,805 synthesized, 23,958 routed | top run 10                   |
+| Cells in the block                      | about 465,000        | 643,046 (plan, section 10.1)      | clean build and top run 10   |
+| Static IR drop per rail, top            | 1.5% of the 2%       | 0.45% VDD, 0.46% VSS              | top run 10, sign-off         |
+| Static IR drop per rail, tile           | 0.5% of the 2%       | 0.46% VDD, 0.33% VSS              | clean build, sign-off        |
+| Top DRC, LVS, routing                   | clean                | pass (DRC on 353 of 1,764 windows) | top run 10, sign-off        |
+| Tile DRC, LVS, routing, clocks          | clean                | pass                              | clean build, sign-off        |
+| Port skew, top (clk_core)               | 5% of the period     | 39.5 ps (limit 47.15 ps)          | top run 10, sign-off         |
+| SLVT share                              | at most 25%          | tile 0%, top 3.2%                 | clean build, top run 10      |
 | Plain channels                          | at most 10 um        | 4.32 um (feed channel 16.4 um)    | runs/top_floorplan.rst       |
-| Static IR drop per rail, tile           | 0.5% of the 2%       | 0.46% (worst rail)                | sign-off of tile run 7       |
-| Cells in the top                        | about 17,000         | 12,569 synthesized, 22,131 routed, of them 1,037 delay cells and 2,149 hold buffers from the tree stage | sign-off of top run 6, build/pse_top/final_cells.txt |
-| Tile DRC, LVS, routing, clocks          | clean                | pass                              | sign-off of tile run 7       |
-| Mutants caught                          | 85% of 30, 70% of 20 | tile 100% and 100% with its own bench (96.7% and 95% with the top's), top 96.7% and 100% | sign-off of tile run 7, runs/index.rst |
+| Mutants caught                          | 85% of 30, 70% of 20 | tile 100% and 100%, top 96.7% and 100% | sign-off runs above     |
 | Line and branch coverage                | 90%                  | tile 100% and 100%, top 99.4% and 99.3% | `make coverage`        |
+
+The hand-off path groups of top run 10, in flat timing of both netlists
+(`sta`, SS) and in sign-off's timing with the tile's Liberty view, are in
+runs/top_route.rst, section 10, and doc/integration.rst.
 
 ## Building and testing
 
@@ -112,7 +104,8 @@ detailed placement with its floorplan check, a scan shift simulation of
 both tile chains and the proof that shift paths are no functional paths
 (also run on a bad scan cell, which it must reject), the tile's abstract views, the top's synthesis, and
 `signoff run --early` at both levels (the tile on its placed database, the
-top on its synthesized netlist). It takes about 50 minutes on 15 cores.
+top on its synthesized netlist). Its last run on a clean clone, for the
+previous landing, took 1,295 s on 15 cores.
 
 Other targets:
 
@@ -126,7 +119,9 @@ Other targets:
 | `make tile-check`   | floorplan and scan check of the placed tile                |
 | `make tile-views`   | LEF and Liberty (slow, typical, fast) of the tile, one corner a session |
 | `make top-place`    | top from RTL through detailed placement                    |
-| `make top-final`    | top through clock tree, routing, fill and GDS              |
+| `make top-final`    | top through clock tree, routing, the ECO stages, fill and GDS |
+| `make top-eco`      | timing, slew and clock-alignment ECO on the routed top, then the SLVT swaps of `make top-eco-vt` |
+| `make handoff`      | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and sign-off SDCs of both levels, read back |
 | `make top-check`    | floorplan check of the placed top                          |
 | `make top-handoff`  | hand-off table of the three path groups                    |
 | `make scan-shift`   | scan shift simulation of every chain (`SCAN_ODB`, `SCAN_TILE_ODB`) |
@@ -135,7 +130,8 @@ Other targets:
 | `make signoff`      | both levels to GDS, `signoff run` at each level and the project's own checks |
 | `make pictures`     | layout pictures of the placed levels and the routed top into runs/ |
 
-`make signoff` is not run in CI. Its own checks are the floorplan checks,
+`make signoff` is not run in CI. It records each stage's wall time in
+build/signoff_times.txt and each level's figures in runs/signoff.csv. Its own checks are the floorplan checks,
 flat timing of the routed top in `sta` with the hand-off table, the scan
 shift simulation of the top with its tiles, the reset simulation and
 `scripts/check_targets.py` (the rail drop summed over both levels and the
