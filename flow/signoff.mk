@@ -23,7 +23,9 @@ layout-top: layout-tile
 signoff-tile: layout-tile
 	$(call timed,signoff-tile,signoff run signoff/pse_tile.toml -j $(SIGNOFF_RUN_CORES) --record --out build/signoff/pse_tile)
 
-signoff-top: layout-top
+# The top's run reads the tile's report for its levels check, so it starts
+# only when the tile's run has ended
+signoff-top: layout-top signoff-tile
 	$(call timed,signoff-top,signoff run signoff/pse_top.toml -j $(SIGNOFF_RUN_CORES) --record --out build/signoff/pse_top)
 
 # Each check runs, and the target fails if any of them fails
@@ -44,8 +46,8 @@ signoff-checks:
 	python3 scripts/check_targets.py || status=1; \
 	exit $$status
 
-# The two sign-off runs go side by side once the tile is built, and the
-# project's own checks run whatever their verdicts
+# The tile's sign-off run goes beside the top's layout, the top's after both,
+# and the project's own checks run whatever their verdicts
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-tile signoff-top || status=1; \

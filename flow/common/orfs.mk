@@ -14,8 +14,11 @@ ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 ORFS_CORES = 8
 
 # $(call orfs,FLOW,DESIGN,TARGETS): ORFS targets with flow/FLOW/config.mk,
-# built in build/DESIGN
-orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+# built in build/DESIGN. ORFS runs one job at a time: its 2_floorplan.sdc
+# needs 2_1_floorplan.sdc, which only the floorplan step writes, and under a
+# parent's job server (make -j 2 ci) make looked for that file before the
+# step had run and stopped ("No rule to make target").
+orfs = $(MAKE) -C $(FLOW_HOME) -j 1 --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(2) \
 	RESULTS_DIR=$(CURDIR)/build/$(2)/results/base \

@@ -17,8 +17,6 @@ lassign [dict get $outline feed] feed_x0 feed_x1
 set south_y [lindex [lindex [dict get $outline tiles] 0] 1]
 set north_y [expr {[lindex [lindex [dict get $outline tiles] 8] 1] + [dict get $outline tile_height]}]
 
-set fence_reach [expr {round(10 * [$block getDbUnitsPerMicron])}]
-
 set groups [dict create]
 foreach region [$block getRegions] {
     dict set groups [$region getName] [list [lindex [$region getGroups] 0] [$region getBoundaries] 0]
@@ -37,16 +35,21 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    # A port buffer of a candidate pin can stand just outside the spine,
-    # over a tile row, where only the fence beside it has rows
-    if {$target eq ""} {
+    # A port buffer of a candidate pin can stand outside the spine, over a
+    # tile row at the west face. The spine is fenced from the west edge to
+    # the end of the drain stage, so the only rows near such a cell are the
+    # fence's above or below it: it joins the fence whose columns it stands
+    # in, however far it stands from the spine. (A reach of 10 um left 34
+    # input buffers 10 to 20 um from the spine without rows in the clean
+    # build of the views with wires; see the build record.)
+    set over_tiles [expr {$y >= $south_y && $y < $north_y && !($x >= $feed_x0 && $x < $feed_x1)}]
+    if {$target eq "" && $over_tiles} {
         dict for {name entry} $groups {
             if {![string match west_* $name]} {
                 continue
             }
             foreach box [lindex $entry 1] {
-                if {$x >= [$box xMin] && $x < [$box xMax]
-                    && $y >= [$box yMin] - $fence_reach && $y < [$box yMax] + $fence_reach} {
+                if {($x >= [$box xMin] || $name eq "west_c0") && $x < [$box xMax]} {
                     set target $name
                 }
             }
