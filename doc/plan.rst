@@ -471,28 +471,33 @@ Chains                 Level     Contents
 
 The sizes were first estimated before synthesis at 28,000 cells a tile and
 17,000 in the top, about 465,000 in all. The built design is larger, and
-the table below gives its counts. The tile's counts are the clean build's
-(commit 90f5846), the top's those of top run 8 and its final ECO stages
-(top run 10). Cells include the clock
-tree, repeaters, hold buffers and tap cells, and exclude filler.
+the table below gives its counts from the clean build of commit c0b7b7c:
+synthesized as sign-off counts them (``synth_cells``), placed as the flow's
+detailed placement counts its standard cells, and final as sign-off counts
+the routed layout (``placed_cells``). Cells include the clock tree,
+repeaters, hold buffers and tap cells, and exclude filler.
 
 ============  ===========  ===========  ===========  ==================================
 Level         Synthesized  Placed       Final        Main contents
 ============  ===========  ===========  ===========  ==================================
-``pse_tile``  37,546       36,830       38,693       64 4x8 multipliers, two 32-term
+``pse_tile``  37,546       38,426       38,693       64 4x8 multipliers, two 32-term
                                                      trees, two 17x16 multipliers, 4,278
                                                      scan flip-flops, 90 clock gates
-``pse_top``   12,805       18,668       23,958       4,016 scan flip-flops, compaction
+``pse_top``   12,988       21,324       24,194       4,016 scan flip-flops, compaction
                                                      network, drain multiplexer,
                                                      repeaters on the broadcast and
                                                      result buses
 ============  ===========  ===========  ===========  ==================================
 
-With sixteen tiles the block holds 643,046 cells and no macros. The
-top grew between synthesis and placement by its repeaters and port buffers,
-and after the tree by its hold buffers. No unit was resized to meet the
-estimate. COLUMNS stays at 32, because 16 columns would give one token
-every two cycles, below the specification's sustained rate of 99 tokens per hundred cycles (section 4).
+With sixteen tiles the block holds 643,282 cells by these final counts
+(16 x 38,693 + 24,194) and no macros; sign-off's ``all_levels_cells``, the
+sum of each level's ``logic_cells`` figure (16 x 35,579 + 11,874), is
+581,138. The top grew between
+synthesis and placement by its repeaters and port buffers, and after the
+tree by its hold buffers and the ECO's slew repeaters. No unit was resized
+to meet the estimate. COLUMNS stays at 32, because 16 columns would give
+one token every two cycles, below the specification's sustained rate of 99
+tokens per hundred cycles (section 4).
 
 10.2 Port budgets
 -----------------

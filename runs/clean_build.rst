@@ -1,18 +1,161 @@
 .. ===========================================================================
-.. clean_build.rst  Clean make signoff of commit 90f5846
+.. clean_build.rst  Clean make signoff runs
 .. ===========================================================================
 
-=========================
-Clean build, commit 90f5846
-=========================
+===================
+Clean builds
+===================
 
-1. Build
-========
+Each build below is ``make signoff`` from a fresh clone of one commit, with
+no build folder and an empty HOME, on this machine's 15 cores. Stage times
+are from the clone's build/signoff_times.txt.
 
-``make signoff`` ran from a fresh clone of commit 90f5846, with no build
-folder, on this machine's 15 cores, while the top's runs 8 to 10 were built
-beside it in the working checkout. Stage times from build/signoff_times.txt,
-in seconds:
+1. Commit c0b7b7c
+=================
+
+1.1 Build
+---------
+
+The build started at 22:08 and ran alone on the machine except for one
+``bash .ci/run`` on another clean clone of the same commit in its first 34
+minutes (sign-off tool at 3 threads). Stage times, in seconds:
+
+======================  ==========  ============================================
+Stage                   Wall time   Inside it
+======================  ==========  ============================================
+tile-final              6,098       synthesis to detailed placement 10 min,
+                                    clock tree and global route 10 min,
+                                    detailed route 34 min, ECO 44 min (its own
+                                    detailed route of every net included), fill,
+                                    report and GDS 4 min
+tile-views              110         three corners, one session each
+signoff-tile            1,132       beside the top's layout
+top-final               6,591       synthesis and floorplan 5 min, placement
+                                    21 min, clock tree 3 min, global route 9
+                                    min, detailed route 30 min, ECO 35 min, SLVT
+                                    swaps 2 min, fill, report and GDS 6 min
+signoff-top             3,093       about, from 01:41:39 to 02:33:12; the
+                                    failed run wrote no time line, since the
+                                    Makefile records a stage only when it passes
+signoff-checks          677         own checks, after both sign-off runs
+======================  ==========  ============================================
+
+The tile took 25 minutes longer than its figure of about 75 minutes: its
+detailed route took 2,016 s, and the ECO's own route of every net most of
+the ECO's 44 minutes. The ORFS sub-make ran one job at a time (the fix of
+this commit for CI), which does not change a stage's threads.
+
+1.2 Tile
+--------
+
+The tile's whole sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed``.
+Its figures equal those of the clean build of commit 90f5846 (section 2) in
+every digit that runs/signoff.csv holds: setup +16.2 ps at SS, hold +9.0 ps
+at FF, 38,693 cells, 5,130.8 um2 of cell area, IR drop 0.46% (VDD). The
+tile's sources did not change between the two commits, and its ODBs from
+placement on differ, so the flow repeats the tile's results but not its
+bytes.
+
+A release run, ``signoff run signoff/pse_tile.toml --release -j 4`` on the
+same results, ended ``SIGNOFF PASS pse_tile: 27 passed`` (the record check
+included) in 33 min 11 s. At a release the tile's own bench does not count
+for the mutants, which the top-level bench alone caught at 96.7% of 30 and
+95% of 20 in control. ``--release`` refuses ``--record`` ("CI and releases
+compare figures with the record"), so the release run recorded nothing.
+
+1.3 Top
+-------
+
+Detailed placement passed with the fence hook of this commit: every free
+cell over the west tile rows joined a fence. Placement slack was +9.6 ps,
+and after the clock tree the flow read setup -55.4 ps and hold +7.8 ps with
+the port budgets in the flow's reference-register form. Global routing had
+no overflow (setup -68.8 ps in the flow's form). The ECO inserted 694
+buffers for slew and long wires and 175 hold buffers, and routed every net
+again; the SLVT step found no output path under its margin.
+
+The top's whole sign-off run (``--record``, 8 threads) ended ``SIGNOFF FAIL
+pse_top (not signed off): 27 passed; failed: slack``. Among the passing
+checks: DRC with 0 markers on 353 of 1,764 windows (3,092 s, the longest
+check), LVS, routing, port skew 36.7 ps for clk_core (limit 47.15 ps) and
+121.5 ps for clk_fab (limit 125 ps) at SS, no slew, capacitance or fanout
+violation, IR drop 0.69% (VDD) and 1.00% (VSS) with each tile instance
+drawing its own run's 2.66 mW, mutants 96.7% of 30 and 100% of 20 in
+control, and ``levels``, which read the tile's release report. The block
+totals 581,138 cells (sign-off's ``all_levels_cells``); the top has 12,988
+cells synthesized and 24,194 placed, 3.7% of them SLVT.
+
+Two misses decide the verdict, read from sign-off's reports:
+
+* Setup at SS, -16.0 ps, 12 endpoints, all in the drop counter
+  (``u_cfg_core.drop_count[*]``), from ``u_cand_in.c0_sow``. The data path
+  (750 ps) is already on SLVT cells apart from the capturing register. The
+  capturing clock arrives 157 ps before the launching C0 register's (617 ps
+  against 774 ps at SS): the tree put the configuration core's registers on
+  a branch that ends about 100 ps ahead of the mean arrival. Paths launched
+  by the drop counter had 330 ps of setup, and paths into it 90 ps of hold,
+  at SS (a diagnostic session on sign-off's own inputs).
+* Hold at FF, -4.0 ps, 12 endpoints, from ``u_cand_in.c0_patch[*]`` to
+  ``u_select.c1_patch[*]``. The ECO repaired hold to +10.0 ps against its
+  own extraction, then routed every signal net again, clock nets included;
+  the new routes moved these paths by 14 ps. The flow's extraction after
+  that route read the same -4.03 ps and the same -16.03 ps as sign-off.
+
+1.4 Own checks
+--------------
+
+``make signoff-checks`` ran in the clone after both sign-off runs and
+passed every check: the floorplan checks of both levels (tile utilization
+61.8% with 4,278 scan flip-flops, limit 62.0%; 36 chains covering 4,016 top
+and 32 x 2,139 tile flip-flops; no signal wire above M7), the hand-off
+tables below, the scan shift of all 36 chains on the routed netlists (249
+s), the scan-path proof at both levels, the four-state reset simulation
+(no unknown on any output to 197,559 ps) and scripts/check_targets.py (drop
+summed over both levels 1.149% VDD and 1.330% VSS against 2%, SLVT 0.0% and
+3.7% against 25%). ``make signoff`` ended with exit 2 after 276 min 12 s
+because the top's sign-off run failed.
+
+The hand-off groups at SS, in flat timing of both netlists with each tile
+copy's SPEF (``sta``) and in a session with the tile's Liberty view:
+
+======================================  ===========  ============  ==================================================
+Group                                   Flat (ps)    Liberty (ps)  Worst path (flat)
+======================================  ===========  ============  ==================================================
+Candidate port to C0                    +75.6        +52.2         ``cand_count[25]`` to ``u_cand_in.c0_at_least[4]``
+Port, C0 and C1 to C1 and C2            +133.9       +133.9        ``u_select.c1_slot[19]`` to ``u_compact.c2_patch[105]``
+C3 to tile input registers              +195.7       +236.3        ``u_drain.bc_data[104]`` to ``u_tile[14]/patch_0[104]``
+Tile result registers to R and port     +306.9       +321.0        ``u_tile[0]/res_data[13]`` to ``u_result.tok_data[13]``
+======================================  ===========  ============  ==================================================
+
+The table reads setup only. The drop counter lies in none of the groups;
+the C0-to-C1 hold miss lies in the second group's span, whose setup has
+133.9 ps.
+
+1.5 Attempts on the two misses
+------------------------------
+
+1. A last ECO stage that repaired hold against the final routes and routed
+   only the nets on changed instances. It inserted 65 hold buffers; the
+   detailed route that kept every other net's wires then reached 503,372
+   violations at 20% of its first pass and was stopped, as the tile's ECO
+   had done when it kept wires. The script was not kept.
+2. The ECO stage (flow/common/eco.tcl) run again from the clean build's
+   routed database with the drop counter's clock pins open to useful skew
+   (``TOP_ECO_SKEW_PINS``): a register there takes one buffer at its clock
+   pin a round while its own data pins miss the setup margin and the paths
+   that it launches keep 35 ps. It was started in the working checkout on
+   a copy of the clean build's results and had not been judged by sign-off
+   when this record was written.
+
+2. Commit 90f5846
+=================
+
+2.1 Build
+---------
+
+``make signoff`` ran from a fresh clone of commit 90f5846 while the top's
+runs 8 to 10 were built beside it in the working checkout. Stage times, in
+seconds:
 
 ======================  ==========
 Stage                   Wall time
@@ -29,8 +172,8 @@ working checkout's folder (the link was then taken out of the repository),
 the second because the tile's views had been written without their wires
 (flow/tile/views.tcl now reads back its extraction).
 
-2. Tile
-=======
+2.2 Tile
+--------
 
 The whole sign-off run of the clean tile ended ``SIGNOFF PASS pse_tile: 26
 passed`` and recorded its figures in runs/signoff.csv:
@@ -49,27 +192,13 @@ The clean tile's detailed route differed slightly from tile run 7's
 (5_2_route.odb is not byte-equal), which the ECO then repaired to the
 figures above.
 
-3. Top
-======
+2.3 Top
+-------
 
 The top's detailed placement failed (DPL-0036): 34 candidate input buffers,
 placed by global placement at the west die edge 10 to 20 um below and above
-the spine, over the tile rows, could not be legalized. They lie beyond the
-10 um reach within which flow/top/fence_fill.tcl puts such buffers into the
-fence beside them, so they joined no fence and found no free row within
-the displacement limit. Top runs 8 to 10 placed with the same scripts, but
-against tile run 7's first views, which had no wire delay; with the clean
-tile's views, timing-driven global placement put these buffers elsewhere.
-The fix (a wider reach, or the candidate pins' buffers placed with the
-pins) was not made or tried in this session, so the clean build has not
-judged the top. The build stopped at 19:07 after the tile's sign-off, and
-its own checks failed for want of the top's results.
-
-4. What was not run
-===================
-
-The project's own checks of ``make signoff`` (floorplan checks, flat timing,
-scan shift, scan-path proof, reset simulation and scripts/check_targets.py)
-did not run in the clean clone, because its top had not finished. They were
-run in the working checkout on top run 10 and the tile of tile run 7
-(runs/top_route.rst, section 10).
+the spine, over the tile rows, could not be legalized. They lay beyond the
+10 um reach within which flow/top/fence_fill.tcl then put such buffers into
+the fence beside them. Commit c0b7b7c removed the reach (section 1.3). The
+build stopped after the tile's sign-off, and its own checks failed for want
+of the top's results.

@@ -52,7 +52,12 @@ top_route (8)        GDS after ECO       -5.2        -5.2        +1.4        0  
 top_route (9)        GDS after ECO       -5.1        -5.1        -0.07       0         0      sign-off
 top_route (10)       GDS after ECO       +9.0        0           +7.6        0         0      133,030.5 (cells)
 clean build          tile GDS, top place --          --          --          --        --     DPL-0036 at the top
+clean build 2        both GDS after ECO  -16.0       -86.6       -4.0        0         0      133,039.4 (cells)
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
+
+Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
+(runs/clean_build.rst, section 1); its row gives the top's sign-off figures,
+with TNS the sum of the setup misses.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
@@ -103,6 +108,10 @@ whole, tile run 7 with views with wires      pse_tile    SIGNOFF PASS, 28 checks
 whole, top run 10                            pse_top     FAIL: levels only, 28 passed (the tile's
                                                          run was rewriting its report); recorded;
                                                          ``--only levels`` then PASS
+whole, clean build 2, tile                   pse_tile    SIGNOFF PASS, 26 checks; recorded
+``--release``, clean build 2, tile           pse_tile    SIGNOFF PASS, 27 checks
+whole, clean build 2, top                    pse_top     FAIL: slack only (setup -16.0 ps, hold
+                                                         -4.0 ps), 27 passed; recorded
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

@@ -16,38 +16,39 @@ and reset logic.
 
 ![Routed pse_top: sixteen tiles, the spine and the feed channel](runs/pse_top_final.png)
 
-The picture is the routed top of top run 10 (418.5 x 418.5 um), drawn by
-scripts/layout_picture.py from its final database, with fill left out. The
-sixteen tiles (grey) stand in two rows facing the spine. The candidate port,
-selector, compaction network and drain run east along the spine's west end,
-one fenced stage after another during placement. The AHB slave and the
-fabric half of the crossing sit in the south feed channel, and the core half
-of the crossing with the configuration registers in the north gap. The
-placed top of an earlier run, with its fences coloured, is
-runs/pse_top_place.png, and the placed tile runs/pse_tile_place.png.
+The picture is the routed top of the clean build of commit c0b7b7c (418.5 x
+418.5 um), drawn by scripts/layout_picture.py from its final database, with
+fill left out. The sixteen tiles (grey) stand in two rows facing the spine.
+The candidate port, selector, compaction network and drain run east along
+the spine's west end, one fenced stage after another during placement. The
+AHB slave and the fabric half of the crossing sit in the south feed
+channel, and the core half of the crossing with the configuration registers
+in the north gap. The placed top of an earlier run, with its fences
+coloured, is runs/pse_top_place.png, and the placed tile
+runs/pse_tile_place.png.
 
 ## Status
 
-Top runs 8 to 10 were built from commits 90f5846 and 72170fc.
+The figures below come from one `make signoff` on a fresh clone of commit
+c0b7b7c with an empty build folder (runs/clean_build.rst, section 1).
 
-- `pse_tile` is signed off. A clean `make signoff` from a fresh clone of
-  commit 90f5846, with an empty build folder, rebuilt the tile from RTL to
-  GDS with its ECO and ended `SIGNOFF PASS pse_tile: 26 passed` (setup
-  +16.2 ps, hold +9.0 ps; runs/clean_build.rst). The tile's sources have not
-  changed since.
-- `pse_top`, top run 10: the whole `signoff run signoff/pse_top.toml
-  --record` passed 28 checks (setup +9.0 ps, hold +7.6 ps, port skew 39.5
-  ps, DRC, LVS, IR drop) and failed only `levels`. That check found no
-  sign-off report of the tile, because the tile's own run was rewriting it
-  when the top's run started; `signoff run --only levels` afterwards passed.
-  The top is therefore not yet signed off by one whole run, and
-  signoff/pending is empty.
-- The clean build's top stopped at detailed placement (DPL-0036, 34
-  candidate input buffers beyond the fence hook's reach), so no clean build
-  has yet judged the top (runs/clean_build.rst). This is the next fix. The top runs above were built by
-  the same Makefile targets stage by stage in one checkout, and runs 9 and 10
-  repeat only the ECO stages (runs/top_route.rst, section 10).
-- Release 1.0 is not declared: it waits for one clean `make signoff` that
+- `pse_tile` is signed off. The clean build took the tile from RTL to GDS
+  with its ECO and ended `SIGNOFF PASS pse_tile: 26 passed` (setup +16.2 ps,
+  hold +9.0 ps), the same figures as the clean build of commit 90f5846. A
+  release run on the same results, `signoff run signoff/pse_tile.toml
+  --release`, ended `SIGNOFF PASS pse_tile: 27 passed`.
+- `pse_top` is not signed off. The clean build took it from RTL to GDS with
+  its ECO stages, and its whole sign-off run ended `SIGNOFF FAIL pse_top:
+  27 passed; failed: slack`. Setup missed by 16.0 ps at SS on 12 endpoints
+  of the drop counter (`u_cfg_core.drop_count[*]`, from `c0_sow`), and hold
+  by 4.0 ps at FF on 12 paths from the C0 to the C1 patch registers. DRC,
+  LVS, IR drop, port skew, slew, levels and the rest passed. The causes and
+  the attempts so far are in runs/clean_build.rst, sections 1.3 and 1.5.
+  Neither miss has had three attempts, so signoff/pending is empty.
+- Top run 10, built stage by stage in one checkout from commits 90f5846 and
+  72170fc, had passed every check but `levels` (setup +9.0 ps, hold +7.6
+  ps); the clean build's placement and routes differ from it.
+- Release 1.0 is not declared: it waits for a clean `make signoff` that
   passes at both levels.
 
 RTL freeze: the RTL of both levels is frozen. The top's candidate port was
@@ -59,37 +60,39 @@ the previous revision. The outline is in the plan, section 6.3: die
 
 ## Targets and measured results
 
-Each figure names the run that gave it. Routed tile figures are from the
-whole `signoff run signoff/pse_tile.toml` of the clean build (SS, 0.63 V,
-100 C for setup, FF for hold, extracted parasitics, propagated clocks, 5%
-derates). Routed top figures are from the whole `signoff run
-signoff/pse_top.toml` on top run 10. runs/signoff.csv is written by
-`signoff run --record`: its tile rows by the clean build's run, its top rows
-by top run 10's.
+Each figure names the run that gave it. "Clean build" is the `make
+signoff` of commit c0b7b7c (runs/clean_build.rst, section 1): its whole
+`signoff run` at each level (SS, 0.63 V, 100 C for setup, FF for hold,
+extracted parasitics, propagated clocks, 5% derates). runs/signoff.csv was
+written by those two runs with `--record`.
 
 | Target                                  | Specification        | Measured                          | Run                          |
 |-----------------------------------------|----------------------|-----------------------------------|------------------------------|
 | Core clock, tile (routed)               | 943 ps, setup met    | setup +16.2 ps, hold +9.0 ps      | clean build, sign-off        |
-| Core clock, top (placed)                | 943 ps, WNS at least -47 ps | +1.5 ps                    | top run 8, runs/top_route.rst |
-| Core clock, top (routed)                | 943 ps, setup met    | setup +9.0 ps, hold +7.6 ps      | top run 10, sign-off         |
+| Core clock, top (routed)                | 943 ps, setup met    | **missed**: setup -16.0 ps (12 endpoints), hold -4.0 ps (12 endpoints) | clean build, sign-off |
+| Core clock, top (routed), earlier run   | 943 ps, setup met    | setup +9.0 ps, hold +7.6 ps       | top run 10, sign-off         |
 | Token rate, sustained workload          | at least 99 per 100 cycles | 100                         | bench `+test=workload`       |
 | Latency, acceptance to first token      | at most 16 cycles    | 16 (12 into an empty pipeline)    | every bench run              |
 | Cells per tile                          | about 28,000         | 37,546 synthesized, 38,693 routed | clean build                  |
-| Cells in the top                        | about 17,000         | 12,805 synthesized, 23,958 routed | top run 10                   |
-| Cells in the block                      | about 465,000        | 643,046 (plan, section 10.1)      | clean build and top run 10   |
-| Static IR drop per rail, top            | 1.5% of the 2%       | 0.45% VDD, 0.46% VSS              | top run 10, sign-off         |
+| Cells in the top                        | about 17,000         | 12,988 synthesized, 24,194 routed | clean build                  |
+| Cells in the block                      | about 465,000        | 643,282 routed (16 x 38,693 + 24,194); 581,138 logic cells (sign-off's all_levels_cells) | clean build |
+| Static IR drop per rail, top            | 1.5% of the 2%       | 0.69% VDD, 1.00% VSS, with the tiles' power | clean build, sign-off |
 | Static IR drop per rail, tile           | 0.5% of the 2%       | 0.46% VDD, 0.33% VSS              | clean build, sign-off        |
-| Top DRC, LVS, routing                   | clean                | pass (DRC on 353 of 1,764 windows) | top run 10, sign-off        |
+| Top DRC, LVS, routing                   | clean                | pass (DRC on 353 of 1,764 windows) | clean build, sign-off       |
 | Tile DRC, LVS, routing, clocks          | clean                | pass                              | clean build, sign-off        |
-| Port skew, top (clk_core)               | 5% of the period     | 39.5 ps (limit 47.15 ps)          | top run 10, sign-off         |
-| SLVT share                              | at most 25%          | tile 0%, top 3.2%                 | clean build, top run 10      |
+| Port skew, top (clk_core)               | 5% of the period     | 36.7 ps (limit 47.15 ps)          | clean build, sign-off        |
+| SLVT share                              | at most 25%          | tile 0%, top 3.7% of cells        | clean build                  |
 | Plain channels                          | at most 10 um        | 4.32 um (feed channel 16.4 um)    | runs/top_floorplan.rst       |
-| Mutants caught                          | 85% of 30, 70% of 20 | tile 100% and 100%, top 96.7% and 100% | sign-off runs above     |
-| Line and branch coverage                | 90%                  | tile 100% and 100%, top 99.4% and 99.3% | `make coverage`        |
+| Mutants caught                          | 85% of 30, 70% of 20 | tile 100% and 100% (96.7% and 95% by the top-level bench alone, as a release counts), top 96.7% and 100% | clean build, sign-off |
+| Line and branch coverage                | 90%                  | tile 100% and 100%, top 99.5% and 99.3% | clean build, sign-off  |
 
-The hand-off path groups of top run 10, in flat timing of both netlists
-(`sta`, SS) and in sign-off's timing with the tile's Liberty view, are in
-runs/top_route.rst, section 10, and doc/integration.rst.
+The top's power in sign-off is 46.7 mW: each tile instance carries its own
+run's 2.66 mW (read in the drop analysis's script), where top run 10's 4.06
+mW left them out because its `levels` check failed. The top's IR drop rose
+with it from 0.45% and 0.46%; summed with the tile's own drop it is 1.15%
+(VDD) and 1.33% (VSS) of the 2%. The hand-off path groups of the clean build are in
+runs/clean_build.rst, section 1.4; those of top run 10 in runs/top_route.rst,
+section 10.
 
 ## Building and testing
 
@@ -104,8 +107,13 @@ detailed placement with its floorplan check, a scan shift simulation of
 both tile chains and the proof that shift paths are no functional paths
 (also run on a bad scan cell, which it must reject), the tile's abstract views, the top's synthesis, and
 `signoff run --early` at both levels (the tile on its placed database, the
-top on its synthesized netlist). Its last run on a clean clone, for the
-previous landing, took 1,295 s on 15 cores.
+top on its synthesized netlist). Its last timed run, `bash .ci/run` on a
+clean clone of commit c0b7b7c with an empty HOME, passed in 34 min 10 s on
+this machine's 15 cores, with `SIGNOFF_CORES=3` while a clean `make signoff`
+held 8 threads beside it (the flow's 8 threads are fixed in the Makefile, so
+the two shared the cores). On an idle machine at the default counts (6
+threads for the sign-off tool) it has not been timed; the requirements aim
+at about 20 minutes.
 
 Other targets:
 
