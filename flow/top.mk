@@ -78,6 +78,14 @@ TOP_ECO_LATE_PINS = u_ready.cand_ready*/CLK u_cand_in.c0_at_least*/CLK
 TOP_ECO_LATE_PS   = 40
 TOP_ECO_LATE_KEEP = 35
 
+# The drop counter's registers are internal and take useful skew while they
+# miss the setup margin: in the clean build of commit c0b7b7c, drop_count
+# missed setup by up to 16.0 ps from c0_sow at SS, through a data path
+# already on SLVT, with its clock 157 ps ahead of the launching C0
+# register's; the paths that it launches had 330 ps and the paths into it
+# 90 ps of hold at SS.
+TOP_ECO_SKEW_PINS = u_cfg_core.drop_count*/CLK
+
 # The token registers sit behind their own clock gate, whose branch the
 # tree left 48.0 ps ahead of the mean arrival at SS (top run 8, against
 # 47.15 ps). One buffer at the gate moves the branch about 17 ps later.
@@ -94,13 +102,25 @@ TOP_ECO_DESIGN_MARGIN = 20
 # SLVT twins of their cells, with no new wires (flow/common/eco_vt.tcl)
 TOP_ECO_VT_MARGIN = 10
 
+# Registers that launch hold paths still under 5 ps after the ECO's routes
+# take slower twins, while the paths that they launch keep 30 ps of setup
+TOP_ECO_VT_HOLD_MARGIN = 5
+TOP_ECO_VT_HOLD_KEEP   = 30
+
+# Hold at clk_core outputs: the flow's reference-register form read tok_x[3]
+# and tok_data[242] 31.8 ps better than sign-off did (+31.25 against -0.55
+# ps at FF, after the hold swaps above), so the flow's margin there is that
+# difference and 5 ps more
+TOP_ECO_VT_OUTPUT_HOLD_MARGIN = 37
+
 top-eco:
 	rm -f $(TOP_ECO_SUM)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco.odb ECO_DESIGN_MARGIN=$(TOP_ECO_DESIGN_MARGIN) \
 	    ECO_MAX_WIRE_LENGTH=100 ECO_ALIGN_PINS='$(TOP_ECO_ALIGN_PINS)' \
 	    PSE_FLOW_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) \
-	    ECO_LATE_PINS='$(TOP_ECO_LATE_PINS)' ECO_LATE_PS=$(TOP_ECO_LATE_PS) ECO_LATE_KEEP_PS=$(TOP_ECO_LATE_KEEP))
+	    ECO_LATE_PINS='$(TOP_ECO_LATE_PINS)' ECO_LATE_PS=$(TOP_ECO_LATE_PS) ECO_LATE_KEEP_PS=$(TOP_ECO_LATE_KEEP) \
+	    ECO_SKEW_PINS='$(TOP_ECO_SKEW_PINS)')
 	grep -q 'ECO after routing' $(TOP_BUILD)/logs/base/5_4_eco.log
 	$(MAKE) --no-print-directory top-eco-vt
 	sha1sum < $(TOP_ECO_IN) > $(TOP_ECO_SUM)
@@ -108,7 +128,9 @@ top-eco:
 top-eco-vt:
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
 	    ECO_IN=5_4_eco.odb ECO_VT_PHASE=list ECO_VT_LIST=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_vt.txt \
-	    ECO_VT_MARGIN_PS=$(TOP_ECO_VT_MARGIN) PSE_FLOW_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN))
+	    ECO_VT_MARGIN_PS=$(TOP_ECO_VT_MARGIN) PSE_FLOW_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) \
+	    ECO_VT_HOLD_MARGIN_PS=$(TOP_ECO_VT_HOLD_MARGIN) ECO_VT_HOLD_KEEP_PS=$(TOP_ECO_VT_HOLD_KEEP) \
+	    ECO_VT_OUTPUT_HOLD_MARGIN_PS=$(TOP_ECO_VT_OUTPUT_HOLD_MARGIN))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply \
 	    ECO_IN=5_4_eco.odb ECO_OUT=5_route.odb ECO_VT_PHASE=apply \
 	    ECO_VT_LIST=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_vt.txt)

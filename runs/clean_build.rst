@@ -134,18 +134,51 @@ the C0-to-C1 hold miss lies in the second group's span, whose setup has
 1.5 Attempts on the two misses
 ------------------------------
 
-1. A last ECO stage that repaired hold against the final routes and routed
-   only the nets on changed instances. It inserted 65 hold buffers; the
-   detailed route that kept every other net's wires then reached 503,372
-   violations at 20% of its first pass and was stopped, as the tile's ECO
-   had done when it kept wires. The script was not kept.
+Each attempt ran in the working checkout on a copy of the clean build's
+databases (``make top-eco``, ``make top-eco-vt`` and ``make top-final``
+there), not in a clean build.
+
+1. A last ECO stage after the SLVT step that repaired hold against the
+   final routes and routed only the nets on changed instances. It inserted
+   65 hold buffers; the detailed route that kept every other net's wires
+   then reached 503,372 violations at 20% of its first pass and was
+   stopped, as the tile's ECO had done when it kept wires. The script was
+   not kept.
 2. The ECO stage (flow/common/eco.tcl) run again from the clean build's
-   routed database with the drop counter's clock pins open to useful skew
-   (``TOP_ECO_SKEW_PINS``): a register there takes one buffer at its clock
-   pin a round while its own data pins miss the setup margin and the paths
-   that it launches keep 35 ps. It was started in the working checkout on
-   a copy of the clean build's results and had not been judged by sign-off
-   when this record was written.
+   routed database (5_3_fillcell.odb) with the drop counter's clock pins
+   open to useful skew (``TOP_ECO_SKEW_PINS`` in flow/top.mk): such a
+   register takes one buffer at its clock pin a round while its own data
+   pins miss the setup margin of 20 ps and the paths that it launches keep
+   35 ps. With the port registers' own buffers the ECO inserted 72 clock
+   buffers, then 694 slew and wire buffers and 180 hold buffers, and routed
+   every net again (42 min). Its last extraction no longer showed the drop
+   counter among the worst paths; hold from C0 to C1 read -2.03 ps at FF.
+3. The SLVT step (flow/common/eco_vt.tcl) also gives a register that
+   launches a hold path under 5 ps its slower twin (LVT to RVT), with the
+   same footprint and pins and so no new wire, while every path that it
+   launches keeps 30 ps of setup. On attempt 2's database it swapped 39
+   C0 patch registers (launched setup about 750 ps each). A timing-only
+   sign-off run (``--only slack,clocks,electrical``) then passed setup and
+   register hold, and failed output hold at FF by 0.55 ps at ``tok_x[3]``
+   and 0.12 ps at ``tok_data[242]``, which had passed in the clean build by
+   margins of that size.
+4. The same step now also swaps registers that drive clk_core outputs with
+   hold under 37 ps in the flow's form: the flow read ``tok_x[3]`` at +31.25
+   ps where sign-off read -0.55 ps, since the flow counts output budgets
+   from a reference register. On attempt 2's database the step swapped 43
+registers: the 39 C0 patch registers and ``tok_x[3]``, ``tok_data[242]``,
+``tok_y[5]`` and ``tok_x[5]`` (SDFHx1, LVT to RVT). After the finish stage
+and GDS, a timing-only sign-off run (``signoff run signoff/pse_top.toml
+--only slack,clocks,electrical -j 3``) passed all three groups: setup +2.0
+ps at SS (``c0_sow`` to ``cand_ready``; the drop counter's worst is now
++18.4 ps), hold +5.0 ps at FF (C0 to C1 patch bits), in both modes.
+A whole sign-off run on this result had not ended when this was written.
+
+The changes of attempts 2 to 4 are in flow/common/eco.tcl,
+flow/common/eco_vt.tcl and flow/top.mk. No clean ``make signoff`` has run
+with them yet; it is the next step, and a clean build's own placement and
+routes can move these slacks by some picoseconds, as this build's routes
+moved them from top run 10's.
 
 2. Commit 90f5846
 =================

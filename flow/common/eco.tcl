@@ -161,12 +161,34 @@ if {[env_var_exists_and_non_empty ECO_LATE_PINS]} {
             set label [sta::get_full_name $pin]
             set match 0
             foreach pattern $::env(ECO_LATE_PINS) { if {[string match $pattern $label]} { set match 1 } }
-            if {!$match} continue
+            set internal 0
+            if {[env_var_exists_and_non_empty ECO_SKEW_PINS]} {
+                foreach pattern $::env(ECO_SKEW_PINS) { if {[string match $pattern $label]} { set internal 1 } }
+            }
+            if {!$match && !$internal} continue
             set offset [sta::time_sta_ui [expr {[dict get $corners slow] - $mean}]]
             set out [find_timing_paths -from [get_pins $label] -path_delay max -group_path_count 1]
             set out_slack [expr {[llength $out] ? [get_property [lindex $out 0] slack] : 1e9}]
-            utl::report [format "ECO useful skew, round %d: %s at %.1f ps from the mean, launched paths %.1f ps" $round $label $offset $out_slack]
-            if {$offset > $late_limit - 20.0 || $out_slack < $late_keep} continue
+            if {$match} {
+                utl::report [format "ECO useful skew, round %d: %s at %.1f ps from the mean, launched paths %.1f ps" $round $label $offset $out_slack]
+                if {$offset > $late_limit - 20.0 || $out_slack < $late_keep} continue
+            } else {
+                # An internal register (ECO_SKEW_PINS) has no port-skew
+                # bound: it moves while its own data pins miss the setup
+                # margin and the paths that it launches keep theirs
+                # (the least over the path groups: the first group that
+                # find_timing_paths returns need not be the worst)
+                set data [get_pins -of_objects [get_cells -of_objects [get_pins $label]] -filter "direction == input"]
+                set in_slack 1e9
+                foreach path [find_timing_paths -to $data -path_delay max -group_path_count 1] {
+                    set in_slack [expr {min($in_slack, [get_property $path slack])}]
+                }
+                foreach path [find_timing_paths -from [get_pins $label] -path_delay max -group_path_count 1] {
+                    set out_slack [expr {min($out_slack, [get_property $path slack])}]
+                }
+                utl::report [format "ECO useful skew, round %d: %s, captured paths %.1f ps, launched paths %.1f ps" $round $label $in_slack $out_slack]
+                if {$in_slack >= $::env(SETUP_SLACK_MARGIN) || $out_slack < $late_keep} continue
+            }
             set sink [sta::sta_to_db_inst [get_cells -of_objects [get_pins $label]]]
             set buffer "eco_late_[incr late_count]"
             insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $label] \

@@ -4,8 +4,9 @@
 
 # Run twice by ORFS's 'run' target (flow/top.mk). The 'list' pass extracts
 # the routed wires and swaps every cell on the output paths that still miss
-# ECO_VT_MARGIN_PS to its SLVT twin, in the timer only, round by round, and
-# writes the swaps to ECO_VT_LIST. The 'apply' pass reads ECO_IN afresh,
+# ECO_VT_MARGIN_PS to its SLVT twin, and each register that launches a hold
+# path under ECO_VT_HOLD_MARGIN_PS to its slower twin, in the timer only,
+# round by round, and writes the swaps to ECO_VT_LIST. The 'apply' pass reads ECO_IN afresh,
 # swaps those masters and writes ECO_OUT. Twins share their footprint and
 # pins, so no wire changes. Two passes, because the extraction drops the
 # router's patches from the database that it runs on.
@@ -35,6 +36,10 @@ if {$::env(ECO_VT_PHASE) eq "apply"} {
         if {[llength $line] != 2} continue
         lassign $line name twin
         set inst   [$block findInst $name]
+        if {$inst eq "NULL"} {
+            # The database keeps a bus bit's brackets escaped
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
         set master [$db findMaster $twin]
         if {$inst eq "NULL" || $master eq "NULL"} {
             utl::error FLW 5 "ECO VT: cannot swap $name to $twin"
@@ -97,6 +102,68 @@ for {set round 0} {$round < 6} {incr round} {
         }
     }
     if {!$changed} break
+}
+
+# Hold: a register that launches a path still under ECO_VT_HOLD_MARGIN_PS
+# at any corner takes its slower twin (SLVT to LVT, LVT to RVT), which
+# delays its clock-to-output, while every path that it launches keeps
+# ECO_VT_HOLD_KEEP_PS of setup. The ECO repairs hold against its own
+# extraction and then routes every net again, which moved the C0-to-C1
+# patch paths by up to 14 ps (clean build of commit c0b7b7c: -4.0 ps at FF
+# in sign-off, the ECO's last extraction reading the same).
+proc slower_twin {master} {
+    if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]}  { return ${base}_ASAP7_75t_R }
+    return ""
+}
+if {[env_var_exists_and_non_empty ECO_VT_HOLD_MARGIN_PS]} {
+    set hold_margin $::env(ECO_VT_HOLD_MARGIN_PS)
+    set hold_keep   $::env(ECO_VT_HOLD_KEEP_PS)
+    for {set round 0} {$round < 3} {incr round} {
+        # Names and slacks are read at once: a path object is not read again
+        # after another search or once a cell has been replaced. Output
+        # ports keep a margin of their own, since the flow counts clk_core
+        # output budgets from a reference register, whose hold figure is not
+        # sign-off's.
+        set starts {}
+        set searches [list [list -slack_max $hold_margin]]
+        if {[env_var_exists_and_non_empty ECO_VT_OUTPUT_HOLD_MARGIN_PS]} {
+            lappend searches [list -to [all_outputs] -slack_max $::env(ECO_VT_OUTPUT_HOLD_MARGIN_PS)]
+        }
+        foreach search $searches {
+            foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
+                              -endpoint_path_count 1 {*}$search] {
+                set start [get_full_name [get_property $path startpoint]]
+                if {![dict exists $starts $start]} {
+                    dict set starts $start [get_property $path slack]
+                }
+            }
+        }
+        utl::report "ECO VT hold, round $round: [dict size $starts] launching points under the margins"
+        set changed 0
+        dict for {start slack} $starts {
+            if {[llength [get_ports -quiet $start]]} continue
+            set pin    [get_pins $start]
+            set cell   [get_cells -of_objects $pin]
+            set name   [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            set twin   [slower_twin $master]
+            if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+            set launched 1e9
+            foreach out [find_timing_paths -from $pin -path_delay max -group_path_count 1] {
+                set launched [expr {min($launched, [get_property $out slack])}]
+            }
+            utl::report "  $name ($master): hold [format %.1f $slack] ps,\
+                launched setup [format %.1f $launched] ps"
+            if {$launched < $hold_keep} continue
+            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+            dict set swaps $name $twin
+            incr changed
+        }
+        if {!$changed} break
+    }
+    report_checks -path_delay min -format end -group_path_count 5
+    report_checks -to [all_outputs] -path_delay min -format end -group_path_count 10
 }
 
 set file [open $list w]

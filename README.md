@@ -44,7 +44,13 @@ c0b7b7c with an empty build folder (runs/clean_build.rst, section 1).
   by 4.0 ps at FF on 12 paths from the C0 to the C1 patch registers. DRC,
   LVS, IR drop, port skew, slew, levels and the rest passed. The causes and
   the attempts so far are in runs/clean_build.rst, sections 1.3 and 1.5.
-  Neither miss has had three attempts, so signoff/pending is empty.
+- The fix, on a copy of the clean build's databases in the working
+  checkout: the ECO gives the drop counter's registers useful skew, and the
+  SLVT step gives registers that launch short hold paths their RVT twins
+  (no new wires). After them a timing-only sign-off run (`--only
+  slack,clocks,electrical`) passed: setup +2.0 ps at SS, hold +5.0 ps at
+  FF. A whole sign-off run on it had not ended when this was written. No clean `make signoff` has run with these changes
+  yet, so signoff/pending is empty and the top stays open until one does.
 - Top run 10, built stage by stage in one checkout from commits 90f5846 and
   72170fc, had passed every check but `levels` (setup +9.0 ps, hold +7.6
   ps); the clean build's placement and routes differ from it.
