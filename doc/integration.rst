@@ -17,16 +17,19 @@ are given in the Biobio-PSE interface specification, and the floorplan and
 clocking in the Biobio-PSE implementation specification.
 
 Every figure below names the run that produced it. The views and the layout
-figures are from top run 7 and tile run 7. A clean build of both levels will
-replace them, and ``make handoff`` then writes the views and their summary
-again.
+figures are from the clean build of commit c0b7b7c (``make signoff`` from a
+fresh clone, recorded in the run records), whose top failed sign-off on
+slack by 16.0 ps of setup and 4.0 ps of hold (section 12), and ``make
+handoff`` on that build's databases. The fix of those misses changes only
+threshold-voltage flavours and clock buffers inside the top, not the pins,
+grid or outline.
 
 2. Pins and abutment
 ====================
 
 The block's pins are placed by side as listed below. Counts, layers and
-spans are read from the abstract LEF of top run 7, with the spans measured
-from the block's south-west corner.
+spans are read from the abstract LEF of the clean build by ``make
+handoff``, with the spans measured from the block's south-west corner.
 
 =====  ====  ==============  ===========  ==============================================  =========================
 Side   Pins  Layers          Span (um)    Pins                                            Neighbour
@@ -55,23 +58,22 @@ section 2.1. In scan shift both run at 100 MHz.
 
 The insertion delay of each clock is the mean arrival at its registers, the
 tiles' registers excluded at the top. The figures below are sign-off's at
-each corner, with a BUFx2 driving the clock port: for ``pse_top`` the
-timing-only sign-off run of top run 7, and for ``pse_tile`` the whole
-sign-off run of tile run 7. The top's trunk to the tiles' clock pins is the
+each corner, with a BUFx2 driving the clock port, from the whole sign-off
+runs of the clean build at both levels. The top's trunk to the tiles' clock pins is the
 difference between the two ``clk_core`` figures, because the top's tree is
 balanced to the tiles' own registers.
 
 =====  =====================  =====================  ==================  =====================
 PVT    ``clk_core``, top      ``clk_core``, tile     Trunk to the tiles  ``clk_fab``, top
 =====  =====================  =====================  ==================  =====================
-SS     661.6 ps               362.1 ps               299.5 ps            64.6 ps
-TT     493.6 ps               265.8 ps               227.9 ps            47.7 ps
-FF     399.1 ps               212.2 ps               186.9 ps            37.9 ps
+SS     713.4 ps               361.9 ps               351.5 ps            66.8 ps
+TT     532.6 ps               265.7 ps               266.9 ps            49.3 ps
+FF     431.2 ps               212.2 ps               219.0 ps            39.2 ps
 =====  =====================  =====================  ==================  =====================
 
 The Liberty views count from an ideal edge at the clock pin. Measured that
-way in the views' sessions, the top's ``clk_core`` arrives 14.5 ps earlier at
-SS (647.1 ps, ``make handoff`` on top run 7). The SoC clocks the binner and
+way in the views' sessions, the top's ``clk_core`` arrives 13.5 ps earlier at
+SS (699.9 ps, ``make handoff`` on the clean build). The SoC clocks the binner and
 the token buffer at the mean arrival of the block's port registers (section
 4).
 
@@ -119,33 +121,33 @@ In shift mode the candidate, token and AHB ports keep the same budgets at the
 100 MHz period. The handed-off SDC files state every budget in the form that
 sign-off read (section 9).
 
-The port timing of the SS Liberty view of top run 7 is compared with the
+The port timing of the SS Liberty view of the clean build is compared with the
 budgets in the table below, from build/handoff/summary.txt. The allowed setup
 constraint is the period less the mean arrival less the budget, the allowed
 hold constraint is the mean arrival, and the allowed clock-to-output delay
 at 5 fF is the period plus the mean arrival less the budget. The mean
-arrivals of the view are 647.1 ps for ``clk_core`` and 48.3 ps for
+arrivals of the view are 699.9 ps for ``clk_core`` and 49.9 ps for
 ``clk_fab``.
 
 ==========  ===  =====  ========  =========  ==========  ===========================
 Ports       Dir  Check  Liberty   Allowed    Margin      Worst pin
 ==========  ===  =====  ========  =========  ==========  ===========================
-``cand_*``  in   setup  -186.2    -129.1     +57.0       ``cand_count[10]``
-``cand_*``  in   hold   536.7     647.1      +110.5      ``cand_count[23]``
-``cand_*``  out  c2q    924.4     1165.1     +240.8      ``cand_ready``
-``tok_*``   in   setup  -422.4    -174.1     +248.3      ``tok_credit``
-``tok_*``   in   hold   485.6     647.1      +161.6      ``tok_credit``
-``tok_*``   out  c2q    1026.6    1120.1     +93.6       ``tok_data[190]``
-AHB-Lite    in   setup  472.6     1201.7     +729.1      ``hready``
-AHB-Lite    in   hold   3.7       48.3       +44.6       ``hwdata[30]``
-AHB-Lite    out  c2q    227.4     1298.3     +1070.9     ``hrdata[23]``
+``cand_*``  in   setup  -313.1    -181.9     +131.2      ``cand_count[57]``
+``cand_*``  in   hold   589.8     699.9      +110.1      ``cand_count[15]``
+``cand_*``  out  c2q    969.0     1217.9     +248.8      ``cand_ready``
+``tok_*``   in   setup  -461.6    -226.9     +234.8      ``tok_credit``
+``tok_*``   in   hold   544.1     699.9      +155.8      ``tok_credit``
+``tok_*``   out  c2q    1072.3    1172.9     +100.5      ``tok_data[148]``
+AHB-Lite    in   setup  575.1     1200.1     +625.0      ``hready``
+AHB-Lite    in   hold   1.8       49.9       +48.1       ``haddr[3]``
+AHB-Lite    out  c2q    622.0     1299.9     +677.9      ``hrdata[21]``
 ==========  ===  =====  ========  =========  ==========  ===========================
 
 All values are in ps. The Liberty views hold nominal delays of each corner,
 without the 5% derates of on-chip variation and without clock uncertainty,
 and are therefore optimistic against sign-off (section 12). Sign-off's own
-timing of top run 7 read setup -37.5 ps from ``cand_count`` to the
-``cand_ready`` register at SS, where the view shows +57.0 ps.
+timing of the clean build passed every port path; its misses lay inside
+the top (section 12).
 
 5. Candidate port
 =================
@@ -207,7 +209,7 @@ out.
 The block's grid ends in straps on M8 and M9, 1.6 um wide, at a pitch of
 10.8 um for each net, with VDD and VSS alternating 5.4 um apart. The M9
 straps run north to south and the M8 straps west to east, as listed below
-(centre lines in the LEF of top run 7, from the block's south-west corner).
+(centre lines in the LEF of the clean build, from the block's south-west corner).
 
 =====  ===========  ======  ===========================  ======
 Layer  Direction    Net     Centre lines (um)            Straps
@@ -234,15 +236,16 @@ whose drops add, and the rest is left to the SoC. The figures at 0.7 V are
 listed below.
 
 ========  ============================  ============================  ========================
-Rail      Tile (tile run 7)             Top (top run 6)               Left to the SoC
+Rail      Tile (clean build)            Top (clean build)             Left to the SoC
 ========  ============================  ============================  ========================
-VDD       0.46% (3.24 mV)               0.69% (4.84 mV)               0.84% (5.9 mV)
-VSS       0.32% (2.27 mV)               0.91% (6.36 mV)               0.77% (5.4 mV)
+VDD       0.46% (3.23 mV)               0.69% (4.82 mV)               0.85% (6.0 mV)
+VSS       0.33% (2.28 mV)               1.00% (7.03 mV)               0.67% (4.7 mV)
 ========  ============================  ============================  ========================
 
-The top's figure is from ``signoff run --only ir`` on top run 6 and the sum
-from scripts/check_targets.py. Top run 7 changed the vias between the M5 and
-M8 straps and has no IR-drop run, so its figure is still open (section 12).
+The figures are from the whole sign-off runs of the clean build, and the
+sums from scripts/check_targets.py in the same build. The top's analysis
+gives each tile instance its own sign-off run's power (2.66 mW) besides the
+top's cells, 46.7 mW in all.
 The block uses all layers up to M9, and no SoC signal is routed over it.
 
 9. Views
@@ -250,8 +253,9 @@ The block uses all layers up to M9, and no SoC signal is routed over it.
 
 ``make handoff`` builds the views of both levels from the final databases
 into build/handoff/pse_tile/ and build/handoff/pse_top/, reads each of them
-back with the tool that uses it and writes build/handoff/summary.txt. On top
-run 7 and tile run 7 it took 2 min 57 s on 3 cores. The views of each level
+back with the tool that uses it and writes build/handoff/summary.txt. On the
+clean build it took 2 min 16 s on 3 cores (views 91 s, read-back 44 s,
+summary 1 s). The views of each level
 are listed below.
 
 =========  ===============================  ===========================================  ===========================
@@ -289,9 +293,7 @@ times in ns and capacitances in fF. Where the port budgets of ``clk_core``
 are numbers, they hold that corner's mean arrival. An SDC file is copied from
 sign-off where a sign-off run timed the same database with the same SDC, and
 otherwise written by a session that reads the SDC as sign-off does. Its
-first lines say which. For top run 7 the shift-mode files are sign-off's and
-the functional ones are written, because the functional SDC has changed
-since that run. The flat timing of both levels together is described in
+first lines say which. The flat timing of both levels together is described in
 section 11.
 
 10. Scan
@@ -324,43 +326,45 @@ result      tile result registers                       token register and ``tok
 ==========  ==========================================  ================================
 
 scripts/handoff_table.tcl writes the table and fails on a group with no path.
-The figures of each build are recorded in runs/.
+The figures of the clean build at SS, setup, in flat timing of both
+netlists with each tile copy's SPEF and in a session with the tile's
+Liberty view, are listed below.
+
+======================================  =========  ============  ==================================================
+Group                                   Flat (ps)  Liberty (ps)  Worst path (flat)
+======================================  =========  ============  ==================================================
+candidate, port to C0                   +75.6      +52.2         ``cand_count[25]`` to ``u_cand_in.c0_at_least[4]``
+candidate, port, C0 and C1 to C1, C2    +133.9     +133.9        ``u_select.c1_slot[19]`` to ``u_compact.c2_patch[105]``
+broadcast                               +195.7     +236.3        ``u_drain.bc_data[104]`` to ``u_tile[14]/patch_0[104]``
+result                                  +306.9     +321.0        ``u_tile[0]/res_data[13]`` to ``u_result.tok_data[13]``
+======================================  =========  ============  ==================================================
 
 12. Limits and open items
 =========================
 
-``pse_tile`` is signed off on tile run 7. ``pse_top`` is not signed off.
-Top run 7 is routed with no violations and has a GDS, but no whole sign-off
-run and no DRC run of it is recorded. The known misses and limits are listed
-below.
+``pse_tile`` is signed off: the clean build's whole sign-off run and a
+release run on the same results passed. ``pse_top`` is not signed off. The
+clean build's top is routed with no violations and passed every sign-off
+check but slack. The known misses and limits are listed below.
 
 ====================================  ==================================================================
 Item                                  State
 ====================================  ==================================================================
-Setup at the candidate port           -37.5 ps at SS from ``cand_count`` to the ``cand_ready``
-                                      register, 2 endpoints (timing-only sign-off of top run 7). The
-                                      port logic takes about 470 ps after the 425 ps input budget.
-Slew                                  6 pins over 320 ps at SS and 5 at TT and FF, worst 541.9 ps, on
-                                      long repeater nets (top run 7).
-DRC                                   M6.W.2 (567 markers) and V6.S.1-2-3 (38,481 markers) in the
-                                      grid's M5-to-M8 via stacks of top run 6. Top run 7 carries the
-                                      fix and has not been checked.
-IR drop                               The figure of section 8 is top run 6's, at the 54 um bump
-                                      pattern that stands in for the SoC's.
-Liberty views                         Nominal delays without the 5% derates. At SS the model gives
-                                      ``cand_count[12]`` a setup constraint of -197 ps and the
-                                      derated paths give -142 ps (top run 7). Constraints are scalars,
-                                      taken with an ideal input transition.
-Liberty clock tree paths              ``pse_top``'s views give ``clk_core`` a minimum clock tree path
-                                      longer than the maximum (524 to 576 ps against 398 to 411 ps at
-                                      SS). The insertion delays of section 3 apply instead.
-Tile views read by the top's          The views of ``make tile-views`` are timed without wire
-sign-off                              parasitics, because the extraction in that session annotates no
-                                      net. They give ``res_data`` a clock-to-output of 393 ps at SS
-                                      and 5 fF, the views of ``make handoff`` 490 to 505 ps. The top
-                                      has not been timed with the handed-off tile views.
+Setup inside the top                  -16.0 ps at SS on 12 drop counter registers from ``c0_sow`` (clean
+                                      build). The ECO now gives those registers useful skew; on the
+                                      clean build's databases a timing-only sign-off run then read
+                                      +2.0 ps. No clean build has run with it.
+Hold inside the top                   -4.0 ps at FF on 12 paths from the C0 to the C1 patch registers
+                                      (clean build). The SLVT step now gives the launching registers
+                                      their RVT twins; the same timing-only run read +5.0 ps.
+IR drop                               The figures of section 8 hold at the 54 um bump pattern that
+                                      stands in for the SoC's.
+Liberty views                         Nominal delays without the 5% derates and clock uncertainty.
+                                      Constraints are scalars, taken with an ideal input transition.
+Liberty clock tree paths              The views' minimum clock tree path of ``clk_core`` can exceed the
+                                      maximum; the insertion delays of section 3 apply instead (read
+                                      on top run 7's views, not again on the clean build's).
 Tile Liberty supply pins              The tile's views list VDD and VSS as plain inputs.
 ====================================  ==================================================================
 
-The next steps are a whole sign-off run of top run 7 and, if ``cand_ready``
-still misses there, shorter port logic for the candidate count.
+The next step is a clean ``make signoff`` with the ECO changes above.

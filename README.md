@@ -96,9 +96,15 @@ The top's power in sign-off is 46.7 mW: each tile instance carries its own
 run's 2.66 mW (read in the drop analysis's script), where top run 10's 4.06
 mW left them out because its `levels` check failed. The top's IR drop rose
 with it from 0.45% and 0.46%; summed with the tile's own drop it is 1.15%
-(VDD) and 1.33% (VSS) of the 2%. The hand-off path groups of the clean build are in
-runs/clean_build.rst, section 1.4; those of top run 10 in runs/top_route.rst,
-section 10.
+(VDD) and 1.33% (VSS) of the 2%. The hand-off path groups of the clean build, at SS in flat timing of
+both netlists: candidate port to C0 +75.6 ps (`cand_count[25]` to
+`u_cand_in.c0_at_least[4]`), port, C0 and C1 to C1 and C2 +133.9 ps
+(`u_select.c1_slot[19]` to `u_compact.c2_patch[105]`), C3 to the tile input
+registers +195.7 ps (`u_drain.bc_data[104]` to `u_tile[14]/patch_0[104]`),
+tile result registers to the token register +306.9 ps (`u_tile[0]/res_data[13]`
+to `u_result.tok_data[13]`); with the tile's Liberty view, and for top run
+10, see runs/clean_build.rst, section 1.4, and runs/top_route.rst, section
+10.
 
 ## Building and testing
 
