@@ -171,7 +171,10 @@ registers: the 39 C0 patch registers and ``tok_x[3]``, ``tok_data[242]``,
 and GDS, a timing-only sign-off run (``signoff run signoff/pse_top.toml
 --only slack,clocks,electrical -j 3``) passed all three groups: setup +2.0
 ps at SS (``c0_sow`` to ``cand_ready``; the drop counter's worst is now
-+18.4 ps), hold +5.0 ps at FF (C0 to C1 patch bits), in both modes.
++18.4 ps), hold +5.0 ps at FF (C0 to C1 patch bits), in both modes, and
+the clock checks with clk_core's port skew at 44.0 ps of 47.15 (36.7 ps in
+the clean build: the drop counter's later clocks moved the mean arrival
+later, and ``tok_y[5]`` stands 44.0 ps ahead of it).
 A whole sign-off run on this result had not ended when this was written.
 
 The changes of attempts 2 to 4 are in flow/common/eco.tcl,

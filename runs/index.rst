@@ -53,11 +53,14 @@ top_route (9)        GDS after ECO       -5.1        -5.1        -0.07       0  
 top_route (10)       GDS after ECO       +9.0        0           +7.6        0         0      133,030.5 (cells)
 clean build          tile GDS, top place --          --          --          --        --     DPL-0036 at the top
 clean build 2        both GDS after ECO  -16.0       -86.6       -4.0        0         0      133,039.4 (cells)
+clean build 2, ECO   GDS after ECO       +2.0        0           +5.0        0         --     timing-only sign-off
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
 (runs/clean_build.rst, section 1); its row gives the top's sign-off figures,
-with TNS the sum of the setup misses.
+with TNS the sum of the setup misses. "Clean build 2, ECO" is its databases with the ECO
+attempts of runs/clean_build.rst, section 1.5, run again in the working
+checkout.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
@@ -112,6 +115,9 @@ whole, clean build 2, tile                   pse_tile    SIGNOFF PASS, 26 checks
 ``--release``, clean build 2, tile           pse_tile    SIGNOFF PASS, 27 checks
 whole, clean build 2, top                    pse_top     FAIL: slack only (setup -16.0 ps, hold
                                                          -4.0 ps), 27 passed; recorded
+``--only slack,clocks,electrical``, clean     pse_top     slack and electrical PASS (setup +2.0 ps,
+build 2 after ECO attempts 2 to 4                        hold +5.0 ps); clocks PASS (port skew
+                                                         44.0 ps)
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that
