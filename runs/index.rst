@@ -115,9 +115,9 @@ whole, clean build 2, tile                   pse_tile    SIGNOFF PASS, 26 checks
 ``--release``, clean build 2, tile           pse_tile    SIGNOFF PASS, 27 checks
 whole, clean build 2, top                    pse_top     FAIL: slack only (setup -16.0 ps, hold
                                                          -4.0 ps), 27 passed; recorded
-``--only slack,clocks,electrical``, clean     pse_top     slack and electrical PASS (setup +2.0 ps,
-build 2 after ECO attempts 2 to 4                        hold +5.0 ps); clocks PASS (port skew
-                                                         44.0 ps)
+``--only slack,clocks,electrical``, ECO      pse_top     PASS all three (setup +2.0 ps, hold
+                                                         +5.0 ps, port skew 44.0 ps), on clean
+                                                         build 2 after the ECO attempts
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that
