@@ -166,16 +166,16 @@ there), not in a clean build.
    hold under 37 ps in the flow's form: the flow read ``tok_x[3]`` at +31.25
    ps where sign-off read -0.55 ps, since the flow counts output budgets
    from a reference register. On attempt 2's database the step swapped 43
-registers: the 39 C0 patch registers and ``tok_x[3]``, ``tok_data[242]``,
-``tok_y[5]`` and ``tok_x[5]`` (SDFHx1, LVT to RVT). After the finish stage
-and GDS, a timing-only sign-off run (``signoff run signoff/pse_top.toml
---only slack,clocks,electrical -j 3``) passed all three groups: setup +2.0
-ps at SS (``c0_sow`` to ``cand_ready``; the drop counter's worst is now
-+18.4 ps), hold +5.0 ps at FF (C0 to C1 patch bits), in both modes, and
-the clock checks with clk_core's port skew at 44.0 ps of 47.15 (36.7 ps in
-the clean build: the drop counter's later clocks moved the mean arrival
-later, and ``tok_y[5]`` stands 44.0 ps ahead of it).
-A whole sign-off run on this result had not ended when this was written.
+   registers: the 39 C0 patch registers and ``tok_x[3]``, ``tok_data[242]``,
+   ``tok_y[5]`` and ``tok_x[5]`` (SDFHx1, LVT to RVT). After the finish stage
+   and GDS, a timing-only sign-off run (``signoff run signoff/pse_top.toml
+   --only slack,clocks,electrical -j 3``) passed all three groups: setup +2.0
+   ps at SS (``c0_sow`` to ``cand_ready``; the drop counter's worst is now
+   +18.4 ps), hold +5.0 ps at FF (C0 to C1 patch bits), in both modes, and
+   the clock checks with clk_core's port skew at 44.0 ps of 47.15 (36.7 ps in
+   the clean build: the drop counter's later clocks moved the mean arrival
+   later, and ``tok_y[5]`` stands 44.0 ps ahead of it).
+   A whole sign-off run on this result had not ended when this was written.
 
 The changes of attempts 2 to 4 are in flow/common/eco.tcl,
 flow/common/eco_vt.tcl and flow/top.mk. No clean ``make signoff`` has run

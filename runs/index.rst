@@ -51,7 +51,7 @@ top_route (8)        global routing      -84.5       -151.5      --          0  
 top_route (8)        GDS after ECO       -5.2        -5.2        +1.4        0         --     sign-off, outputs
 top_route (9)        GDS after ECO       -5.1        -5.1        -0.07       0         0      sign-off
 top_route (10)       GDS after ECO       +9.0        0           +7.6        0         0      133,030.5 (cells)
-clean build          tile GDS only      --          --          --          --        --     DPL-0036 at the top
+clean build          tile GDS only       --          --          --          --        --     DPL-0036 at the top
 clean build 2        both GDS after ECO  -16.0       -86.6       -4.0        0         0      133,039.4 (cells)
 clean build 2, ECO   GDS after ECO       +2.0        0           +5.0        0         --     timing-only sign-off
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
