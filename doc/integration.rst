@@ -353,7 +353,8 @@ Item                                  State
 Setup inside the top                  -16.0 ps at SS on 12 drop counter registers from ``c0_sow`` (clean
                                       build). The ECO now gives those registers useful skew; on the
                                       clean build's databases a timing-only sign-off run then read
-                                      +2.0 ps. No clean build has run with it.
+                                      +2.0 ps, and a whole sign-off run on that result passed (30
+                                      checks). No clean build has run with it.
 Hold inside the top                   -4.0 ps at FF on 12 paths from the C0 to the C1 patch registers
                                       (clean build). The SLVT step now gives the launching registers
                                       their RVT twins; the same timing-only run read +5.0 ps.

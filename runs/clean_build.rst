@@ -175,7 +175,15 @@ there), not in a clean build.
    the clock checks with clk_core's port skew at 44.0 ps of 47.15 (36.7 ps in
    the clean build: the drop counter's later clocks moved the mean arrival
    later, and ``tok_y[5]`` stands 44.0 ps ahead of it).
-   A whole sign-off run on this result had not ended when this was written.
+   The whole sign-off run on this result (``signoff run
+   signoff/pse_top.toml -j 11``, not recorded, 37 min 42 s) then ended
+   ``SIGNOFF PASS pse_top: 30 passed``, the lock and record checks included:
+   setup +2.0 ps, hold +5.0 ps, DRC with 0 markers on 353 of 1,764 windows,
+   LVS, IR drop 0.69% (VDD) and 1.01% (VSS), 24,260 cells, and ``levels``
+   on the clean build's tile. It signs off these databases, which were
+   made by the clean build up to routing and by the working checkout's ECO
+   stages after it; it is not the one clean ``make signoff`` that
+   closure asks for.
 
 The changes of attempts 2 to 4 are in flow/common/eco.tcl,
 flow/common/eco_vt.tcl and flow/top.mk. No clean ``make signoff`` has run

@@ -49,8 +49,13 @@ c0b7b7c with an empty build folder (runs/clean_build.rst, section 1).
   SLVT step gives registers that launch short hold paths their RVT twins
   (no new wires). After them a timing-only sign-off run (`--only
   slack,clocks,electrical`) passed: setup +2.0 ps at SS, hold +5.0 ps at
-  FF. A whole sign-off run on it had not ended when this was written. No clean `make signoff` has run with these changes
-  yet, so signoff/pending is empty and the top stays open until one does.
+  FF. The whole sign-off run on that result then ended `SIGNOFF PASS
+  pse_top: 30 passed` (DRC, LVS, IR drop 0.69% and 1.01%, port skew 44.0
+  ps, levels on the clean build's tile). Those databases come from the
+  clean build up to routing and from the working checkout's ECO stages
+  after it, so this is not yet the one clean `make signoff` that passes at
+  both levels; that build, with these changes, is the next step, and
+  release 1.0 waits for it.
 - Top run 10, built stage by stage in one checkout from commits 90f5846 and
   72170fc, had passed every check but `levels` (setup +9.0 ps, hold +7.6
   ps); the clean build's placement and routes differ from it.
@@ -76,6 +81,7 @@ written by those two runs with `--record`.
 |-----------------------------------------|----------------------|-----------------------------------|------------------------------|
 | Core clock, tile (routed)               | 943 ps, setup met    | setup +16.2 ps, hold +9.0 ps      | clean build, sign-off        |
 | Core clock, top (routed)                | 943 ps, setup met    | **missed**: setup -16.0 ps (12 endpoints), hold -4.0 ps (12 endpoints) | clean build, sign-off |
+| Core clock, top (routed), after the ECO fix | 943 ps, setup met | setup +2.0 ps, hold +5.0 ps; SIGNOFF PASS, 30 checks | clean build's databases with the ECO stages rerun, sign-off |
 | Core clock, top (routed), earlier run   | 943 ps, setup met    | setup +9.0 ps, hold +7.6 ps       | top run 10, sign-off         |
 | Token rate, sustained workload          | at least 99 per 100 cycles | 100                         | bench `+test=workload`       |
 | Latency, acceptance to first token      | at most 16 cycles    | 16 (12 into an empty pipeline)    | every bench run              |
