@@ -126,12 +126,11 @@ both tile chains and the proof that shift paths are no functional paths
 (also run on a bad scan cell, which it must reject), the tile's abstract views, the top's synthesis, and
 `signoff run --early` at both levels (the tile on its placed database, the
 top on its synthesized netlist). Its last timed run, `bash .ci/run` on a
-clean clone of commit c0b7b7c with an empty HOME, passed in 34 min 10 s on
-this machine's 15 cores, with `SIGNOFF_CORES=3` while a clean `make signoff`
-held 8 threads beside it (the flow's 8 threads are fixed in the Makefile, so
-the two shared the cores). On an idle machine at the default counts (6
-threads for the sign-off tool) it has not been timed; the requirements aim
-at about 20 minutes.
+clean clone of commit 895be68 with an empty HOME, passed in 19 min 40 s on
+this machine's 15 cores with nothing else running, at the default thread
+counts (8 for the flow, 6 for the sign-off tool). An earlier run, on commit
+c0b7b7c with `SIGNOFF_CORES=3` beside a clean `make signoff` on 8 threads,
+took 34 min 10 s.
 
 Other targets:
 
