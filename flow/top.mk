@@ -113,6 +113,13 @@ TOP_ECO_VT_HOLD_KEEP   = 30
 # difference and 5 ps more
 TOP_ECO_VT_OUTPUT_HOLD_MARGIN = 37
 
+# Port registers behind their clock's mean: sign-off allows 5% of the period
+# (47.15 ps for clk_core, 125 ps for clk_fab), and the step speeds up the
+# repeaters of a register's own clock branch to 10 ps under that. In the
+# clean build of commit a7c71ad, a clk_fab register behind five repair
+# repeaters read 126.2 ps at SS.
+TOP_ECO_VT_PORT_LATE = clk_core 37.15 clk_fab 115
+
 top-eco:
 	rm -f $(TOP_ECO_SUM)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
@@ -130,7 +137,8 @@ top-eco-vt:
 	    ECO_IN=5_4_eco.odb ECO_VT_PHASE=list ECO_VT_LIST=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_vt.txt \
 	    ECO_VT_MARGIN_PS=$(TOP_ECO_VT_MARGIN) PSE_FLOW_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) \
 	    ECO_VT_HOLD_MARGIN_PS=$(TOP_ECO_VT_HOLD_MARGIN) ECO_VT_HOLD_KEEP_PS=$(TOP_ECO_VT_HOLD_KEEP) \
-	    ECO_VT_OUTPUT_HOLD_MARGIN_PS=$(TOP_ECO_VT_OUTPUT_HOLD_MARGIN))
+	    ECO_VT_OUTPUT_HOLD_MARGIN_PS=$(TOP_ECO_VT_OUTPUT_HOLD_MARGIN) \
+	    ECO_VT_PORT_LATE='$(TOP_ECO_VT_PORT_LATE)')
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply \
 	    ECO_IN=5_4_eco.odb ECO_OUT=5_route.odb ECO_VT_PHASE=apply \
 	    ECO_VT_LIST=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_vt.txt)

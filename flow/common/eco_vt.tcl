@@ -70,8 +70,60 @@ foreach corner $::env(CORNERS) {
 }
 read_sdc $::env(PSE_SDC)
 
-set margin $::env(ECO_VT_MARGIN_PS)
 set swaps  {}
+
+# Late port registers: sign-off holds each register on a port path within
+# 5% of the period of its clock's mean arrival, and a buffer can only delay,
+# so a register that stands behind the mean after routing gets its clock
+# earlier here. ECO_VT_PORT_LATE lists clock and bound in ps pairs. For
+# each port register later than its clock's bound at the slow corner, the
+# repeaters on its own clock branch (the chain from its clock pin back to
+# the first net with another load) take their SLVT twins. No other
+# register's clock moves. In the clean build of commit a7c71ad a clk_fab
+# register that samples rst_fab_n hung on five repair repeaters behind its
+# leaf and read 126.2 ps from the mean at SS, against 125 ps.
+if {[env_var_exists_and_non_empty ECO_VT_PORT_LATE]} {
+    source /opt/signoff/sdc.tcl
+    source [file join [file dirname [info script]] procs.tcl]
+    source [file join [file dirname [info script]] port_regs.tcl]
+    set port_insts [port_register_insts]
+    for {set round 0} {$round < 3} {incr round} {
+        set changed 0
+        foreach {clock bound} $::env(ECO_VT_PORT_LATE) {
+            set offsets [port_offsets $clock $port_insts slow]
+            set late {}
+            dict for {label offset} $offsets {
+                if {$offset > $bound} { dict set late $label $offset }
+            }
+            utl::report [format "ECO VT clock, round %d: %s, %d port registers, latest %.1f ps from the mean, %d over %.1f ps" \
+                $round $clock [dict size $offsets] [tcl::mathfunc::max {*}[dict values $offsets]] [dict size $late] $bound]
+            dict for {label offset} $late {
+                set net [[sta::sta_to_db_pin [get_pins $label]] getNet]
+                while {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+                    set driver [$net getFirstOutput]
+                    if {$driver eq "NULL"} break
+                    set inst [$driver getInst]
+                    if {![is_repeater $inst]} break
+                    set name   [$inst getName]
+                    set master [[$inst getMaster] getName]
+                    set twin   [slvt_twin $master]
+                    if {$twin ne "" && [[ord::get_db] findMaster $twin] ne "NULL"} {
+                        utl::report "  $label: $name ($master) to $twin"
+                        replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+                        dict set swaps $name $twin
+                        incr changed
+                    }
+                    set inputs [input_iterms $inst]
+                    if {[llength $inputs] != 1} break
+                    set net [[lindex $inputs 0] getNet]
+                }
+            }
+        }
+        if {!$changed} break
+    }
+}
+
+set margin $::env(ECO_VT_MARGIN_PS)
 for {set round 0} {$round < 6} {incr round} {
     set paths [find_timing_paths -to [all_outputs] -path_delay max \
                    -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
