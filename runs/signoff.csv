@@ -23,16 +23,16 @@ pse_top,bench_spent_accept_pct,100
 pse_top,bench_token_rate_pct,100
 pse_top,bench_workload_end_ns,43315
 pse_top,bench_workload_start_ns,38944
-pse_top,cell_area_um2,3641.81
+pse_top,cell_area_um2,3659.67
 pse_top,core_area_um2,172890
 pse_top,die_area_um2,175142
 pse_top,excepted_endpoints,4844
 pse_top,exceptions,22
-pse_top,hold_slack_ns,-0.00403
+pse_top,hold_slack_ns,0.005563
 pse_top,max_delays_ns,5.636
 pse_top,period_ns,0.943
-pse_top,power_mw,46.6619
-pse_top,setup_slack_ns,-0.016034
+pse_top,power_mw,46.8763
+pse_top,setup_slack_ns,0.011366
 pse_top,synth_cells,12988
 pse_top,timed_endpoints,18576
-pse_top,wire_length_um,604225
+pse_top,wire_length_um,604775
