@@ -16,19 +16,20 @@ freeze, and each tile measures 46.656 x 173.340 um. The ports and registers
 are given in the Biobio-PSE interface specification, and the floorplan and
 clocking in the Biobio-PSE implementation specification.
 
-Every figure below names the run that produced it. The views and the layout
-figures are from the clean build of commit c0b7b7c (``make signoff`` from a
-fresh clone, recorded in the run records), whose top failed sign-off on
-slack by 16.0 ps of setup and 4.0 ps of hold (section 12), and ``make
-handoff`` on that build's databases. The fix of those misses changes only
-threshold-voltage flavours and clock buffers inside the top, not the pins,
-grid or outline.
+Every figure below names the run that produced it. "The clean build" is
+``make signoff`` of commit a7c71ad from a fresh clone, recorded in the run
+records. Its tile is signed off as built. Its top missed one port-skew item
+by 1.2 ps, and the ECO step of commit f33b905, run on the clean build's
+routed database, gave one repeater on that register's clock branch its
+SLVT twin; the top so finished is signed off, and is "the signed-off top"
+below. The views are from ``make handoff`` on the signed-off top and the
+clean build's tile.
 
 2. Pins and abutment
 ====================
 
 The block's pins are placed by side as listed below. Counts, layers and
-spans are read from the abstract LEF of the clean build by ``make
+spans are read from the abstract LEF of the signed-off top by ``make
 handoff``, with the spans measured from the block's south-west corner.
 
 =====  ====  ==============  ===========  ==============================================  =========================
@@ -59,21 +60,21 @@ section 2.1. In scan shift both run at 100 MHz.
 The insertion delay of each clock is the mean arrival at its registers, the
 tiles' registers excluded at the top. The figures below are sign-off's at
 each corner, with a BUFx2 driving the clock port, from the whole sign-off
-runs of the clean build at both levels. The top's trunk to the tiles' clock pins is the
+runs of the clean build's tile and of the signed-off top. The top's trunk to the tiles' clock pins is the
 difference between the two ``clk_core`` figures, because the top's tree is
 balanced to the tiles' own registers.
 
 =====  =====================  =====================  ==================  =====================
 PVT    ``clk_core``, top      ``clk_core``, tile     Trunk to the tiles  ``clk_fab``, top
 =====  =====================  =====================  ==================  =====================
-SS     713.4 ps               361.9 ps               351.5 ps            66.8 ps
-TT     532.6 ps               265.7 ps               266.9 ps            49.3 ps
-FF     431.2 ps               212.2 ps               219.0 ps            39.2 ps
+SS     728.2 ps               361.9 ps               366.3 ps            66.9 ps
+TT     542.9 ps               265.7 ps               277.2 ps            49.6 ps
+FF     439.1 ps               212.2 ps               226.9 ps            39.6 ps
 =====  =====================  =====================  ==================  =====================
 
 The Liberty views count from an ideal edge at the clock pin. Measured that
-way in the views' sessions, the top's ``clk_core`` arrives 13.5 ps earlier at
-SS (699.9 ps, ``make handoff`` on the clean build). The SoC clocks the binner and
+way in the views' sessions, the top's ``clk_core`` arrives 14.6 ps earlier at
+SS (713.6 ps, ``make handoff`` on the signed-off top). The SoC clocks the binner and
 the token buffer at the mean arrival of the block's port registers (section
 4).
 
@@ -121,33 +122,32 @@ In shift mode the candidate, token and AHB ports keep the same budgets at the
 100 MHz period. The handed-off SDC files state every budget in the form that
 sign-off read (section 9).
 
-The port timing of the SS Liberty view of the clean build is compared with the
+The port timing of the SS Liberty view of the signed-off top is compared with the
 budgets in the table below, from build/handoff/summary.txt. The allowed setup
 constraint is the period less the mean arrival less the budget, the allowed
 hold constraint is the mean arrival, and the allowed clock-to-output delay
 at 5 fF is the period plus the mean arrival less the budget. The mean
-arrivals of the view are 699.9 ps for ``clk_core`` and 49.9 ps for
+arrivals of the view are 713.6 ps for ``clk_core`` and 50.3 ps for
 ``clk_fab``.
 
 ==========  ===  =====  ========  =========  ==========  ===========================
 Ports       Dir  Check  Liberty   Allowed    Margin      Worst pin
 ==========  ===  =====  ========  =========  ==========  ===========================
-``cand_*``  in   setup  -313.1    -181.9     +131.2      ``cand_count[57]``
-``cand_*``  in   hold   589.8     699.9      +110.1      ``cand_count[15]``
-``cand_*``  out  c2q    969.0     1217.9     +248.8      ``cand_ready``
-``tok_*``   in   setup  -461.6    -226.9     +234.8      ``tok_credit``
-``tok_*``   in   hold   544.1     699.9      +155.8      ``tok_credit``
-``tok_*``   out  c2q    1072.3    1172.9     +100.5      ``tok_data[148]``
-AHB-Lite    in   setup  575.1     1200.1     +625.0      ``hready``
-AHB-Lite    in   hold   1.8       49.9       +48.1       ``haddr[3]``
-AHB-Lite    out  c2q    622.0     1299.9     +677.9      ``hrdata[21]``
+``cand_*``  in   setup  -331.2    -195.6     +135.6      ``cand_count[57]``
+``cand_*``  in   hold   590.5     713.6      +123.1      ``cand_patch[404]``
+``cand_*``  out  c2q    988.1     1231.6     +243.5      ``cand_ready``
+``tok_*``   in   setup  -469.6    -240.6     +229.0      ``tok_credit``
+``tok_*``   in   hold   555.3     713.6      +158.3      ``tok_credit``
+``tok_*``   out  c2q    1085.8    1186.6     +100.8      ``tok_data[58]``
+AHB-Lite    in   setup  589.0     1199.7     +610.7      ``htrans[1]``
+AHB-Lite    in   hold   2.0       50.3       +48.3       ``hwdata[7]``
+AHB-Lite    out  c2q    624.7     1300.3     +675.6      ``hrdata[4]``
 ==========  ===  =====  ========  =========  ==========  ===========================
 
 All values are in ps. The Liberty views hold nominal delays of each corner,
 without the 5% derates of on-chip variation and without clock uncertainty,
 and are therefore optimistic against sign-off (section 12). Sign-off's own
-timing of the clean build passed every port path; its misses lay inside
-the top (section 12).
+timing of the signed-off top passed every port path.
 
 5. Candidate port
 =================
@@ -209,7 +209,7 @@ out.
 The block's grid ends in straps on M8 and M9, 1.6 um wide, at a pitch of
 10.8 um for each net, with VDD and VSS alternating 5.4 um apart. The M9
 straps run north to south and the M8 straps west to east, as listed below
-(centre lines in the LEF of the clean build, from the block's south-west corner).
+(centre lines in the LEF of the signed-off top, from the block's south-west corner).
 
 =====  ===========  ======  ===========================  ======
 Layer  Direction    Net     Centre lines (um)            Straps
@@ -236,16 +236,17 @@ whose drops add, and the rest is left to the SoC. The figures at 0.7 V are
 listed below.
 
 ========  ============================  ============================  ========================
-Rail      Tile (clean build)            Top (clean build)             Left to the SoC
+Rail      Tile (clean build)            Top (signed-off top)          Left to the SoC
 ========  ============================  ============================  ========================
-VDD       0.46% (3.23 mV)               0.69% (4.82 mV)               0.85% (6.0 mV)
-VSS       0.33% (2.28 mV)               1.00% (7.03 mV)               0.67% (4.7 mV)
+VDD       0.46% (3.23 mV)               0.66% (4.61 mV)               0.88% (6.2 mV)
+VSS       0.33% (2.28 mV)               0.98% (6.84 mV)               0.70% (4.9 mV)
 ========  ============================  ============================  ========================
 
-The figures are from the whole sign-off runs of the clean build, and the
-sums from scripts/check_targets.py in the same build. The top's analysis
-gives each tile instance its own sign-off run's power (2.66 mW) besides the
-top's cells, 46.7 mW in all.
+The figures are from the whole sign-off runs of the clean build's tile and
+the signed-off top, and the sums (1.12% and 1.30%) from
+scripts/check_targets.py on them. The top's analysis gives each tile
+instance its own sign-off run's power (2.66 mW) besides the top's cells,
+46.9 mW in all.
 The block uses all layers up to M9, and no SoC signal is routed over it.
 
 9. Views
@@ -254,8 +255,8 @@ The block uses all layers up to M9, and no SoC signal is routed over it.
 ``make handoff`` builds the views of both levels from the final databases
 into build/handoff/pse_tile/ and build/handoff/pse_top/, reads each of them
 back with the tool that uses it and writes build/handoff/summary.txt. On the
-clean build it took 2 min 16 s on 3 cores (views 91 s, read-back 44 s,
-summary 1 s). The views of each level
+signed-off top and the clean build's tile it took 2 min 23 s on 3 cores
+(views 105 s, read-back 38 s, summary under 1 s). The views of each level
 are listed below.
 
 =========  ===============================  ===========================================  ===========================
@@ -326,46 +327,41 @@ result      tile result registers                       token register and ``tok
 ==========  ==========================================  ================================
 
 scripts/handoff_table.tcl writes the table and fails on a group with no path.
-The figures of the clean build at SS, setup, in flat timing of both
+The figures of the signed-off top at SS, setup, in flat timing of both
 netlists with each tile copy's SPEF and in a session with the tile's
 Liberty view, are listed below.
 
 ======================================  =========  ============  ==================================================
 Group                                   Flat (ps)  Liberty (ps)  Worst path (flat)
 ======================================  =========  ============  ==================================================
-candidate, port to C0                   +75.6      +52.2         ``cand_count[25]`` to ``u_cand_in.c0_at_least[4]``
-candidate, port, C0 and C1 to C1, C2    +133.9     +133.9        ``u_select.c1_slot[19]`` to ``u_compact.c2_patch[105]``
-broadcast                               +195.7     +236.3        ``u_drain.bc_data[104]`` to ``u_tile[14]/patch_0[104]``
-result                                  +306.9     +321.0        ``u_tile[0]/res_data[13]`` to ``u_result.tok_data[13]``
+candidate, port to C0                   +71.3      +40.3         ``cand_count[58]`` to ``u_cand_in.c0_at_least[3]``
+candidate, port, C0 and C1 to C1, C2    +130.0     +130.0        ``u_select.c1_slot[20]`` to ``u_compact.c2_patch[105]``
+broadcast                               +190.1     +230.6        ``u_drain.bc_data[17]`` to ``u_tile[14]/patch_0[17]``
+result                                  +305.3     +316.7        ``u_tile[0]/res_data[10]`` to ``u_result.tok_data[10]``
 ======================================  =========  ============  ==================================================
 
 12. Limits and open items
 =========================
 
-``pse_tile`` is signed off: the clean build's whole sign-off run and a
-release run on the same results passed. ``pse_top`` is not signed off. The
-clean build's top is routed with no violations and passed every sign-off
-check but slack. The known misses and limits are listed below.
+Both levels are signed off: the clean build's tile and the signed-off top
+passed their whole sign-off runs, and release runs of the sign-off command
+on the same results. The known limits and open items are listed below.
 
 ====================================  ==================================================================
 Item                                  State
 ====================================  ==================================================================
-Setup inside the top                  -16.0 ps at SS on 12 drop counter registers from ``c0_sow`` (clean
-                                      build). The ECO now gives those registers useful skew; on the
-                                      clean build's databases a timing-only sign-off run then read
-                                      +2.0 ps, and a whole sign-off run on that result passed (30
-                                      checks). No clean build has run with it.
-Hold inside the top                   -4.0 ps at FF on 12 paths from the C0 to the C1 patch registers
-                                      (clean build). The SLVT step now gives the launching registers
-                                      their RVT twins; the same timing-only run read +5.0 ps.
+Clean build of the final commit       The signed-off top was finished by the ECO step of commit f33b905
+                                      on the routed database of commit a7c71ad's clean build. A clean
+                                      ``make signoff`` of commit f33b905 has not run, and the top's
+                                      placement does not repeat from a fresh clone.
+Thin margins                          clk_core port skew 45.7 ps of 47.15 ps; setup +11.4 ps at SS;
+                                      output hold +5.7 ps and hold +7.2 ps at FF (signed-off top).
 IR drop                               The figures of section 8 hold at the 54 um bump pattern that
                                       stands in for the SoC's.
 Liberty views                         Nominal delays without the 5% derates and clock uncertainty.
                                       Constraints are scalars, taken with an ideal input transition.
 Liberty clock tree paths              The views' minimum clock tree path of ``clk_core`` can exceed the
                                       maximum; the insertion delays of section 3 apply instead (read
-                                      on top run 7's views, not again on the clean build's).
+                                      on top run 7's views, not again on the signed-off top's).
 Tile Liberty supply pins              The tile's views list VDD and VSS as plain inputs.
 ====================================  ==================================================================
-
-The next step is a clean ``make signoff`` with the ECO changes above.

@@ -10,10 +10,141 @@ Each build below is ``make signoff`` from a fresh clone of one commit, with
 no build folder and an empty HOME, on this machine's 15 cores. Stage times
 are from the clone's build/signoff_times.txt.
 
-1. Commit c0b7b7c
-=================
+1. Commit a7c71ad, and the ECO of commit f33b905
+================================================
 
 1.1 Build
+---------
+
+``make signoff`` of commit a7c71ad started at 04:57 in a fresh clone and
+ran alone on the machine until the tile's sign-off run ended; a release run
+of the tile (-j 4) and, after the top's layout, a timing-only run of the top
+(-j 4) and ``make handoff`` (3 jobs) ran beside it. It ended with exit 2
+after 226 min 28 s, because the top's sign-off run failed. Stage times, in
+seconds:
+
+======================  ==========  ============================================
+Stage                   Wall time   Inside it
+======================  ==========  ============================================
+tile-final              5,362       synthesis to detailed placement 6 min,
+                                    clock tree and global route 8 min,
+                                    detailed route 31 min, ECO about 42 min,
+                                    fill, report and GDS 2 min
+tile-views              102         three corners, one session each
+signoff-tile            961         beside the top's layout
+top-final               5,372       synthesis and floorplan 2 min, placement
+                                    17 min, clock tree 3 min, global route 5
+                                    min, detailed route 24 min, ECO 27 min, SLVT
+                                    step 2 min, fill, report and GDS 6 min
+signoff-top             1,680       about, from 08:06:50 to 08:34:49; the
+                                    failed run wrote no time line
+signoff-checks          508         own checks, after both sign-off runs
+======================  ==========  ============================================
+
+1.2 Tile
+--------
+
+The tile's whole sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed``
+with the figures of the clean builds of commits c0b7b7c and 90f5846 in
+every digit of runs/signoff.csv (setup +16.2 ps, hold +9.0 ps, 38,693
+cells). Its stage metrics equal those of commit c0b7b7c's build at every
+stage that writes them, up to the final report. A release run on the same
+results, ``signoff run signoff/pse_tile.toml --release -j 4``, ended
+``SIGNOFF PASS pse_tile: 27 passed`` in 26 min 40 s, with mutants at 96.7%
+of 30 and 95% of 20 in control by the top-level bench alone (the two
+survivors of runs/index.rst, section 2).
+
+1.3 Top
+-------
+
+The top did not repeat commit c0b7b7c's build. Its stage logs agree up to
+the resizing after global placement, and its floorplan databases differ in
+bytes from the macro placement on with equal logs; the first legalization
+of detailed placement then moved the cells by 32,093 um in all, against
+32,047 um, and every later stage differs. The flow commits between the two
+builds change only the ECO stages, so the top's flow does not repeat a
+placement from a fresh clone, while the tile's does. After the tree the
+flow read setup -61.5 ps at global routing in its reference-register form
+(-68.8 ps in commit c0b7b7c's build), no overflow, and detailed routing
+ended with 0 violations. The ECO gave the drop counter and port registers
+63 clock buffers, inserted 704 slew and wire buffers and 154 hold buffers
+and routed every net again; its extraction read -22.3 ps of setup in the
+flow's form (-21.4 ps on the passing databases of commit c0b7b7c's build
+with the same ECO). The SLVT step swapped 4 token registers to RVT for
+output hold.
+
+The top's whole sign-off run (``--record``, 8 threads) ended ``SIGNOFF
+FAIL pse_top (not signed off): 27 passed; failed: clocks``. Slack passed:
+setup +11.4 ps at SS (``c0_sow`` to ``cand_ready``), output hold +5.7 ps
+and hold +7.2 ps at FF. One item failed: port skew of clk_fab at SS, 126.2
+ps against 125 ps, at one register (``_18910_``, which samples
+``rst_fab_n``). Its clock pin hangs on five repeaters that the wire repair
+put on its own branch behind the leaf buffer, and the tree's port alignment
+after the tree had already reported it 127.6 ps behind the mean, where a
+buffer can only delay. Among the passing checks: clk_core port skew 45.7
+ps of 47.15, DRC with 0 markers on 353 of 1,764 windows (2,239 s), LVS,
+routing, IR drop 0.66% (VDD) and 0.98% (VSS), mutants 96.7% of 30 and 100%
+of 20 in control, and ``levels``. The failed run still wrote its 19
+figures to the clone's runs/signoff.csv.
+
+1.4 Own checks
+--------------
+
+``make signoff-checks`` passed every check in the clone: the floorplan
+checks, the hand-off tables (flat: candidate port to C0 +71.3 ps, port, C0
+and C1 to C1 and C2 +130.0 ps, C3 to the tile input registers +190.1 ps),
+the scan shift of all 36 chains, the scan-path proof, the four-state reset
+simulation and scripts/check_targets.py (drop summed over both levels
+1.120% VDD and 1.304% VSS against 2%, SLVT 0.0% and 3.6% against 25%).
+
+1.5 ECO on the routed database
+------------------------------
+
+Commit f33b905 adds a step to the SLVT step (flow/common/eco_vt.tcl): each
+port register later than its clock's bound at the slow corner (10 ps under
+sign-off's 5% of the period, ``TOP_ECO_VT_PORT_LATE`` in flow/top.mk) has
+the repeaters of its own clock branch, from its clock pin back to the
+first net with another load, swapped to their SLVT twins. The twins share
+footprint and pins, so no wire changes, and no other register's clock
+moves. It ran in a second clone of commit f33b905 on a copy of the clean
+build's databases: ``make top-eco-vt`` from the clean build's
+5_4_eco.odb, then ``make top-final`` for fill, report and GDS (4 min 45
+s). The step swapped one repeater (``wire11902``, BUFx4f, LVT to SLVT) and
+read the register at 121.5 ps from the mean, where it had read 126.2 ps as
+sign-off did; it found one clk_core register 52.0 ps behind the mean in its
+own form, with no repeater of its own to swap (sign-off reads clk_core
+within 45.7 ps). The hold swaps were the clean build's four.
+
+A first try of ``make top-final`` in that clone rebuilt the top from
+synthesis, since the clone's sources were newer than the copied databases,
+and was stopped after placement; the sources' dates were then set before
+the build's, and the copy taken again.
+
+The whole sign-off run on that result (``signoff run signoff/pse_top.toml
+-j 8 --record``, 40 min 28 s) ended ``SIGNOFF PASS pse_top: 28 passed``.
+clk_fab's port skew read 121.5 ps at SS (``_18910_`` at 188.4 ps, mean 66.9
+ps); every other figure of runs/signoff.csv is the clean build's: setup
++11.4 ps at SS, hold +5.6 ps at FF, DRC with 0 markers on 353 of 1,764
+windows, LVS, IR drop 0.66% (VDD) and 0.98% (VSS), 46.9 mW, clk_core port
+skew 45.7 ps of 47.15, mutants 96.7% and 100%, 24,382 cells (sign-off's
+``placed_cells``), 3.6% SLVT, and ``levels`` on the tile's run. The lock
+check is not applicable in a clone. ``make signoff-checks`` in the same
+clone passed the floorplan checks, the hand-off tables (the figures of
+section 1.4, and the result group +305.3 ps flat), the scan shift, the
+scan-path proof and the reset simulation; its first run there ended before
+the top's sign-off run had written its report, so check_targets.py failed
+for want of it, and it ran again after.
+
+These databases were made by the clean build of commit a7c71ad up to the
+ECO stage and by commit f33b905's SLVT step after it. A clean ``make
+signoff`` of commit f33b905 has not run: it takes about 3 h 50 min here,
+and since the top's placement does not repeat from a fresh clone (section
+1.3), its result would be another layout, judged again.
+
+2. Commit c0b7b7c
+=================
+
+2.1 Build
 ---------
 
 The build started at 22:08 and ran alone on the machine except for one
@@ -45,11 +176,11 @@ detailed route took 2,016 s, and the ECO's own route of every net most of
 the ECO's 44 minutes. The ORFS sub-make ran one job at a time (the fix of
 this commit for CI), which does not change a stage's threads.
 
-1.2 Tile
+2.2 Tile
 --------
 
 The tile's whole sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed``.
-Its figures equal those of the clean build of commit 90f5846 (section 2) in
+Its figures equal those of the clean build of commit 90f5846 (section 3) in
 every digit that runs/signoff.csv holds: setup +16.2 ps at SS, hold +9.0 ps
 at FF, 38,693 cells, 5,130.8 um2 of cell area, IR drop 0.46% (VDD). The
 tile's sources did not change between the two commits, and its ODBs from
@@ -63,7 +194,7 @@ for the mutants, which the top-level bench alone caught at 96.7% of 30 and
 95% of 20 in control. ``--release`` refuses ``--record`` ("CI and releases
 compare figures with the record"), so the release run recorded nothing.
 
-1.3 Top
+2.3 Top
 -------
 
 Detailed placement passed with the fence hook of this commit: every free
@@ -101,7 +232,7 @@ Two misses decide the verdict, read from sign-off's reports:
   the new routes moved these paths by 14 ps. The flow's extraction after
   that route read the same -4.03 ps and the same -16.03 ps as sign-off.
 
-1.4 Own checks
+2.4 Own checks
 --------------
 
 ``make signoff-checks`` ran in the clone after both sign-off runs and
@@ -131,7 +262,7 @@ The table reads setup only. The drop counter lies in none of the groups;
 the C0-to-C1 hold miss lies in the second group's span, whose setup has
 133.9 ps.
 
-1.5 Attempts on the two misses
+2.5 Attempts on the two misses
 ------------------------------
 
 Each attempt ran in the working checkout on a copy of the clean build's
@@ -191,10 +322,10 @@ with them yet; it is the next step, and a clean build's own placement and
 routes can move these slacks by some picoseconds, as this build's routes
 moved them from top run 10's.
 
-2. Commit 90f5846
+3. Commit 90f5846
 =================
 
-2.1 Build
+3.1 Build
 ---------
 
 ``make signoff`` ran from a fresh clone of commit 90f5846 while the top's
@@ -216,7 +347,7 @@ working checkout's folder (the link was then taken out of the repository),
 the second because the tile's views had been written without their wires
 (flow/tile/views.tcl now reads back its extraction).
 
-2.2 Tile
+3.2 Tile
 --------
 
 The whole sign-off run of the clean tile ended ``SIGNOFF PASS pse_tile: 26
@@ -236,13 +367,13 @@ The clean tile's detailed route differed slightly from tile run 7's
 (5_2_route.odb is not byte-equal), which the ECO then repaired to the
 figures above.
 
-2.3 Top
+3.3 Top
 -------
 
 The top's detailed placement failed (DPL-0036): 34 candidate input buffers,
 placed by global placement at the west die edge 10 to 20 um below and above
 the spine, over the tile rows, could not be legalized. They lay beyond the
 10 um reach within which flow/top/fence_fill.tcl then put such buffers into
-the fence beside them. Commit c0b7b7c removed the reach (section 1.3). The
+the fence beside them. Commit c0b7b7c removed the reach (section 2.3). The
 build stopped after the tile's sign-off, and its own checks failed for want
 of the top's results.
