@@ -141,6 +141,18 @@ signoff`` of commit f33b905 has not run: it takes about 3 h 50 min here,
 and since the top's placement does not repeat from a fresh clone (section
 1.3), its result would be another layout, judged again.
 
+1.6 Release runs
+----------------
+
+Both ran in the clone of commit f33b905 on the results above, the top's
+after that clone had committed its run record as commit 77c6637; the sign-off
+command refuses ``--record`` with ``--release``, so neither wrote the
+record. ``signoff run signoff/pse_tile.toml --release -j 4`` ended
+``SIGNOFF PASS pse_tile: 27 passed`` in 28 min 8 s, as it had in the clean
+build's own clone (26 min 40 s). ``signoff run signoff/pse_top.toml
+--release -j 8``, with runs/signoff.csv as the top's recorded run had
+written it, ended ``SIGNOFF PASS pse_top: 29 passed`` in 45 min 44 s.
+
 2. Commit c0b7b7c
 =================
 

@@ -54,13 +54,19 @@ top_route (10)       GDS after ECO       +9.0        0           +7.6        0  
 clean build          tile GDS only       --          --          --          --        --     DPL-0036 at the top
 clean build 2        both GDS after ECO  -16.0       -86.6       -4.0        0         0      133,039.4 (cells)
 clean build 2, ECO   GDS after ECO       +2.0        0           +5.0        0         0      24,260 cells
+clean build 3        both GDS after ECO  +11.4       0           +5.6        0         0      24,398 cells
+clean build 3, ECO   GDS after Vt step   +11.4       0           +5.6        0         0      24,398 cells
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
-(runs/clean_build.rst, section 1); its row gives the top's sign-off figures,
+(runs/clean_build.rst, section 2); its row gives the top's sign-off figures,
 with TNS the sum of the setup misses. "Clean build 2, ECO" is its databases with the ECO
-attempts of runs/clean_build.rst, section 1.5, run again in the working
-checkout.
+attempts of runs/clean_build.rst, section 2.5, run again in the working
+checkout. Clean build 3 is ``make signoff`` of commit a7c71ad (section 1 of
+the same record): its top missed only clk_fab's port skew, by 1.2 ps, and
+"clean build 3, ECO" is its routed database with the Vt step of commit
+f33b905, the signed-off top. Their cell counts are the flow's final
+report's, fill aside.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
@@ -119,6 +125,14 @@ whole, clean build 2, top                    pse_top     FAIL: slack only (setup
                                                          +5.0 ps, port skew 44.0 ps), on clean
                                                          build 2 after the ECO attempts
 whole, clean build 2 after the ECO attempts  pse_top     SIGNOFF PASS, 30 checks; not recorded
+whole, clean build 3, tile                   pse_tile    SIGNOFF PASS, 26 checks; recorded
+``--release``, clean build 3, tile           pse_tile    SIGNOFF PASS, 27 checks, in the clones of
+                                                         a7c71ad and f33b905
+``--only slack,clocks,electrical``, build 3  pse_top     FAIL: clocks (clk_fab port skew 126.2 ps);
+                                                         setup +11.4 ps, hold +5.6 ps
+whole, clean build 3, top                    pse_top     FAIL: clocks only, 27 passed
+whole, clean build 3 after the Vt step       pse_top     SIGNOFF PASS, 28 checks; recorded
+``--release``, clean build 3 after Vt step   pse_top     SIGNOFF PASS, 29 checks
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

@@ -16,51 +16,48 @@ and reset logic.
 
 ![Routed pse_top: sixteen tiles, the spine and the feed channel](runs/pse_top_final.png)
 
-The picture is the routed top of the clean build of commit c0b7b7c (418.5 x
-418.5 um), drawn by scripts/layout_picture.py from its final database, with
-fill left out. The sixteen tiles (grey) stand in two rows facing the spine.
-The candidate port, selector, compaction network and drain run east along
-the spine's west end, one fenced stage after another during placement. The
-AHB slave and the fabric half of the crossing sit in the south feed
-channel, and the core half of the crossing with the configuration registers
-in the north gap. The placed top of an earlier run, with its fences
-coloured, is runs/pse_top_place.png, and the placed tile
+The picture is the routed top signed off below (418.5 x 418.5 um): the
+clean build of commit a7c71ad with the ECO step of commit f33b905 on its
+routed database, drawn by scripts/layout_picture.py from the final
+database, with fill left out. The sixteen tiles (grey) stand in two rows
+facing the spine. The candidate port, selector, compaction network and
+drain run east along the spine's west end, one fenced stage after another
+during placement. The AHB slave and the fabric half of the crossing sit in
+the south feed channel, and the core half of the crossing with the
+configuration registers in the north gap. The placed top of an earlier run,
+with its fences coloured, is runs/pse_top_place.png, and the placed tile
 runs/pse_tile_place.png.
 
 ## Status
 
-The figures below come from one `make signoff` on a fresh clone of commit
-c0b7b7c with an empty build folder (runs/clean_build.rst, section 1).
+Both levels are signed off, and release runs of the sign-off command pass
+at both levels. The figures come from one `make signoff` on a fresh clone
+of commit a7c71ad with an empty build folder, and, for the top, from the
+ECO step of commit f33b905 run on that build's routed database
+(runs/clean_build.rst, section 1).
 
-- `pse_tile` is signed off. The clean build took the tile from RTL to GDS
-  with its ECO and ended `SIGNOFF PASS pse_tile: 26 passed` (setup +16.2 ps,
-  hold +9.0 ps), the same figures as the clean build of commit 90f5846. A
-  release run on the same results, `signoff run signoff/pse_tile.toml
-  --release`, ended `SIGNOFF PASS pse_tile: 27 passed`.
-- `pse_top` is not signed off. The clean build took it from RTL to GDS with
-  its ECO stages, and its whole sign-off run ended `SIGNOFF FAIL pse_top:
-  27 passed; failed: slack`. Setup missed by 16.0 ps at SS on 12 endpoints
-  of the drop counter (`u_cfg_core.drop_count[*]`, from `c0_sow`), and hold
-  by 4.0 ps at FF on 12 paths from the C0 to the C1 patch registers. DRC,
-  LVS, IR drop, port skew, slew, levels and the rest passed. The causes and
-  the attempts so far are in runs/clean_build.rst, sections 1.3 and 1.5.
-- The fix, on a copy of the clean build's databases in the working
-  checkout: the ECO gives the drop counter's registers useful skew, and the
-  SLVT step gives registers that launch short hold paths their RVT twins
-  (no new wires). After them a timing-only sign-off run (`--only
-  slack,clocks,electrical`) passed: setup +2.0 ps at SS, hold +5.0 ps at
-  FF. The whole sign-off run on that result then ended `SIGNOFF PASS
-  pse_top: 30 passed` (DRC, LVS, IR drop 0.69% and 1.01%, port skew 44.0
-  ps, levels on the clean build's tile). Those databases come from the
-  clean build up to routing and from the working checkout's ECO stages
-  after it, so this is not yet the one clean `make signoff` that passes at
-  both levels; that build, with these changes, is the next step, and
-  release 1.0 waits for it.
-- Top run 10, built stage by stage in one checkout from commits 90f5846 and
-  72170fc, had passed every check but `levels` (setup +9.0 ps, hold +7.6
-  ps); the clean build's placement and routes differ from it.
-- Release 1.0 is not declared: it waits for a clean `make signoff` that
-  passes at both levels.
+- `pse_tile`: the clean build took the tile from RTL to GDS with its ECO and
+  ended `SIGNOFF PASS pse_tile: 26 passed` (setup +16.2 ps, hold +9.0 ps),
+  the same figures as the clean builds of commits c0b7b7c and 90f5846.
+  `signoff run signoff/pse_tile.toml --release` on the same results ended
+  `SIGNOFF PASS pse_tile: 27 passed`, in the clone of commit a7c71ad and
+  again in the clone of commit f33b905.
+- `pse_top`: the clean build took the top from RTL to GDS with its ECO
+  stages, and its whole sign-off run ended `SIGNOFF FAIL pse_top: 27
+  passed; failed: clocks`: slack passed (setup +11.4 ps at SS, hold +5.6
+  ps at FF), and one clk_fab register stood 126.2 ps behind its clock's
+  mean arrival against 125 ps, behind five repair repeaters on its own
+  clock branch. Commit f33b905 adds a scripted step to the top's ECO that
+  gives such a branch's repeaters their SLVT twins, with no new wire. Run
+  on the clean build's routed database, it swapped one repeater; the whole
+  sign-off run on the result (`--record`) ended `SIGNOFF PASS pse_top: 28
+  passed` (port skew 121.5 ps, the other figures unchanged), and the
+  release run on it (`--release`) `SIGNOFF PASS pse_top: 29 passed`.
+- Not yet done: a clean `make signoff` of commit f33b905 itself. The top's
+  placement does not repeat from a fresh clone (the clean builds of
+  c0b7b7c and a7c71ad parted at detailed placement with the same top
+  flow), so such a build makes another layout that must be judged again.
+- signoff/pending is empty.
 
 RTL freeze: the RTL of both levels is frozen. The top's candidate port was
 restructured since, for top run 7's `cand_ready` miss (a reason from a
@@ -69,48 +66,65 @@ their hierarchy, and scripts/equiv_port.sh proves the port modules equal to
 the previous revision. The outline is in the plan, section 6.3: die
 418.5 x 418.5 um (175,142 um2) around sixteen tiles of 46.656 x 173.340 um.
 
+## Release 1.0
+
+Release 1.0 is not declared yet. Its candidate is commit 77c6637 (the
+sources and flow of commit f33b905 with the run record of the signed-off
+top), on the results named under Status. On them:
+
+- `signoff run signoff/pse_tile.toml --release -j 4` in the clone of commit
+  f33b905 ended `SIGNOFF PASS pse_tile: 27 passed` (28 min 8 s);
+- `signoff run signoff/pse_top.toml --release -j 8` in the same clone at
+  commit 77c6637, ended `SIGNOFF PASS pse_top: 29 passed` (45 min 44 s).
+
+The sign-off command refuses `--record` with `--release`, so the release
+runs compared the record and wrote none. signoff/pending has no row.
+Release 1.0 is to be declared once one `make signoff` of the release
+commit from a fresh clone passes at both levels: the signed-off top was
+finished by commit f33b905's ECO step on commit a7c71ad's routed
+database, and that build has not run (about 3 h 50 min here).
+
 ## Targets and measured results
 
 Each figure names the run that gave it. "Clean build" is the `make
-signoff` of commit c0b7b7c (runs/clean_build.rst, section 1): its whole
+signoff` of commit a7c71ad (runs/clean_build.rst, section 1), its whole
 `signoff run` at each level (SS, 0.63 V, 100 C for setup, FF for hold,
-extracted parasitics, propagated clocks, 5% derates). runs/signoff.csv was
-written by those two runs with `--record`.
+extracted parasitics, propagated clocks, 5% derates). "Signed-off top" is
+the whole sign-off run of the top after the ECO step of commit f33b905 on
+that build's routed database (section 1.5). runs/signoff.csv was written by
+the tile's clean-build run and the signed-off top's run, with `--record`.
 
 | Target                                  | Specification        | Measured                          | Run                          |
 |-----------------------------------------|----------------------|-----------------------------------|------------------------------|
 | Core clock, tile (routed)               | 943 ps, setup met    | setup +16.2 ps, hold +9.0 ps      | clean build, sign-off        |
-| Core clock, top (routed)                | 943 ps, setup met    | **missed**: setup -16.0 ps (12 endpoints), hold -4.0 ps (12 endpoints) | clean build, sign-off |
-| Core clock, top (routed), after the ECO fix | 943 ps, setup met | setup +2.0 ps, hold +5.0 ps; SIGNOFF PASS, 30 checks | clean build's databases with the ECO stages rerun, sign-off |
-| Core clock, top (routed), earlier run   | 943 ps, setup met    | setup +9.0 ps, hold +7.6 ps       | top run 10, sign-off         |
+| Core clock, top (routed)                | 943 ps, setup met    | setup +11.4 ps, hold +5.6 ps      | signed-off top (and clean build), sign-off |
+| Port skew, top                          | 5% of the period     | clk_core 45.7 ps (limit 47.15), clk_fab 121.5 ps (limit 125) | signed-off top, sign-off |
+| Port skew, top, before the ECO step     | 5% of the period     | **missed**: clk_fab 126.2 ps (one register) | clean build, sign-off |
 | Token rate, sustained workload          | at least 99 per 100 cycles | 100                         | bench `+test=workload`       |
 | Latency, acceptance to first token      | at most 16 cycles    | 16 (12 into an empty pipeline)    | every bench run              |
 | Cells per tile                          | about 28,000         | 37,546 synthesized, 38,693 routed | clean build                  |
-| Cells in the top                        | about 17,000         | 12,988 synthesized, 24,194 routed | clean build                  |
-| Cells in the block                      | about 465,000        | 643,282 routed (16 x 38,693 + 24,194); 581,138 logic cells (sign-off's all_levels_cells) | clean build |
-| Static IR drop per rail, top            | 1.5% of the 2%       | 0.69% VDD, 1.00% VSS, with the tiles' power | clean build, sign-off |
+| Cells in the top                        | about 17,000         | 12,988 synthesized, 24,382 routed | signed-off top               |
+| Cells in the block                      | about 465,000        | 643,470 routed (16 x 38,693 + 24,382); 581,138 logic cells (sign-off's all_levels_cells) | signed-off top |
+| Static IR drop per rail, top            | 1.5% of the 2%       | 0.66% VDD, 0.98% VSS, with the tiles' power | signed-off top, sign-off |
 | Static IR drop per rail, tile           | 0.5% of the 2%       | 0.46% VDD, 0.33% VSS              | clean build, sign-off        |
-| Top DRC, LVS, routing                   | clean                | pass (DRC on 353 of 1,764 windows) | clean build, sign-off       |
+| Top DRC, LVS, routing                   | clean                | pass (DRC on 353 of 1,764 windows) | signed-off top, sign-off    |
 | Tile DRC, LVS, routing, clocks          | clean                | pass                              | clean build, sign-off        |
-| Port skew, top (clk_core)               | 5% of the period     | 36.7 ps (limit 47.15 ps)          | clean build, sign-off        |
-| SLVT share                              | at most 25%          | tile 0%, top 3.7% of cells        | clean build                  |
+| SLVT share                              | at most 25%          | tile 0%, top 3.6% of cells        | signed-off top               |
 | Plain channels                          | at most 10 um        | 4.32 um (feed channel 16.4 um)    | runs/top_floorplan.rst       |
 | Mutants caught                          | 85% of 30, 70% of 20 | tile 100% and 100% (96.7% and 95% by the top-level bench alone, as a release counts), top 96.7% and 100% | clean build, sign-off |
 | Line and branch coverage                | 90%                  | tile 100% and 100%, top 99.5% and 99.3% | clean build, sign-off  |
 
-The top's power in sign-off is 46.7 mW: each tile instance carries its own
-run's 2.66 mW (read in the drop analysis's script), where top run 10's 4.06
-mW left them out because its `levels` check failed. The top's IR drop rose
-with it from 0.45% and 0.46%; summed with the tile's own drop it is 1.15%
-(VDD) and 1.33% (VSS) of the 2%. The hand-off path groups of the clean build, at SS in flat timing of
-both netlists: candidate port to C0 +75.6 ps (`cand_count[25]` to
-`u_cand_in.c0_at_least[4]`), port, C0 and C1 to C1 and C2 +133.9 ps
-(`u_select.c1_slot[19]` to `u_compact.c2_patch[105]`), C3 to the tile input
-registers +195.7 ps (`u_drain.bc_data[104]` to `u_tile[14]/patch_0[104]`),
-tile result registers to the token register +306.9 ps (`u_tile[0]/res_data[13]`
-to `u_result.tok_data[13]`); with the tile's Liberty view, and for top run
-10, see runs/clean_build.rst, section 1.4, and runs/top_route.rst, section
-10.
+The top's power in sign-off is 46.9 mW: each tile instance carries its own
+run's 2.66 mW (read in the drop analysis's script). Summed with the tile's
+own drop, the rails drop 1.12% (VDD) and 1.30% (VSS) of the 2%
+(scripts/check_targets.py). The hand-off path groups of the signed-off top,
+at SS in flat timing of both netlists: candidate port to C0 +71.3 ps
+(`cand_count[58]` to `u_cand_in.c0_at_least[3]`), port, C0 and C1 to C1
+and C2 +130.0 ps (`u_select.c1_slot[20]` to `u_compact.c2_patch[105]`), C3
+to the tile input registers +190.1 ps (`u_drain.bc_data[17]` to
+`u_tile[14]/patch_0[17]`), tile result registers to the token register
++305.3 ps (`u_tile[0]/res_data[10]` to `u_result.tok_data[10]`); with the
+tile's Liberty view, see doc/integration.rst, section 11.
 
 ## Building and testing
 
