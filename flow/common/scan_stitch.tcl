@@ -203,7 +203,15 @@ dict for {clock flops} $flops_of {
 # Clean-up
 # ============================================================================
 
-foreach tie [lsort -unique $tie_cells] {
+# In the order of their names: a sort of the handles orders them by memory
+# address, which differs from run to run, and the order in which cells are
+# destroyed decides which numbers later cells take in the database.
+set ties [dict create]
+foreach tie $tie_cells {
+    dict set ties [$tie getName] $tie
+}
+foreach name [lsort [dict keys $ties]] {
+    set tie [dict get $ties $name]
     set net [[output_iterm $tie] getNet]
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
         if {$net ne "NULL"} {

@@ -32,13 +32,18 @@ set west_stages {
 }
 set west_registers {u_cfg_core.threshold* u_cfg_core.budget* u_cfg_core.drop_count*}
 
+# The cells come in the order of their names. A sort of the handles
+# themselves orders them by memory address, which differs from run to run:
+# the group's member order then differed, and with it the first
+# legalization of detailed placement, so that two builds of one commit
+# parted there.
 proc named_cells {block patterns} {
-    set found {}
+    set found [dict create]
     foreach pattern $patterns {
         set matched 0
         foreach inst [$block getInsts] {
             if {[string match $pattern [$inst getName]]} {
-                lappend found $inst
+                dict set found [$inst getName] $inst
                 incr matched
             }
         }
@@ -46,7 +51,7 @@ proc named_cells {block patterns} {
             error "no cell matches $pattern"
         }
     }
-    return [lsort -unique $found]
+    return [lmap name [lsort [dict keys $found]] { dict get $found $name }]
 }
 
 proc is_register {inst} {
