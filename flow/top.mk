@@ -24,9 +24,11 @@ top_orfs = $(call orfs,top,$(TOP_NAME),$(1))
 
 top-%: ORFS_CORES = 8
 
-# ABC would put a third of the cells on SLVT. Synthesis is kept off it, and
-# the later repairs may swap cells on failing paths.
-top-synth: ORFS_DONT_USE += *_ASAP7_75t_SL
+# Synthesis maps to LVT, RVT and SLVT alike. ORFS builds synthesis as a
+# step of whichever target is asked for, so a DONT_USE on top-synth alone
+# reached only a build started from that target: the clean builds, which
+# start from top-final, mapped 826 of 12,988 cells to SLVT, and a build
+# started from top-place none. Every signed-off top came from the first.
 
 # ============================================================================
 # Stages

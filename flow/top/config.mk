@@ -7,8 +7,7 @@ include $(PSE_ROOT)/flow/common/config.mk
 
 export DESIGN_NAME     = pse_top
 
-# SLVT is loaded for the repairs after synthesis, which swap only cells on
-# failing paths. Synthesis itself keeps to LVT and RVT (see top.mk).
+# SLVT is open to synthesis and to the repairs after it (see top.mk)
 export ASAP7_USE_VT = LVT RVT SLVT
 export DESIGN_NICKNAME = pse_top
 
