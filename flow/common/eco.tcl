@@ -258,7 +258,15 @@ foreach name $changed_insts {
     }
 }
 
-global_route -end_incremental
+# The incremental route only routes the changed nets around the others,
+# which keep their routes. Where the repair packed many buffers (942 slew
+# and wire buffers in 691 nets in the clean build of commit 316e4d6), it
+# ended with overflow and stopped the ECO (GRT-0116), while every wire is
+# destroyed below and all nets are routed again from a global route of
+# their own. So the incremental route may end congested and writes where;
+# the full global route below still fails on any overflow.
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_incremental.rpt]
 
 # The repair has already destroyed the wires of the nets that it changed.
 # A detailed route that kept the other wires, with global routes for the
