@@ -352,8 +352,11 @@ Item                                  State
 ====================================  ==================================================================
 Clean build of the final commit       The signed-off top was finished by the ECO step of commit f33b905
                                       on the routed database of commit a7c71ad's clean build. A clean
-                                      ``make signoff`` of commit f33b905 has not run, and the top's
-                                      placement does not repeat from a fresh clone.
+                                      ``make signoff`` of commit f33b905 has not run. The later clean
+                                      build of commit 316e4d6, whose top flow repeats, signed off its
+                                      tile and failed its top after the ECO (setup -3.2 ps, shift hold
+                                      -0.14 ps, clock and data slew in the C1 stage); the views and
+                                      figures here are not from it.
 Thin margins                          clk_core port skew 45.7 ps of 47.15 ps; setup +11.4 ps at SS;
                                       output hold +5.7 ps and hold +7.2 ps at FF (signed-off top).
 IR drop                               The figures of section 8 hold at the 54 um bump pattern that

@@ -10,10 +10,164 @@ Each build below is ``make signoff`` from a fresh clone of one commit, with
 no build folder and an empty HOME, on this machine's 15 cores. Stage times
 are from the clone's build/signoff_times.txt.
 
-1. Commit a7c71ad, and the ECO of commit f33b905
-================================================
+1. Commit 316e4d6, and the ECO fix of commit 072fa63
+====================================================
 
 1.1 Build
+---------
+
+``make signoff`` of commit 316e4d6 started at 10:48 in a fresh clone with an
+empty build folder and an empty HOME. Beside it ran a second checkout's top
+flow for the repeatability checks of section 1.4 (8 threads, up to 16 busy
+threads on the 15 cores) and, after the tile's sign-off run, the tile's
+release run (4 threads). It failed after 180 min 49 s, because the top's
+ECO stage stopped. Stage times, in seconds:
+
+======================  ==========  ============================================
+Stage                   Wall time   Inside it
+======================  ==========  ============================================
+tile-final              6,632       synthesis to detailed placement 9 min,
+                                    clock tree and global route 8 min,
+                                    detailed route 36 min, ECO 52 min, fill,
+                                    report and GDS 5 min
+tile-views              121         three corners, one session each
+signoff-tile            1,045       beside the top's layout
+top-final               --          stopped in the ECO after about 74 min:
+                                    synthesis and floorplan 4 min, placement 18
+                                    min, clock tree 4 min, global route 8 min,
+                                    detailed route 28 min, ECO 12 min
+signoff-top             --          not run: no top databases
+signoff-checks          --          ran, and failed for want of the top's
+                                    databases
+======================  ==========  ============================================
+
+1.2 Tile
+--------
+
+The tile's whole sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed``:
+setup +18.5 ps at SS, hold +9.0 ps at FF (8.963 ps), 38,692 cells, IR drop
+0.46% (VDD), mutants 100% of 30 and 100% of 20 in control. A release run on
+the same results (``signoff run signoff/pse_tile.toml --release -j 4``)
+ended ``SIGNOFF PASS pse_tile: 27 passed`` in 30 min 24 s.
+
+This tile is not the tile of the three earlier clean builds. Its stage
+metrics equal theirs up to global routing, its global-route database writes
+the same DEF and its route guides are the same file, yet its detailed route
+parted from theirs at track assignment (21,946 vertical and 25,104
+horizontal wires, against 21,912 and 25,102), and every later figure
+differs slightly (setup +18.5 ps against +16.2 ps, 38,692 cells against
+38,693). The cause was not found. The earlier builds ran their tile alone on
+the machine; this one routed its tile while a second top flow ran beside
+it. The scan stitching change of this commit was not the cause: with the
+old and the new script, the tile's global placement database from the same
+input was the same file. The clone's run record holds this tile's figures;
+runs/signoff.csv of the checkout keeps those of the signed-off pair of
+section 2.
+
+1.3 Top
+-------
+
+After the tree the flow read setup -52.9 ps at global routing in its
+reference-register form (-61.2 ps in commit a7c71ad's build), with no
+overflow, and detailed routing ended with 0 violations. The ECO then stopped
+with GRT-0116: its slew and wire repair inserted 942 buffers in 691 nets
+(704 in 648 nets in commit a7c71ad's build), its hold repair 94 buffers,
+and the incremental global route that closes the repair, which routes only
+the changed nets around the kept routes of the others, ended with
+overflow. Every wire is destroyed after it and all nets are routed again
+from a global route of their own, so commit 072fa63 lets that incremental
+route end congested (``-allow_congestion``), while the full global route
+still fails on overflow.
+
+The fix ran in the clean build's clone, pulled to commit 072fa63 with the
+sources' dates set before the build's, by ``make top-final`` (39 min 55 s:
+the ECO again, the SLVT step, fill, report and GDS). The ECO moved, resized
+or inserted 1,274 instances and routed every net again; the full global
+route ended with 0 overflow and detailed routing with 0 violations. Its last
+extraction read setup -12.8 ps and hold -7.9 ps in the flow's form. The
+SLVT step found no late port register and swapped 7 C0 and C1 patch
+registers to RVT for hold.
+
+A timing-only sign-off run on the result (``signoff run
+signoff/pse_top.toml --only slack,clocks,electrical -j 4``, 8 min 21 s)
+ended ``SIGNOFF FAIL``, all three groups failed:
+
+- slack: setup -3.2 ps at SS, ``u_cand_in.c0_sow`` to ``u_ready.cand_ready``,
+  1 of 6,947 endpoints; hold -0.14 ps at FF in shift mode,
+  ``u_select.c1_patch[274]`` QN to ``u_select.c1_patch[20]`` SI, 1 of 10,975
+  endpoints. The launching register was one of the seven that the SLVT step
+  had already swapped to RVT (the flow read -7.9 ps before and -0.14 ps
+  after the swap, as sign-off did); the capturing register's leaf buffer
+  arrives 80 ps after the launching one's at FF, and the two are joined by
+  the scan wire alone.
+- clocks: clock slew 86.6 ps at TT against 60 ps at
+  ``u_select.c1_patch[896]`` CLK, a register on a branch net of the C1 clock
+  gate's tree (17 loads, 36 um across), which the ECO's legalization had
+  moved by 7 um. Port skew passed: clk_core 36.0 ps of 47.15 at SS, clk_fab
+  2.0 ps.
+- electrical: 19 pins over the slew limit of 320 ps at SS, worst
+  ``place7583/A`` at 361 ps. All lie on ten nets that a C1 patch register
+  (SDFHx1, LVT) drives to the next flip-flop's scan input and to a placement
+  buffer, 77 to 98 um across, below the ECO's wire limit of 100 um.
+
+The whole recorded run that had started beside it was stopped. None of the
+misses was repaired in this session. What was read on them:
+
+- The hold miss and the clock slew share a net. The C1 clock gate's branch
+  net ``clknet_2_0__leaf_u_select.c1_clk`` drives 15 leaf buffers, one
+  register and a load inverter, and is routed almost wholly on M2 and M3,
+  before the ECO as after it, although the flow sets
+  ``MIN_CLK_ROUTING_LAYER`` to M4. Its slew reaches 94 ps at TT at the
+  input of ``clkbuf_leaf_51``, which clocks the capturing register 80 ps
+  after the launching one.
+- In a timer session of sign-off's own parasitics and constraints, with
+  cells swapped in the timer only (not a sign-off run): the branch buffer's
+  SLVT twin took the shift hold at FF to +2.4 ps and the clock slew only to
+  84.1 ps, since the net's wire sets it; SLVT twins of the nine C1 patch
+  registers on the long nets cleared every data slew miss at SS; and SLVT
+  twins of five cells on the ``cand_ready`` path (two AO gates, two
+  buffers and a NAND) took setup to +5.7 ps at SS.
+- The flow's own last extraction had read the setup and hold misses (-12.8
+  and -7.9 ps before the SLVT step). The slews it had not: the ECO's slew
+  repair judges the nets against its extraction of the routes before the
+  ECO, and then routes every net again.
+
+So the next attempts are the clock net's layers (why the global router
+leaves this branch on M2 and M3) and, in the SLVT step, swaps for slew and
+for register-to-register setup, each judged again by sign-off.
+
+1.4 Repeatability
+-----------------
+
+Two runs of the top's macro placement step on one input, in one checkout,
+wrote the six fence groups with their members in different orders: the
+fence script sorted instance handles, whose text holds memory addresses,
+and the detailed placer's first legalization follows the group order, so
+that the clean builds of commits c0b7b7c and a7c71ad parted there (section
+2.3). Commit 316e4d6 takes the members and the scan stitching's tie cells in
+the order of their names; the macro placement step then wrote the same
+database twice.
+
+A second checkout at the same flow took the top from synthesis through
+global routing beside the clean build, from the clean build's tile views.
+Its first start, from ``make top-place``, synthesized no SLVT cell, where
+the clean build, which starts from ``make top-final``, had mapped 826 of
+12,988 cells to SLVT: a DONT_USE on the top-synth target reached only a
+build started from that target. Commit f52ce63 removes it, so that every
+target synthesizes as ``make signoff`` does, and every signed-off top came
+from that path. Started again with it, the second checkout wrote the same
+synthesized netlist as the clean build (the file names in its attributes
+aside) and the same DEF at every floorplan and placement step, after the
+tree and after global routing, with the same route guides, and its
+detailed route wrote the same DEF, wires included. The top's flow thus
+repeats from synthesis to detailed routing; its ECO was not run a second
+time.
+
+
+2. Commit a7c71ad, and the ECO of commit f33b905
+================================================
+
+2.1 Build
 ---------
 
 ``make signoff`` of commit a7c71ad started at 04:57 in a fresh clone and
@@ -41,7 +195,7 @@ signoff-top             1,680       about, from 08:06:50 to 08:34:49; the
 signoff-checks          508         own checks, after both sign-off runs
 ======================  ==========  ============================================
 
-1.2 Tile
+2.2 Tile
 --------
 
 The tile's whole sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed``
@@ -54,7 +208,7 @@ results, ``signoff run signoff/pse_tile.toml --release -j 4``, ended
 of 30 and 95% of 20 in control by the top-level bench alone (the two
 survivors of runs/index.rst, section 2).
 
-1.3 Top
+2.3 Top
 -------
 
 The top did not repeat commit c0b7b7c's build. Its stage logs agree up to
@@ -63,7 +217,8 @@ bytes from the macro placement on with equal logs; the first legalization
 of detailed placement then moved the cells by 32,093 um in all, against
 32,047 um, and every later stage differs. The flow commits between the two
 builds change only the ECO stages, so the top's flow does not repeat a
-placement from a fresh clone, while the tile's does. After the tree the
+placement from a fresh clone, while the tile's does (the cause, the order
+of the fence members, and its fix are in section 1.4). After the tree the
 flow read setup -61.5 ps at global routing in its reference-register form
 (-68.8 ps in commit c0b7b7c's build), no overflow, and detailed routing
 ended with 0 violations. The ECO gave the drop counter and port registers
@@ -87,7 +242,7 @@ routing, IR drop 0.66% (VDD) and 0.98% (VSS), mutants 96.7% of 30 and 100%
 of 20 in control, and ``levels``. The failed run still wrote its 19
 figures to the clone's runs/signoff.csv.
 
-1.4 Own checks
+2.4 Own checks
 --------------
 
 ``make signoff-checks`` passed every check in the clone: the floorplan
@@ -97,7 +252,7 @@ the scan shift of all 36 chains, the scan-path proof, the four-state reset
 simulation and scripts/check_targets.py (drop summed over both levels
 1.120% VDD and 1.304% VSS against 2%, SLVT 0.0% and 3.6% against 25%).
 
-1.5 ECO on the routed database
+2.5 ECO on the routed database
 ------------------------------
 
 Commit f33b905 adds a step to the SLVT step (flow/common/eco_vt.tcl): each
@@ -130,7 +285,7 @@ skew 45.7 ps of 47.15, mutants 96.7% and 100%, 24,382 cells (sign-off's
 ``placed_cells``), 3.6% SLVT, and ``levels`` on the tile's run. The lock
 check is not applicable in a clone. ``make signoff-checks`` in the same
 clone passed the floorplan checks, the hand-off tables (the figures of
-section 1.4, and the result group +305.3 ps flat), the scan shift, the
+section 2.4, and the result group +305.3 ps flat), the scan shift, the
 scan-path proof and the reset simulation; its first run there ended before
 the top's sign-off run had written its report, so check_targets.py failed
 for want of it, and it ran again after.
@@ -139,9 +294,10 @@ These databases were made by the clean build of commit a7c71ad up to the
 ECO stage and by commit f33b905's SLVT step after it. A clean ``make
 signoff`` of commit f33b905 has not run: it takes about 3 h 50 min here,
 and since the top's placement does not repeat from a fresh clone (section
-1.3), its result would be another layout, judged again.
+2.3, until commit 316e4d6), its result would be another layout, judged
+again.
 
-1.6 Release runs
+2.6 Release runs
 ----------------
 
 Both ran in the clone of commit f33b905 on the results above, the top's
@@ -153,10 +309,10 @@ build's own clone (26 min 40 s). ``signoff run signoff/pse_top.toml
 --release -j 8``, with runs/signoff.csv as the top's recorded run had
 written it, ended ``SIGNOFF PASS pse_top: 29 passed`` in 45 min 44 s.
 
-2. Commit c0b7b7c
+3. Commit c0b7b7c
 =================
 
-2.1 Build
+3.1 Build
 ---------
 
 The build started at 22:08 and ran alone on the machine except for one
@@ -188,11 +344,11 @@ detailed route took 2,016 s, and the ECO's own route of every net most of
 the ECO's 44 minutes. The ORFS sub-make ran one job at a time (the fix of
 this commit for CI), which does not change a stage's threads.
 
-2.2 Tile
+3.2 Tile
 --------
 
 The tile's whole sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed``.
-Its figures equal those of the clean build of commit 90f5846 (section 3) in
+Its figures equal those of the clean build of commit 90f5846 (section 4) in
 every digit that runs/signoff.csv holds: setup +16.2 ps at SS, hold +9.0 ps
 at FF, 38,693 cells, 5,130.8 um2 of cell area, IR drop 0.46% (VDD). The
 tile's sources did not change between the two commits, and its ODBs from
@@ -206,7 +362,7 @@ for the mutants, which the top-level bench alone caught at 96.7% of 30 and
 95% of 20 in control. ``--release`` refuses ``--record`` ("CI and releases
 compare figures with the record"), so the release run recorded nothing.
 
-2.3 Top
+3.3 Top
 -------
 
 Detailed placement passed with the fence hook of this commit: every free
@@ -244,7 +400,7 @@ Two misses decide the verdict, read from sign-off's reports:
   the new routes moved these paths by 14 ps. The flow's extraction after
   that route read the same -4.03 ps and the same -16.03 ps as sign-off.
 
-2.4 Own checks
+3.4 Own checks
 --------------
 
 ``make signoff-checks`` ran in the clone after both sign-off runs and
@@ -274,7 +430,7 @@ The table reads setup only. The drop counter lies in none of the groups;
 the C0-to-C1 hold miss lies in the second group's span, whose setup has
 133.9 ps.
 
-2.5 Attempts on the two misses
+3.5 Attempts on the two misses
 ------------------------------
 
 Each attempt ran in the working checkout on a copy of the clean build's
@@ -334,10 +490,10 @@ with them yet; it is the next step, and a clean build's own placement and
 routes can move these slacks by some picoseconds, as this build's routes
 moved them from top run 10's.
 
-3. Commit 90f5846
+4. Commit 90f5846
 =================
 
-3.1 Build
+4.1 Build
 ---------
 
 ``make signoff`` ran from a fresh clone of commit 90f5846 while the top's
@@ -359,7 +515,7 @@ working checkout's folder (the link was then taken out of the repository),
 the second because the tile's views had been written without their wires
 (flow/tile/views.tcl now reads back its extraction).
 
-3.2 Tile
+4.2 Tile
 --------
 
 The whole sign-off run of the clean tile ended ``SIGNOFF PASS pse_tile: 26
@@ -379,13 +535,13 @@ The clean tile's detailed route differed slightly from tile run 7's
 (5_2_route.odb is not byte-equal), which the ECO then repaired to the
 figures above.
 
-3.3 Top
+4.3 Top
 -------
 
 The top's detailed placement failed (DPL-0036): 34 candidate input buffers,
 placed by global placement at the west die edge 10 to 20 um below and above
 the spine, over the tile rows, could not be legalized. They lay beyond the
 10 um reach within which flow/top/fence_fill.tcl then put such buffers into
-the fence beside them. Commit c0b7b7c removed the reach (section 2.3). The
+the fence beside them. Commit c0b7b7c removed the reach (section 3.3). The
 build stopped after the tile's sign-off, and its own checks failed for want
 of the top's results.

@@ -56,17 +56,23 @@ clean build 2        both GDS after ECO  -16.0       -86.6       -4.0        0  
 clean build 2, ECO   GDS after ECO       +2.0        0           +5.0        0         0      24,260 cells
 clean build 3        both GDS after ECO  +11.4       0           +5.6        0         0      24,398 cells
 clean build 3, ECO   GDS after Vt step   +11.4       0           +5.6        0         0      24,398 cells
+clean build 4        top ECO stopped     --          --          --          --        --     GRT-0116
+clean build 4, ECO   GDS after Vt step   -3.2        -3.2        -0.14       0         --     23,995 cells
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
-(runs/clean_build.rst, section 2); its row gives the top's sign-off figures,
+(runs/clean_build.rst, section 3); its row gives the top's sign-off figures,
 with TNS the sum of the setup misses. "Clean build 2, ECO" is its databases with the ECO
-attempts of runs/clean_build.rst, section 2.5, run again in the working
-checkout. Clean build 3 is ``make signoff`` of commit a7c71ad (section 1 of
+attempts of runs/clean_build.rst, section 3.5, run again in the working
+checkout. Clean build 3 is ``make signoff`` of commit a7c71ad (section 2 of
 the same record): its top missed only clk_fab's port skew, by 1.2 ps, and
 "clean build 3, ECO" is its routed database with the Vt step of commit
-f33b905, the signed-off top. Their cell counts are the flow's final
-report's, fill aside.
+f33b905, the signed-off top. Clean build 4 is ``make signoff`` of commit
+316e4d6 (section 1): its top's ECO stopped at the incremental global route,
+and "clean build 4, ECO" is the same clone's ECO, SLVT step and finish
+again with commit 072fa63's fix, judged by a timing-only sign-off run (DRC
+not run; it also failed one clock slew and 19 data slews). Their cell
+counts are the flow's final report's, fill aside.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
@@ -133,6 +139,13 @@ whole, clean build 3, tile                   pse_tile    SIGNOFF PASS, 26 checks
 whole, clean build 3, top                    pse_top     FAIL: clocks only, 27 passed
 whole, clean build 3 after the Vt step       pse_top     SIGNOFF PASS, 28 checks; recorded
 ``--release``, clean build 3 after Vt step   pse_top     SIGNOFF PASS, 29 checks
+whole, clean build 4, tile                   pse_tile    SIGNOFF PASS, 26 checks; recorded in its
+                                                         clone only
+``--release``, clean build 4, tile           pse_tile    SIGNOFF PASS, 27 checks
+``--only slack,clocks,electrical``, build 4  pse_top     FAIL: setup -3.2 ps (``cand_ready``), shift
+after the ECO fix                                        hold -0.14 ps, clock slew 86.6 ps at TT,
+                                                         19 data slews up to 361 ps; port skew
+                                                         passed (clk_core 36.0 ps)
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

@@ -263,8 +263,9 @@ foreach name $changed_insts {
 # and wire buffers in 691 nets in the clean build of commit 316e4d6), it
 # ended with overflow and stopped the ECO (GRT-0116), while every wire is
 # destroyed below and all nets are routed again from a global route of
-# their own. So the incremental route may end congested and writes where;
-# the full global route below still fails on any overflow.
+# their own. So the incremental route may end congested (GRT-0115); the
+# full global route below still fails on any overflow. The report file that
+# the incremental route is given stayed unwritten in that build's ECO.
 global_route -end_incremental -allow_congestion \
     -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_incremental.rpt]
 

@@ -34,7 +34,7 @@ Both levels are signed off, and release runs of the sign-off command pass
 at both levels. The figures come from one `make signoff` on a fresh clone
 of commit a7c71ad with an empty build folder, and, for the top, from the
 ECO step of commit f33b905 run on that build's routed database
-(runs/clean_build.rst, section 1).
+(runs/clean_build.rst, section 2).
 
 - `pse_tile`: the clean build took the tile from RTL to GDS with its ECO and
   ended `SIGNOFF PASS pse_tile: 26 passed` (setup +16.2 ps, hold +9.0 ps),
@@ -53,10 +53,23 @@ ECO step of commit f33b905 run on that build's routed database
   sign-off run on the result (`--record`) ended `SIGNOFF PASS pse_top: 28
   passed` (port skew 121.5 ps, the other figures unchanged), and the
   release run on it (`--release`) `SIGNOFF PASS pse_top: 29 passed`.
-- Not yet done: a clean `make signoff` of commit f33b905 itself. The top's
-  placement does not repeat from a fresh clone (the clean builds of
-  c0b7b7c and a7c71ad parted at detailed placement with the same top
-  flow), so such a build makes another layout that must be judged again.
+- Not yet done: one clean `make signoff` that passes at both levels. The
+  latest, of commit 316e4d6 (runs/clean_build.rst, section 1), signed off
+  its tile (`SIGNOFF PASS pse_tile: 26 passed`, setup +18.5 ps, hold +9.0
+  ps; release run 27 passed), a tile whose detailed route parted from the
+  earlier builds' for a cause not found. Its top's ECO stopped on a
+  congested incremental global route; with commit 072fa63's fix run in the
+  same clone, a timing-only sign-off run failed the top: setup -3.2 ps at
+  `cand_ready`, hold -0.14 ps in shift mode, one clock pin at 86.6 ps of
+  slew at TT (limit 60) and 19 data pins up to 361 ps at SS (limit 320),
+  all in the C1 stage. These misses are open; the record names what was
+  read on each.
+- The top's flow now repeats: commit 316e4d6 takes the fence members in
+  name order (the clean builds of c0b7b7c and a7c71ad had parted at
+  detailed placement because the order followed memory addresses), and a
+  second checkout then wrote the same DEF as the clean build from
+  synthesis to detailed routing. Commit f52ce63 makes every target
+  synthesize the top as `make signoff` does (826 SLVT cells of 12,988).
 - signoff/pending is empty.
 
 RTL freeze: the RTL of both levels is frozen. The top's candidate port was
@@ -82,16 +95,20 @@ runs compared the record and wrote none. signoff/pending has no row.
 Release 1.0 is to be declared once one `make signoff` of the release
 commit from a fresh clone passes at both levels: the signed-off top was
 finished by commit f33b905's ECO step on commit a7c71ad's routed
-database, and that build has not run (about 3 h 50 min here).
+database, and that build has not run (about 3 h 50 min here). The
+commits after the candidate change the top's flow (fence order, the
+synthesis target, the ECO's incremental route), so a clean build of the
+current commit makes another top, and the one made of commit 316e4d6
+failed as listed under Status.
 
 ## Targets and measured results
 
 Each figure names the run that gave it. "Clean build" is the `make
-signoff` of commit a7c71ad (runs/clean_build.rst, section 1), its whole
+signoff` of commit a7c71ad (runs/clean_build.rst, section 2), its whole
 `signoff run` at each level (SS, 0.63 V, 100 C for setup, FF for hold,
 extracted parasitics, propagated clocks, 5% derates). "Signed-off top" is
 the whole sign-off run of the top after the ECO step of commit f33b905 on
-that build's routed database (section 1.5). runs/signoff.csv was written by
+that build's routed database (section 2.5). runs/signoff.csv was written by
 the tile's clean-build run and the signed-off top's run, with `--record`.
 
 | Target                                  | Specification        | Measured                          | Run                          |
