@@ -116,8 +116,13 @@ misses was repaired in this session. What was read on them:
 - The hold miss and the clock slew share a net. The C1 clock gate's branch
   net ``clknet_2_0__leaf_u_select.c1_clk`` drives 15 leaf buffers, one
   register and a load inverter, and is routed almost wholly on M2 and M3,
-  before the ECO as after it, although the flow sets
-  ``MIN_CLK_ROUTING_LAYER`` to M4. Its slew reaches 94 ps at TT at the
+  before the ECO as after it (53.7 um on M2 and M3, 8.2 um on M4),
+  although the platform's global-route script sets the block's clock
+  layers to M4 to M7 from ``MIN_CLK_ROUTING_LAYER``, and the block holds
+  that range. The route stage's guides already put it, and its sibling
+  ``clknet_2_1__leaf_u_select.c1_clk`` wholly, on M1 to M3, while the third
+  branch of the same gate has guides on M4 to M6; why the global router
+  leaves these two low was not found. Its slew reaches 94 ps at TT at the
   input of ``clkbuf_leaf_51``, which clocks the capturing register 80 ps
   after the launching one.
 - In a timer session of sign-off's own parasitics and constraints, with
