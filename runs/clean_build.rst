@@ -121,8 +121,13 @@ misses was repaired in this session. What was read on them:
   layers to M4 to M7 from ``MIN_CLK_ROUTING_LAYER``, and the block holds
   that range. The route stage's guides already put it, and its sibling
   ``clknet_2_1__leaf_u_select.c1_clk`` wholly, on M1 to M3, while the third
-  branch of the same gate has guides on M4 to M6; why the global router
-  leaves these two low was not found. Its slew reaches 94 ps at TT at the
+  branch of the same gate has guides on M4 to M6. The global route of the
+  post-tree database, run again in a session of its own, gave the same
+  guides, with and without the congestion iterations (417 clock nets
+  found); in a session without Liberty and constraints, where the router
+  found no clock nets, the two nets took guides on M4 and M5. So the
+  router's handling of clock nets leaves these two low; why was not
+  found. Its slew reaches 94 ps at TT at the
   input of ``clkbuf_leaf_51``, which clocks the capturing register 80 ps
   after the launching one.
 - In a timer session of sign-off's own parasitics and constraints, with
