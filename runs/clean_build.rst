@@ -124,7 +124,8 @@ misses was repaired in this session. What was read on them:
   branch of the same gate has guides on M4 to M6. The global route of the
   post-tree database, run again in a session of its own, gave the same
   guides, with and without the congestion iterations (417 clock nets
-  found); in a session without Liberty and constraints, where the router
+  found, the number of nets of type CLOCK, the C1 gate's 60 among them,
+  none with a non-default rule below the gate's root); in a session without Liberty and constraints, where the router
   found no clock nets, the two nets took guides on M4 and M5. So the
   router's handling of clock nets leaves these two low; why was not
   found. Its slew reaches 94 ps at TT at the
