@@ -126,9 +126,9 @@ misses was repaired in this session. What was read on them:
   guides, with and without the congestion iterations (417 clock nets
   found, the number of nets of type CLOCK, the C1 gate's 60 among them,
   none with a non-default rule below the gate's root); in a session without Liberty and constraints, where the router
-  found no clock nets, the two nets took guides on M4 and M5. So the
-  router's handling of clock nets leaves these two low; why was not
-  found. Its slew reaches 94 ps at TT at the
+  found no clock nets, the two nets took guides on M4 and M5. Each of the
+  two nets carries one register besides its buffers, and the router treats
+  such a net as a leaf net on the signal layers (section 1.5). Its slew reaches 94 ps at TT at the
   input of ``clkbuf_leaf_51``, which clocks the capturing register 80 ps
   after the launching one.
 - In a timer session of sign-off's own parasitics and constraints, with
@@ -143,9 +143,9 @@ misses was repaired in this session. What was read on them:
   repair judges the nets against its extraction of the routes before the
   ECO, and then routes every net again.
 
-So the next attempts are the clock net's layers (why the global router
-leaves this branch on M2 and M3) and, in the SLVT step, swaps for slew and
-for register-to-register setup, each judged again by sign-off.
+So the next attempts are the clock branch nets' layers (section 1.5) and,
+in the SLVT step, swaps for slew and for register-to-register setup, each
+judged again by sign-off.
 
 1.4 Repeatability
 -----------------
@@ -174,6 +174,23 @@ detailed route wrote the same DEF, wires included. The top's flow thus
 repeats from synthesis to detailed routing; its ECO was not run a second
 time.
 
+
+1.5 Clock leaves, judged at global routing
+------------------------------------------
+
+The global router gives a clock net the clock layers only while no register
+hangs on it. With the two C1 patch registers disconnected, a global route
+of the clean build's post-tree database put both branch nets on M4 and M5.
+flow/top/clock_leaves.tcl, called from the tree's post hook, now gives a
+register or clock gate on a clock net that drives at least two clock
+buffers a buffer of the tree's cell (BUFx12f) of its own. Run in the
+second checkout from the clean build's placement (which it repeats), it
+buffered four registers: the two C1 patch registers, one C0 patch register
+and ``u_result.tok_data[93]``. At global routing both C1 branch nets then
+had guides on M4 and M5 instead of M1 to M3; the flow read setup -52.2 ps
+(-52.9 ps in the clean build), the hold repair inserted 274 buffers (551)
+and global routing ended with 0 overflow. This is a judgment at global
+routing only; the routed result and its sign-off are not in this record.
 
 2. Commit a7c71ad, and the ECO of commit f33b905
 ================================================

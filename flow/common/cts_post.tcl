@@ -10,6 +10,11 @@
 # corner. Long clock wires get a buffer.
 repair_clock_nets -max_wire_length 40
 
+# A level may give registers on clock branch nets a leaf buffer of their own
+if {[info exists ::env(PSE_CLOCK_LEAVES_TCL)] && $::env(PSE_CLOCK_LEAVES_TCL) ne ""} {
+    source $::env(PSE_CLOCK_LEAVES_TCL)
+}
+
 # A level may move its port registers to the mean arrival here
 if {[info exists ::env(PSE_PORT_ALIGN_TCL)] && $::env(PSE_PORT_ALIGN_TCL) ne ""} {
     source $::env(PSE_PORT_ALIGN_TCL)

@@ -126,6 +126,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PSE_ROOT)/flow/top/cts_pre.tcl
 export POST_CTS_TCL           = $(PSE_ROOT)/flow/common/cts_post.tcl
 
+# Registers that the tree left on a branch net get a leaf buffer, so that
+# the branch net keeps the clock layers (flow/top/clock_leaves.tcl)
+export PSE_CLOCK_LEAVES_TCL   = $(PSE_ROOT)/flow/top/clock_leaves.tcl
+
 # Port registers that the tree clocks ahead of the mean arrival get
 # delay buffers on their clock pins, to within this many ps
 export PSE_PORT_ALIGN_TCL     = $(PSE_ROOT)/flow/top/port_align.tcl
