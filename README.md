@@ -63,7 +63,11 @@ ECO step of commit f33b905 run on that build's routed database
   `cand_ready`, hold -0.14 ps in shift mode, one clock pin at 86.6 ps of
   slew at TT (limit 60) and 19 data pins up to 361 ps at SS (limit 320),
   all in the C1 stage. These misses are open; the record names what was
-  read on each.
+  read on each. The clock slew and the hold miss came from two clock
+  branch nets that the global router kept on M2 and M3 because one
+  register hung on each; flow/top/clock_leaves.tcl now gives such
+  registers a leaf buffer, judged so far at global routing only (both
+  nets on M4 and M5).
 - The top's flow now repeats: commit 316e4d6 takes the fence members in
   name order (the clean builds of c0b7b7c and a7c71ad had parted at
   detailed placement because the order followed memory addresses), and a
