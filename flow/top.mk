@@ -109,6 +109,17 @@ TOP_ECO_VT_MARGIN = 10
 TOP_ECO_VT_HOLD_MARGIN = 5
 TOP_ECO_VT_HOLD_KEEP   = 30
 
+# Register-to-register paths still under 5 ps after the ECO's routes take
+# SLVT twins of their cells (clean build of commit 316e4d6: c0_sow to
+# cand_ready at -3.2 ps in sign-off)
+TOP_ECO_VT_SETUP_MARGIN = 5
+
+# Drivers of signal nets over the libraries' slew limit (320 ps at SS)
+# less 5% take SLVT twins (same build: ten C1 patch register nets up to
+# 361 ps)
+TOP_ECO_VT_SLEW_LIMIT  = 320
+TOP_ECO_VT_SLEW_MARGIN = 5
+
 # Hold at clk_core outputs: the flow's reference-register form read tok_x[3]
 # and tok_data[242] 31.8 ps better than sign-off did (+31.25 against -0.55
 # ps at FF, after the hold swaps above), so the flow's margin there is that
@@ -139,6 +150,8 @@ top-eco-vt:
 	    ECO_IN=5_4_eco.odb ECO_VT_PHASE=list ECO_VT_LIST=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_vt.txt \
 	    ECO_VT_MARGIN_PS=$(TOP_ECO_VT_MARGIN) PSE_FLOW_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) \
 	    ECO_VT_HOLD_MARGIN_PS=$(TOP_ECO_VT_HOLD_MARGIN) ECO_VT_HOLD_KEEP_PS=$(TOP_ECO_VT_HOLD_KEEP) \
+	    ECO_VT_SETUP_MARGIN_PS=$(TOP_ECO_VT_SETUP_MARGIN) \
+	    ECO_VT_SLEW_LIMIT_PS=$(TOP_ECO_VT_SLEW_LIMIT) ECO_VT_SLEW_MARGIN=$(TOP_ECO_VT_SLEW_MARGIN) \
 	    ECO_VT_OUTPUT_HOLD_MARGIN_PS=$(TOP_ECO_VT_OUTPUT_HOLD_MARGIN) \
 	    ECO_VT_PORT_LATE='$(TOP_ECO_VT_PORT_LATE)')
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply \

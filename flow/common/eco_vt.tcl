@@ -156,6 +156,98 @@ for {set round 0} {$round < 6} {incr round} {
     if {!$changed} break
 }
 
+# Register-to-register setup: the cells of a path between registers that
+# still misses ECO_VT_SETUP_MARGIN_PS take their SLVT twins, as the output
+# paths' above; hold buffers keep their flavour. In the clean build of
+# commit 316e4d6, c0_sow to cand_ready missed by 3.2 ps in sign-off, and
+# the SLVT twins of five cells on it gave +5.7 ps in a timer session of
+# sign-off's parasitics.
+if {[env_var_exists_and_non_empty ECO_VT_SETUP_MARGIN_PS]} {
+    set setup_margin $::env(ECO_VT_SETUP_MARGIN_PS)
+    for {set round 0} {$round < 6} {incr round} {
+        set found {}
+        foreach path [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+                          -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                          -slack_max $setup_margin] {
+            set start [get_full_name [get_property $path startpoint]]
+            set end   [get_full_name [get_property $path endpoint]]
+            set cells {}
+            foreach pin [[$path path] pins] {
+                if {[get_full_name $pin] eq $start} break
+                if {![$pin is_driver] || [$pin is_top_level_port]} continue
+                lappend cells [get_cells -of_objects $pin]
+            }
+            lappend found [list $start $end [get_property $path slack] $cells]
+        }
+        utl::report "ECO VT setup, round $round: [llength $found] register paths under $setup_margin ps"
+        set changed 0
+        foreach entry $found {
+            lassign $entry start end slack cells
+            utl::report "  $start to $end: [format %.1f $slack] ps"
+            foreach cell $cells {
+                set name [get_full_name $cell]
+                if {[string match hold* $name]} continue
+                set master [get_property $cell ref_name]
+                set twin   [slvt_twin $master]
+                if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+                set net [[sta::sta_to_db_pin [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]] getNet]
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+                replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+                dict set swaps $name $twin
+                incr changed
+            }
+        }
+        if {!$changed} break
+    }
+}
+
+# Slew: the driver of a signal net with a pin over ECO_VT_SLEW_LIMIT_PS less
+# ECO_VT_SLEW_MARGIN percent takes its SLVT twin, which drives harder on
+# the same footprint. The ECO's slew repair judges the nets against the
+# wires before its own routes; in the clean build of commit 316e4d6 ten nets
+# from C1 patch registers (SDFHx1, LVT) to the next scan input and a
+# placement buffer, 77 to 98 um across, ended at up to 361 ps at SS against
+# 320, and the nine registers' SLVT twins cleared them in a timer session of
+# sign-off's parasitics. Such a driver keeps its flavour in the hold step
+# below.
+set slew_locked {}
+if {[env_var_exists_and_non_empty ECO_VT_SLEW_LIMIT_PS]} {
+    set slew_bound [expr {$::env(ECO_VT_SLEW_LIMIT_PS) * (100.0 - $::env(ECO_VT_SLEW_MARGIN)) / 100.0}]
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers {}
+        foreach net [get_nets -hierarchical *] {
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net eq "NULL" || [$db_net isSpecial]
+                || [$db_net getSigType] in {CLOCK POWER GROUND}} continue
+            set driver ""
+            set worst 0.0
+            foreach pin [get_pins -quiet -of_objects $net] {
+                if {[get_property $pin direction] eq "output"} { set driver $pin }
+                if {[catch {expr {[get_property $pin slew_max] * 1.0}} slew]} continue
+                set worst [expr {max($worst, $slew)}]
+            }
+            if {$driver ne "" && $worst > $slew_bound} {
+                lappend drivers [list [get_cells -of_objects $driver] [get_full_name $net] $worst]
+            }
+        }
+        utl::report "ECO VT slew, round $round: [llength $drivers] drivers of nets over [format %.1f $slew_bound] ps"
+        set changed 0
+        foreach entry $drivers {
+            lassign $entry cell net_name worst
+            set name   [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            set twin   [slvt_twin $master]
+            utl::report "  $name ($master) on $net_name: [format %.1f $worst] ps"
+            if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+            dict set swaps $name $twin
+            lappend slew_locked $name
+            incr changed
+        }
+        if {!$changed} break
+    }
+}
+
 # Hold: a register that launches a path still under ECO_VT_HOLD_MARGIN_PS
 # at any corner takes its slower twin (SLVT to LVT, LVT to RVT), which
 # delays its clock-to-output, while every path that it launches keeps
@@ -201,6 +293,10 @@ if {[env_var_exists_and_non_empty ECO_VT_HOLD_MARGIN_PS]} {
             set master [get_property $cell ref_name]
             set twin   [slower_twin $master]
             if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+            if {$name in $slew_locked} {
+                utl::report "  $name ($master): hold [format %.1f $slack] ps, kept for slew"
+                continue
+            }
             set launched 1e9
             foreach out [find_timing_paths -from $pin -path_delay max -group_path_count 1] {
                 set launched [expr {min($launched, [get_property $out slack])}]
