@@ -192,6 +192,26 @@ had guides on M4 and M5 instead of M1 to M3; the flow read setup -52.2 ps
 and global routing ended with 0 overflow. This is a judgment at global
 routing only; the routed result and its sign-off are not in this record.
 
+1.6 SLVT step for slew and register setup
+-----------------------------------------
+
+The SLVT step (flow/common/eco_vt.tcl) now also gives the cells of a
+register-to-register path under 5 ps in the flow's form their SLVT twins
+(hold buffers aside), and the driver of a signal net with a pin over the
+libraries' 320 ps less 5% its SLVT twin, which then keeps its flavour in
+the hold step. Its list phase on the clean build's routed database read
+``c0_sow`` to ``cand_ready`` at -3.2 ps, as sign-off did, and chose the
+five cells of section 1.3, then 17 C1 patch registers on nets from 305 to
+361 ps (the two worst stayed at 314 and 312 ps after the swap, under the
+limit); with the seven hold swaps of before, 29 swaps in all. ``make
+top-eco-vt`` and ``make top-final`` in the clean build's clone (pulled to
+this commit, sources' dates set before the build's) then gave a top on
+which a timing-only sign-off run (``--only slack,clocks,electrical -j 8``,
+6 min 49 s) passed electrical (no slew miss) and setup (+5.7 ps at SS),
+and still failed the shift hold at FF (-0.12 ps, the same path) and the
+clock slew of 86.6 ps at TT, both of the clock branch nets of section 1.5,
+which this database predates.
+
 2. Commit a7c71ad, and the ECO of commit f33b905
 ================================================
 

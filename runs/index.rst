@@ -146,6 +146,9 @@ whole, clean build 4, tile                   pse_tile    SIGNOFF PASS, 26 checks
 after the ECO fix                                        hold -0.14 ps, clock slew 86.6 ps at TT,
                                                          19 data slews up to 361 ps; port skew
                                                          passed (clk_core 36.0 ps)
+``--only slack,clocks,electrical``, build 4  pse_top     FAIL: shift hold -0.12 ps, clock slew
+with the SLVT step for slew and setup                    86.6 ps at TT; setup +5.7 ps and
+                                                         electrical passed
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

@@ -67,7 +67,10 @@ ECO step of commit f33b905 run on that build's routed database
   branch nets that the global router kept on M2 and M3 because one
   register hung on each; flow/top/clock_leaves.tcl now gives such
   registers a leaf buffer, judged so far at global routing only (both
-  nets on M4 and M5).
+  nets on M4 and M5). The SLVT step now also swaps for slew and for
+  register-to-register setup: on the same routed top, a timing-only
+  sign-off run then passed setup (+5.7 ps) and electrical, and failed
+  only the hold and clock slew of those two nets.
 - The top's flow now repeats: commit 316e4d6 takes the fence members in
   name order (the clean builds of c0b7b7c and a7c71ad had parted at
   detailed placement because the order followed memory addresses), and a
