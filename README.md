@@ -166,8 +166,9 @@ both tile chains and the proof that shift paths are no functional paths
 top on its synthesized netlist). Its last timed run, `bash .ci/run` on a
 clean clone of commit 895be68 with an empty HOME, passed in 19 min 40 s on
 this machine's 15 cores with nothing else running, at the default thread
-counts (8 for the flow, 6 for the sign-off tool). An earlier run, on commit
-c0b7b7c with `SIGNOFF_CORES=3` beside a clean `make signoff` on 8 threads,
+counts (8 for the flow, 6 for the sign-off tool). A run on a clean clone
+of commit ee46ef5, beside an 8-thread top flow, passed in 19 min 28 s. An
+earlier run, on commit c0b7b7c with `SIGNOFF_CORES=3` beside a clean `make signoff` on 8 threads,
 took 34 min 10 s.
 
 Other targets:
