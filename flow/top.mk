@@ -93,12 +93,23 @@ TOP_ECO_SKEW_PINS = u_cfg_core.drop_count*/CLK
 # 47.15 ps). One buffer at the gate moves the branch about 17 ps later.
 TOP_ECO_ALIGN_PINS = u_result.u_token_gate.gate/CLK
 
+# Hold buffers only where the paths through them keep the setup margin of
+# flow/top/config.mk, 20 ps (flow/common/eco.tcl)
+TOP_ECO_HOLD_SETUP_MARGIN = 20
+
+# Hold margin of the ECO's repair: the routes after it took a scan path
+# from 8.75 ps to -13.89 ps (flow/common/eco.tcl)
+TOP_ECO_HOLD_MARGIN = 20
+
 # clk_core outputs repair against sign-off's budget (see the functional SDC)
 TOP_ECO_OUTPUT_MARGIN = 50
 
 # Slew margin in percent: after the ECO's own routes, top run 8 ended with
-# three pins up to 338 ps against 320 from a repair at 10%
-TOP_ECO_DESIGN_MARGIN = 20
+# three pins up to 338 ps against 320 from a repair at 10%, and the second
+# checkout of commit 9836b02, from a repair at 20% (target 256 ps), with
+# 30 C1 register nets over 304 ps, up to 375.8 ps (1.47 times the target);
+# three stayed over the limit on SLVT drivers, up to 330.8 ps in sign-off
+TOP_ECO_DESIGN_MARGIN = 30
 
 # Output paths that the ECO's routes left short of sign-off's budget take
 # SLVT twins of their cells, with no new wires (flow/common/eco_vt.tcl)
@@ -140,7 +151,8 @@ top-eco:
 	    ECO_MAX_WIRE_LENGTH=100 ECO_ALIGN_PINS='$(TOP_ECO_ALIGN_PINS)' \
 	    PSE_FLOW_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) \
 	    ECO_LATE_PINS='$(TOP_ECO_LATE_PINS)' ECO_LATE_PS=$(TOP_ECO_LATE_PS) ECO_LATE_KEEP_PS=$(TOP_ECO_LATE_KEEP) \
-	    ECO_SKEW_PINS='$(TOP_ECO_SKEW_PINS)')
+	    ECO_SKEW_PINS='$(TOP_ECO_SKEW_PINS)' ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_HOLD_SETUP_MARGIN) \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 	grep -q 'ECO after routing' $(TOP_BUILD)/logs/base/5_4_eco.log
 	$(MAKE) --no-print-directory top-eco-vt
 	sha1sum < $(TOP_ECO_IN) > $(TOP_ECO_SUM)

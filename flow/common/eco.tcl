@@ -208,7 +208,26 @@ if {[env_var_exists_and_non_empty ECO_LATE_PINS]} {
 }
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
-repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+
+# Hold buffers go where the paths through them keep ECO_HOLD_SETUP_MARGIN
+# of setup (0 when unset), since the routes that follow cost setup. In the
+# second checkout of commit 9836b02 the top's repair put a 39 ps hold
+# buffer behind u_cand_in.c0_at_least[7], for the drop counter's
+# late-clocked registers, and one behind u_cand_in.c0_sow; the paths
+# through them to u_ready.cand_ready and u_cfg_core.drop_count then missed
+# setup by up to 15.7 ps in sign-off. With that margin, the same checkout's
+# repair left every hold path at 8.75 ps or more, and after the routes the
+# scan input of u_cfg_core.drop_count[0] read -13.89 ps: ECO_HOLD_MARGIN,
+# where the level sets it, replaces the flow's hold margin here.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set hold_args [list -hold_margin $hold_margin]
+if {[env_var_exists_and_non_empty ECO_HOLD_SETUP_MARGIN]} {
+    lappend hold_args -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+}
+repair_timing -hold {*}$hold_args
 
 # Only new and resized cells move. Every other instance is locked while the
 # legalizer runs and placed again after it.

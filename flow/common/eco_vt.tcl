@@ -255,6 +255,14 @@ if {[env_var_exists_and_non_empty ECO_VT_SLEW_LIMIT_PS]} {
 # extraction and then routes every net again, which moved the C0-to-C1
 # patch paths by up to 14 ps (clean build of commit c0b7b7c: -4.0 ps at FF
 # in sign-off, the ECO's last extraction reading the same).
+#
+# Where the register has no slower twin, is kept for slew or launches a
+# path under that setup, the path's cell nearest the endpoint that has a
+# slower twin and ECO_VT_HOLD_KEEP_PS of setup through it takes the twin,
+# one cell a path and round. In the second checkout of commit 9836b02,
+# u_select.c1_patch[771] to the scan input of u_cfg_core.drop_count[0]
+# read -9.4 ps at FF, and -1.48 ps after the register's swap to RVT, in
+# this step as in sign-off; the path's two repeaters were LVT.
 proc slower_twin {master} {
     if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
     if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]}  { return ${base}_ASAP7_75t_R }
@@ -263,7 +271,7 @@ proc slower_twin {master} {
 if {[env_var_exists_and_non_empty ECO_VT_HOLD_MARGIN_PS]} {
     set hold_margin $::env(ECO_VT_HOLD_MARGIN_PS)
     set hold_keep   $::env(ECO_VT_HOLD_KEEP_PS)
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round < 4} {incr round} {
         # Names and slacks are read at once: a path object is not read again
         # after another search or once a cell has been replaced. Output
         # ports keep a margin of their own, since the flow counts clk_core
@@ -278,35 +286,67 @@ if {[env_var_exists_and_non_empty ECO_VT_HOLD_MARGIN_PS]} {
             foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
                               -endpoint_path_count 1 {*}$search] {
                 set start [get_full_name [get_property $path startpoint]]
-                if {![dict exists $starts $start]} {
-                    dict set starts $start [get_property $path slack]
+                if {[dict exists $starts $start]} continue
+                # The path's data cells, from the endpoint back
+                set cells {}
+                foreach pin [[$path path] pins] {
+                    if {[get_full_name $pin] eq $start} break
+                    if {![$pin is_driver] || [$pin is_top_level_port]} continue
+                    lappend cells [get_full_name [get_cells -of_objects $pin]]
                 }
+                dict set starts $start [list [get_property $path slack] $cells]
             }
         }
         utl::report "ECO VT hold, round $round: [dict size $starts] launching points under the margins"
         set changed 0
-        dict for {start slack} $starts {
+        dict for {start entry} $starts {
+            lassign $entry slack cells
             if {[llength [get_ports -quiet $start]]} continue
             set pin    [get_pins $start]
             set cell   [get_cells -of_objects $pin]
             set name   [get_full_name $cell]
             set master [get_property $cell ref_name]
             set twin   [slower_twin $master]
-            if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
-            if {$name in $slew_locked} {
-                utl::report "  $name ($master): hold [format %.1f $slack] ps, kept for slew"
-                continue
-            }
             set launched 1e9
             foreach out [find_timing_paths -from $pin -path_delay max -group_path_count 1] {
                 set launched [expr {min($launched, [get_property $out slack])}]
             }
-            utl::report "  $name ($master): hold [format %.1f $slack] ps,\
-                launched setup [format %.1f $launched] ps"
-            if {$launched < $hold_keep} continue
-            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
-            dict set swaps $name $twin
-            incr changed
+            if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} {
+                utl::report "  $name ($master): hold [format %.1f $slack] ps, no slower twin"
+            } elseif {$name in $slew_locked} {
+                utl::report "  $name ($master): hold [format %.1f $slack] ps, kept for slew"
+            } else {
+                utl::report "  $name ($master): hold [format %.1f $slack] ps,\
+                    launched setup [format %.1f $launched] ps"
+                if {$launched >= $hold_keep} {
+                    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+                    dict set swaps $name $twin
+                    incr changed
+                    continue
+                }
+            }
+            # A cell of the path instead
+            foreach path_cell $cells {
+                if {$path_cell in $slew_locked} continue
+                set cell   [get_cells $path_cell]
+                set master [get_property $cell ref_name]
+                set twin   [slower_twin $master]
+                if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+                set out [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+                set net [[sta::sta_to_db_pin $out] getNet]
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+                set through 1e9
+                foreach other [find_timing_paths -through $out -path_delay max -group_path_count 1] {
+                    set through [expr {min($through, [get_property $other slack])}]
+                }
+                if {$through < $hold_keep} continue
+                utl::report "  $path_cell ($master) on its path: setup through it\
+                    [format %.1f $through] ps, to $twin"
+                replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+                dict set swaps $path_cell $twin
+                incr changed
+                break
+            }
         }
         if {!$changed} break
     }
