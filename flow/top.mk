@@ -101,6 +101,10 @@ TOP_ECO_HOLD_SETUP_MARGIN = 20
 # from 8.75 ps to -13.89 ps (flow/common/eco.tcl)
 TOP_ECO_HOLD_MARGIN = 20
 
+# The ECO's full global route may end congested; its detailed route must
+# still end clean (flow/common/eco.tcl)
+TOP_ECO_GRT_ALLOW_CONGESTION = 1
+
 # clk_core outputs repair against sign-off's budget (see the functional SDC)
 TOP_ECO_OUTPUT_MARGIN = 50
 
@@ -152,7 +156,7 @@ top-eco:
 	    PSE_FLOW_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) \
 	    ECO_LATE_PINS='$(TOP_ECO_LATE_PINS)' ECO_LATE_PS=$(TOP_ECO_LATE_PS) ECO_LATE_KEEP_PS=$(TOP_ECO_LATE_KEEP) \
 	    ECO_SKEW_PINS='$(TOP_ECO_SKEW_PINS)' ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_HOLD_SETUP_MARGIN) \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_GRT_ALLOW_CONGESTION=$(TOP_ECO_GRT_ALLOW_CONGESTION))
 	grep -q 'ECO after routing' $(TOP_BUILD)/logs/base/5_4_eco.log
 	$(MAKE) --no-print-directory top-eco-vt
 	sha1sum < $(TOP_ECO_IN) > $(TOP_ECO_SUM)

@@ -10,15 +10,15 @@ Each build below is ``make signoff`` from a fresh clone of one commit, with
 no build folder and an empty HOME, on this machine's 15 cores. Stage times
 are from the clone's build/signoff_times.txt.
 
-1. Commit 316e4d6, and the ECO fix of commit 072fa63
+2. Commit 316e4d6, and the ECO fix of commit 072fa63
 ====================================================
 
-1.1 Build
+2.1 Build
 ---------
 
 ``make signoff`` of commit 316e4d6 started at 10:48 in a fresh clone with an
 empty build folder and an empty HOME. Beside it ran a second checkout's top
-flow for the repeatability checks of section 1.4 (8 threads, up to 16 busy
+flow for the repeatability checks of section 2.4 (8 threads, up to 16 busy
 threads on the 15 cores) and, after the tile's sign-off run, the tile's
 release run (4 threads). It failed after 180 min 49 s, because the top's
 ECO stage stopped. Stage times, in seconds:
@@ -41,7 +41,7 @@ signoff-checks          --          ran, and failed for want of the top's
                                     databases
 ======================  ==========  ============================================
 
-1.2 Tile
+2.2 Tile
 --------
 
 The tile's whole sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed``:
@@ -62,9 +62,9 @@ it. The scan stitching change of this commit was not the cause: with the
 old and the new script, the tile's global placement database from the same
 input was the same file. The clone's run record holds this tile's figures;
 runs/signoff.csv of the checkout keeps those of the signed-off pair of
-section 2.
+section 3.
 
-1.3 Top
+2.3 Top
 -------
 
 After the tree the flow read setup -52.9 ps at global routing in its
@@ -128,7 +128,7 @@ misses was repaired in this session. What was read on them:
   none with a non-default rule below the gate's root); in a session without Liberty and constraints, where the router
   found no clock nets, the two nets took guides on M4 and M5. Each of the
   two nets carries one register besides its buffers, and the router treats
-  such a net as a leaf net on the signal layers (section 1.5). Its slew reaches 94 ps at TT at the
+  such a net as a leaf net on the signal layers (section 2.5). Its slew reaches 94 ps at TT at the
   input of ``clkbuf_leaf_51``, which clocks the capturing register 80 ps
   after the launching one.
 - In a timer session of sign-off's own parasitics and constraints, with
@@ -143,11 +143,11 @@ misses was repaired in this session. What was read on them:
   repair judges the nets against its extraction of the routes before the
   ECO, and then routes every net again.
 
-So the next attempts are the clock branch nets' layers (section 1.5) and,
+So the next attempts are the clock branch nets' layers (section 2.5) and,
 in the SLVT step, swaps for slew and for register-to-register setup, each
 judged again by sign-off.
 
-1.4 Repeatability
+2.4 Repeatability
 -----------------
 
 Two runs of the top's macro placement step on one input, in one checkout,
@@ -175,7 +175,7 @@ repeats from synthesis to detailed routing; its ECO was not run a second
 time.
 
 
-1.5 Clock leaves, judged at global routing
+2.5 Clock leaves, judged at global routing
 ------------------------------------------
 
 The global router gives a clock net the clock layers only while no register
@@ -192,7 +192,7 @@ had guides on M4 and M5 instead of M1 to M3; the flow read setup -52.2 ps
 and global routing ended with 0 overflow. This is a judgment at global
 routing only; the routed result and its sign-off are not in this record.
 
-1.6 SLVT step for slew and register setup
+2.6 SLVT step for slew and register setup
 -----------------------------------------
 
 The SLVT step (flow/common/eco_vt.tcl) now also gives the cells of a
@@ -201,7 +201,7 @@ register-to-register path under 5 ps in the flow's form their SLVT twins
 libraries' 320 ps less 5% its SLVT twin, which then keeps its flavour in
 the hold step. Its list phase on the clean build's routed database read
 ``c0_sow`` to ``cand_ready`` at -3.2 ps, as sign-off did, and chose the
-five cells of section 1.3, then 17 C1 patch registers on nets from 305 to
+five cells of section 2.3, then 17 C1 patch registers on nets from 305 to
 361 ps (the two worst stayed at 314 and 312 ps after the swap, under the
 limit); with the seven hold swaps of before, 29 swaps in all. ``make
 top-eco-vt`` and ``make top-final`` in the clean build's clone (pulled to
@@ -209,13 +209,13 @@ this commit, sources' dates set before the build's) then gave a top on
 which a timing-only sign-off run (``--only slack,clocks,electrical -j 8``,
 6 min 49 s) passed electrical (no slew miss) and setup (+5.7 ps at SS),
 and still failed the shift hold at FF (-0.12 ps, the same path) and the
-clock slew of 86.6 ps at TT, both of the clock branch nets of section 1.5,
+clock slew of 86.6 ps at TT, both of the clock branch nets of section 2.5,
 which this database predates.
 
-2. Commit a7c71ad, and the ECO of commit f33b905
+3. Commit a7c71ad, and the ECO of commit f33b905
 ================================================
 
-2.1 Build
+3.1 Build
 ---------
 
 ``make signoff`` of commit a7c71ad started at 04:57 in a fresh clone and
@@ -243,7 +243,7 @@ signoff-top             1,680       about, from 08:06:50 to 08:34:49; the
 signoff-checks          508         own checks, after both sign-off runs
 ======================  ==========  ============================================
 
-2.2 Tile
+3.2 Tile
 --------
 
 The tile's whole sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed``
@@ -256,7 +256,7 @@ results, ``signoff run signoff/pse_tile.toml --release -j 4``, ended
 of 30 and 95% of 20 in control by the top-level bench alone (the two
 survivors of runs/index.rst, section 2).
 
-2.3 Top
+3.3 Top
 -------
 
 The top did not repeat commit c0b7b7c's build. Its stage logs agree up to
@@ -266,7 +266,7 @@ of detailed placement then moved the cells by 32,093 um in all, against
 32,047 um, and every later stage differs. The flow commits between the two
 builds change only the ECO stages, so the top's flow does not repeat a
 placement from a fresh clone, while the tile's does (the cause, the order
-of the fence members, and its fix are in section 1.4). After the tree the
+of the fence members, and its fix are in section 2.4). After the tree the
 flow read setup -61.5 ps at global routing in its reference-register form
 (-68.8 ps in commit c0b7b7c's build), no overflow, and detailed routing
 ended with 0 violations. The ECO gave the drop counter and port registers
@@ -290,7 +290,7 @@ routing, IR drop 0.66% (VDD) and 0.98% (VSS), mutants 96.7% of 30 and 100%
 of 20 in control, and ``levels``. The failed run still wrote its 19
 figures to the clone's runs/signoff.csv.
 
-2.4 Own checks
+3.4 Own checks
 --------------
 
 ``make signoff-checks`` passed every check in the clone: the floorplan
@@ -300,7 +300,7 @@ the scan shift of all 36 chains, the scan-path proof, the four-state reset
 simulation and scripts/check_targets.py (drop summed over both levels
 1.120% VDD and 1.304% VSS against 2%, SLVT 0.0% and 3.6% against 25%).
 
-2.5 ECO on the routed database
+3.5 ECO on the routed database
 ------------------------------
 
 Commit f33b905 adds a step to the SLVT step (flow/common/eco_vt.tcl): each
@@ -333,7 +333,7 @@ skew 45.7 ps of 47.15, mutants 96.7% and 100%, 24,382 cells (sign-off's
 ``placed_cells``), 3.6% SLVT, and ``levels`` on the tile's run. The lock
 check is not applicable in a clone. ``make signoff-checks`` in the same
 clone passed the floorplan checks, the hand-off tables (the figures of
-section 2.4, and the result group +305.3 ps flat), the scan shift, the
+section 3.4, and the result group +305.3 ps flat), the scan shift, the
 scan-path proof and the reset simulation; its first run there ended before
 the top's sign-off run had written its report, so check_targets.py failed
 for want of it, and it ran again after.
@@ -345,7 +345,7 @@ and since the top's placement does not repeat from a fresh clone (section
 2.3, until commit 316e4d6), its result would be another layout, judged
 again.
 
-2.6 Release runs
+3.6 Release runs
 ----------------
 
 Both ran in the clone of commit f33b905 on the results above, the top's
@@ -357,10 +357,10 @@ build's own clone (26 min 40 s). ``signoff run signoff/pse_top.toml
 --release -j 8``, with runs/signoff.csv as the top's recorded run had
 written it, ended ``SIGNOFF PASS pse_top: 29 passed`` in 45 min 44 s.
 
-3. Commit c0b7b7c
+4. Commit c0b7b7c
 =================
 
-3.1 Build
+4.1 Build
 ---------
 
 The build started at 22:08 and ran alone on the machine except for one
@@ -392,11 +392,11 @@ detailed route took 2,016 s, and the ECO's own route of every net most of
 the ECO's 44 minutes. The ORFS sub-make ran one job at a time (the fix of
 this commit for CI), which does not change a stage's threads.
 
-3.2 Tile
+4.2 Tile
 --------
 
 The tile's whole sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed``.
-Its figures equal those of the clean build of commit 90f5846 (section 4) in
+Its figures equal those of the clean build of commit 90f5846 (section 5) in
 every digit that runs/signoff.csv holds: setup +16.2 ps at SS, hold +9.0 ps
 at FF, 38,693 cells, 5,130.8 um2 of cell area, IR drop 0.46% (VDD). The
 tile's sources did not change between the two commits, and its ODBs from
@@ -410,7 +410,7 @@ for the mutants, which the top-level bench alone caught at 96.7% of 30 and
 95% of 20 in control. ``--release`` refuses ``--record`` ("CI and releases
 compare figures with the record"), so the release run recorded nothing.
 
-3.3 Top
+4.3 Top
 -------
 
 Detailed placement passed with the fence hook of this commit: every free
@@ -448,7 +448,7 @@ Two misses decide the verdict, read from sign-off's reports:
   the new routes moved these paths by 14 ps. The flow's extraction after
   that route read the same -4.03 ps and the same -16.03 ps as sign-off.
 
-3.4 Own checks
+4.4 Own checks
 --------------
 
 ``make signoff-checks`` ran in the clone after both sign-off runs and
@@ -478,7 +478,7 @@ The table reads setup only. The drop counter lies in none of the groups;
 the C0-to-C1 hold miss lies in the second group's span, whose setup has
 133.9 ps.
 
-3.5 Attempts on the two misses
+4.5 Attempts on the two misses
 ------------------------------
 
 Each attempt ran in the working checkout on a copy of the clean build's
@@ -538,10 +538,10 @@ with them yet; it is the next step, and a clean build's own placement and
 routes can move these slacks by some picoseconds, as this build's routes
 moved them from top run 10's.
 
-4. Commit 90f5846
+5. Commit 90f5846
 =================
 
-4.1 Build
+5.1 Build
 ---------
 
 ``make signoff`` ran from a fresh clone of commit 90f5846 while the top's
@@ -563,7 +563,7 @@ working checkout's folder (the link was then taken out of the repository),
 the second because the tile's views had been written without their wires
 (flow/tile/views.tcl now reads back its extraction).
 
-4.2 Tile
+5.2 Tile
 --------
 
 The whole sign-off run of the clean tile ended ``SIGNOFF PASS pse_tile: 26
@@ -583,13 +583,13 @@ The clean tile's detailed route differed slightly from tile run 7's
 (5_2_route.odb is not byte-equal), which the ECO then repaired to the
 figures above.
 
-4.3 Top
+5.3 Top
 -------
 
 The top's detailed placement failed (DPL-0036): 34 candidate input buffers,
 placed by global placement at the west die edge 10 to 20 um below and above
 the spine, over the tile rows, could not be legalized. They lay beyond the
 10 um reach within which flow/top/fence_fill.tcl then put such buffers into
-the fence beside them. Commit c0b7b7c removed the reach (section 3.3). The
+the fence beside them. Commit c0b7b7c removed the reach (section 4.3). The
 build stopped after the tile's sign-off, and its own checks failed for want
 of the top's results.

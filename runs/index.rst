@@ -61,14 +61,14 @@ clean build 4, ECO   GDS after Vt step   -3.2        -3.2        -0.14       0  
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
-(runs/clean_build.rst, section 3); its row gives the top's sign-off figures,
+(runs/clean_build.rst, section 4); its row gives the top's sign-off figures,
 with TNS the sum of the setup misses. "Clean build 2, ECO" is its databases with the ECO
-attempts of runs/clean_build.rst, section 3.5, run again in the working
-checkout. Clean build 3 is ``make signoff`` of commit a7c71ad (section 2 of
+attempts of runs/clean_build.rst, section 4.5, run again in the working
+checkout. Clean build 3 is ``make signoff`` of commit a7c71ad (section 3 of
 the same record): its top missed only clk_fab's port skew, by 1.2 ps, and
 "clean build 3, ECO" is its routed database with the Vt step of commit
 f33b905, the signed-off top. Clean build 4 is ``make signoff`` of commit
-316e4d6 (section 1): its top's ECO stopped at the incremental global route,
+316e4d6 (section 2): its top's ECO stopped at the incremental global route,
 and "clean build 4, ECO" is the same clone's ECO, SLVT step and finish
 again with commit 072fa63's fix, judged by a timing-only sign-off run (DRC
 not run; it also failed one clock slew and 19 data slews). Their cell

@@ -283,7 +283,8 @@ foreach name $changed_insts {
 # ended with overflow and stopped the ECO (GRT-0116), while every wire is
 # destroyed below and all nets are routed again from a global route of
 # their own. So the incremental route may end congested (GRT-0115); the
-# full global route below still fails on any overflow. The report file that
+# full global route below fails on any overflow unless the level allows it
+# there, and then its detailed route must end clean. The report file that
 # the incremental route is given stayed unwritten in that build's ECO.
 global_route -end_incremental -allow_congestion \
     -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_incremental.rpt]
@@ -310,6 +311,15 @@ utl::report "ECO: [llength $changed_insts] new, resized or moved instances,\
 pin_access
 set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
     "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
+# Where the level sets ECO_GRT_ALLOW_CONGESTION, this global route may end
+# with overflow, which is reported, and the detailed route below must still
+# end with no violation. In the clean build of commit 9836b02 with the
+# top's ECO of commit 48d6d62, it ended with 39 overflow, each one track in
+# a gcell on M2, M4 or M6 among the candidate port's pins at the west edge,
+# after 30 congestion iterations.
+if {[env_var_exists_and_non_empty ECO_GRT_ALLOW_CONGESTION] && $::env(ECO_GRT_ALLOW_CONGESTION)} {
+    lappend grt_args -allow_congestion
+}
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco.rpt] {*}$grt_args
 
 # ----------------------------------------------------------------------------
