@@ -20,7 +20,7 @@ TOP_TILE_ODB  = build/pse_tile/results/base/2_floorplan.odb
 
 top_orfs = $(call orfs,top,$(TOP_NAME),$(1))
 
-.PHONY: top-blackbox top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-vt top-final top-check top-early top-handoff
+.PHONY: top-blackbox top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-vt top-eco-last top-final top-check top-early top-handoff
 
 top-%: ORFS_CORES = 8
 
@@ -171,8 +171,33 @@ top-eco-vt:
 	    ECO_VT_OUTPUT_HOLD_MARGIN_PS=$(TOP_ECO_VT_OUTPUT_HOLD_MARGIN) \
 	    ECO_VT_PORT_LATE='$(TOP_ECO_VT_PORT_LATE)')
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply \
-	    ECO_IN=5_4_eco.odb ECO_OUT=5_route.odb ECO_VT_PHASE=apply \
+	    ECO_IN=5_4_eco.odb ECO_OUT=5_5_eco_vt.odb ECO_VT_PHASE=apply \
 	    ECO_VT_LIST=$(CURDIR)/$(TOP_RESULTS)/5_5_eco_vt.txt)
+	$(MAKE) --no-print-directory top-eco-last
+
+# Last hold and slew repairs on the routed database (flow/common/eco_last.tcl):
+# register inputs under 3 ps of hold get one or two hold buffers at the pin
+# (BUFx2 RVT, about 15 ps at FF), and drivers of nets over 320 ps less 3% a
+# buffer beside them, where setup keeps 20 ps. In the second checkout of
+# commit 9836b02 with the first two changes of commit 48d6d62, sign-off read
+# hold -0.53 ps at the scan input of u_cfg_core.drop_count[0] and two pins
+# at 330.8 and 322.2 ps behind SLVT C1 patch registers, which the SLVT step
+# can no further repair.
+TOP_ECO_LAST_IN  = 5_5_eco_vt.odb
+TOP_ECO_LAST_OUT = 5_route.odb
+
+TOP_ECO_LAST_ARGS = ECO_IN=$(TOP_ECO_LAST_IN) ECO_OUT=$(TOP_ECO_LAST_OUT) \
+	ECO_LAST_PLAN=$(CURDIR)/$(TOP_RESULTS)/5_6_eco_last.txt \
+	ECO_LAST_HOLD_MARGIN_PS=3 ECO_LAST_HOLD_STEP_PS=12 ECO_LAST_HOLD_CELL=BUFx2_ASAP7_75t_R \
+	ECO_LAST_SETUP_KEEP_PS=20 ECO_LAST_SLEW_LIMIT_PS=320 ECO_LAST_SLEW_MARGIN=3 \
+	ECO_LAST_SLEW_CELL=BUFx4f_ASAP7_75t_SL
+
+top-eco-last:
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco_last \
+	    ECO_LAST_PHASE=list $(TOP_ECO_LAST_ARGS))
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco_last_apply \
+	    ECO_LAST_PHASE=apply $(TOP_ECO_LAST_ARGS))
+	grep -q 'ECO last: \(nothing to repair\|after routing\)' $(TOP_BUILD)/logs/base/5_6_eco_last_apply.log
 
 # The supply feed points that the power grid hook wrote go to the sign-off
 # configuration (a generated file, committed)
