@@ -97,9 +97,13 @@ TOP_ECO_ALIGN_PINS = u_result.u_token_gate.gate/CLK
 # flow/top/config.mk, 20 ps (flow/common/eco.tcl)
 TOP_ECO_HOLD_SETUP_MARGIN = 20
 
-# Hold margin of the ECO's repair: the routes after it took a scan path
-# from 8.75 ps to -13.89 ps (flow/common/eco.tcl)
-TOP_ECO_HOLD_MARGIN = 20
+# Hold margin of the ECO's repair (flow/common/eco.tcl): the flow's 10 ps.
+# The routes after the repair took a scan path from 8.75 ps to -13.89 ps in
+# the second checkout of commit 9836b02, which the SLVT step and the last
+# ECO stage then repaired. In the clean build of commit 9836b02, 20 ps (182
+# hold buffers against 41) left u_cand_in.c0_at_least[1] to
+# u_ready.cand_ready at -15.0 ps of setup after the routes.
+TOP_ECO_HOLD_MARGIN = 10
 
 # The ECO's full global route may end congested; its detailed route must
 # still end clean (flow/common/eco.tcl)
@@ -112,8 +116,11 @@ TOP_ECO_OUTPUT_MARGIN = 50
 # three pins up to 338 ps against 320 from a repair at 10%, and the second
 # checkout of commit 9836b02, from a repair at 20% (target 256 ps), with
 # 30 C1 register nets over 304 ps, up to 375.8 ps (1.47 times the target);
-# three stayed over the limit on SLVT drivers, up to 330.8 ps in sign-off
-TOP_ECO_DESIGN_MARGIN = 30
+# three stayed over the limit on SLVT drivers, up to 330.8 ps in sign-off,
+# which the last ECO stage repairs. A margin of 30% (1,217 slew buffers
+# against 992) ended the ECO's global route with 39 overflow in the clean
+# build of that commit.
+TOP_ECO_DESIGN_MARGIN = 20
 
 # Output paths that the ECO's routes left short of sign-off's budget take
 # SLVT twins of their cells, with no new wires (flow/common/eco_vt.tcl)
