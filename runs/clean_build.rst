@@ -10,6 +10,188 @@ Each build below is ``make signoff`` from a fresh clone of one commit, with
 no build folder and an empty HOME, on this machine's 15 cores. Stage times
 are from the clone's build/signoff_times.txt.
 
+1. Commit 9836b02, with the top's ECO of commits 48d6d62 to a00e3fa
+===================================================================
+
+1.1 Build
+---------
+
+``make signoff`` of commit 9836b02 started at 16:43 in a fresh clone with an
+empty build folder and an empty HOME. Beside it ran the second checkout's
+top ECO runs of section 1.3 (8 threads) and, after the tile's sign-off run,
+the tile's release run (4 threads). While the clone's top was being routed,
+the clone was pulled to commit 48d6d62, and later to commits 1c4bf5f,
+a4f1759 and a00e3fa. These commits change only the top's ECO stages
+(flow/common/eco.tcl, flow/common/eco_vt.tcl, flow/common/eco_last.tcl and
+flow/top.mk) and the records. Every stage up to the top's detailed route
+therefore ran from commit 9836b02, and the ECO stages ran from the route
+stage's database each time. The pulls were needed because the second
+checkout's runs judged each change only about an hour before the clone's
+ECO was due. A clean build of commit a00e3fa would run the same stages
+(the top's flow repeats, section 2.4), but none was run.
+
+``make signoff`` stopped after 173 min 20 s, when the ECO of commit 48d6d62
+ended its full global route with overflow (section 1.4). The top's ECO
+stages and finish, its whole sign-off run and the project's own checks
+were then run in the clone by the commands of ``make signoff``
+(``make top-final``, ``signoff run signoff/pse_top.toml -j 8 --record --out
+build/signoff/pse_top``, ``make signoff-checks``). Stage times, in seconds:
+
+======================  ==========  ============================================
+Stage                   Wall time   Inside it
+======================  ==========  ============================================
+tile-final              5,603       synthesis to GDS with the tile's ECO
+tile-views              90          three corners, one session each
+signoff-tile            1,120       beside the top's layout
+top-final, first        about       synthesis to detailed route about 62 min
+                        5,200       (the top's stages to 5_3_fillcell.odb are
+                                    commit 9836b02's), then the ECO of commit
+                                    48d6d62 until GRT-0116
+top-final, twice more   3,222       the ECO of commit 1c4bf5f, stopped by hand
+                        (last)      during its last stage (section 1.4), then
+                                    that of commit a00e3fa: ECO, SLVT step,
+                                    last ECO stage, fill, report and GDS
+signoff-top             2,318       whole run with ``--record``
+signoff-checks          --          see section 1.5
+======================  ==========  ============================================
+
+1.2 Tile
+--------
+
+The tile's whole sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed``,
+with every tile figure of runs/signoff.csv equal to the clean build of
+commit 316e4d6's (section 2.2): setup +18.5 ps at SS, hold +9.0 ps at FF
+(8.963 ps), 38,692 cells. Its three Liberty views are the same files as
+that build's, so the tile's flow repeated this time, detailed route
+included. A release run on the same results (``signoff run
+signoff/pse_tile.toml --release -j 4 --out build/signoff/pse_tile.release``,
+beside the top's layout) ended ``SIGNOFF PASS pse_tile: 27 passed`` in
+28 min 49 s.
+
+1.3 Top ECO, judged in a second checkout
+----------------------------------------
+
+The second checkout of section 2.4, with the flow files of commit 9836b02,
+took the top from its own placement, which equals that of the clean build
+of commit 316e4d6, through the clock tree with its leaf buffers, global and
+detailed routing (0 violations), the ECO and the SLVT step to GDS, with
+``make top-final``. Its tile views were those of that build's tile, which
+are the same files as this build's (section 1.2).
+Each result below is a timing-only sign-off run, ``signoff run
+signoff/pse_top.toml --only slack,clocks,electrical -j 8``.
+
+Run A, the flow of commit 9836b02: the ECO's slew and wire repair inserted
+992 buffers in 715 nets and its hold repair 165 buffers, and the SLVT step
+chose 35 swaps. Sign-off passed clocks (clock slew at most 26.9 ps at TT
+against 86.6 ps in section 2.3, so the clock leaves hold at the routed top;
+port skew clk_core 39.4 ps of 47.15 at SS) and electrical, and failed
+slack:
+
+- setup -15.7 ps at SS, ``u_cand_in.c0_at_least[7]`` to
+  ``u_ready.cand_ready``, and 12 more endpoints down to
+  ``u_cfg_core.drop_count`` from ``u_cand_in.c0_sow`` (-86.3 ps in all).
+  Every data cell on both paths was SLVT already except one hold buffer on
+  each: ``hold16251`` (BUFx2, RVT, 38.9 ps at SS) right behind
+  ``c0_at_least[7]``, and ``hold16260`` (38.4 ps) right behind ``c0_sow``.
+  In a timer session of sign-off's FF parasitics and constraints (not a
+  sign-off run), the first served the hold of the late-clocked drop
+  counter registers ``drop_count[2]`` and ``drop_count[3]`` (+22.7 ps with
+  it). The ECO's hold repair ran with no setup margin, so it put the
+  buffer on the shared driver, and the routes after it took the last
+  setup picoseconds.
+- hold -1.48 ps at FF in shift mode, ``u_select.c1_patch[771]`` to the
+  scan input of ``u_cfg_core.drop_count[0]``, whose clock (the register
+  tree behind the delay chain) arrives 66 ps after the C1 branch's at FF.
+  The SLVT step had already slowed the launching register to RVT and had
+  no other swap.
+
+Commit 48d6d62 makes three changes to the top's ECO. The hold repair
+inserts a buffer only where the paths through it keep 20 ps of setup, the
+flow's setup margin; the SLVT step's hold pass slows the path cell nearest
+the endpoint (one a round, while it keeps 30 ps of setup) where the
+launching register has no slower twin; the ECO's hold margin is 20 ps and
+its slew margin 30%.
+
+Run B, the first two changes of commit 48d6d62 (hold margin 10 ps, slew
+margin 20%), from the same routed database: the hold repair inserted 41 buffers and left every hold path
+at 8.75 ps or more (RSZ-0064: not all within the margin); after the routes
+the flow read the scan input of ``drop_count[0]`` at -13.89 ps. The SLVT
+step made 48 swaps: the register and then the path's two repeaters took
+that path to -0.5 ps. Sign-off, 5 min 37 s: setup +2.1 ps at SS (passed),
+hold -0.53 ps at FF on the same scan path (failed), clocks passed, and
+electrical failed with two pins over the slew limit at SS,
+``place7018/A`` 330.8 ps and ``place7230/A`` 322.2 ps, behind C1 patch
+registers that the SLVT step had already swapped to SLVT (30 such nets
+over 304 ps before it, up to 375.8 ps, against the repair's target of 256
+ps). Commit 48d6d62's hold margin of 20 ps and slew margin of 30% were
+meant for these two misses; they were judged in the clean build only
+(section 1.4).
+
+Run C, the second checkout's run B database with the last ECO stage of
+commit a4f1759 (flow/common/eco_last.tcl) and the finish stage: its list
+phase found two register inputs under 3 ps of hold (the scan input of
+``drop_count[0]`` and ``u_cand_in.c0_patch[957]``) and three nets over 310.4
+ps, and gave each a buffer; only those five cells were placed, and the ten
+nets whose pins changed were routed again around the others (136
+violations after the first pass, 0 after the fifth; 17 min 56 s for both
+phases). A timing-only sign-off run then passed all three groups: setup
++0.96 ps at SS (``c0_sow`` to ``cand_ready``), hold +4.2 ps at FF in shift
+mode, worst data slew 302.7 ps at SS, clock slew 26.9 ps at TT, port skew
+clk_core 39.8 ps of 47.15.
+
+1.4 Top
+-------
+
+The top's stages up to detailed routing wrote the same files as the
+second checkout's (the same sizes for every database to 5_3_fillcell.odb,
+and the same ECO repairs below), and detailed routing ended with 0
+violations. The ECO stages then ran three times from the route stage's
+database:
+
+- Commit 48d6d62 (hold margin 20 ps, slew margin 30%): the slew and wire
+  repair found 758 slew violations (434 at 20%), resized 353 instances and
+  inserted 1,217 buffers in 838 nets (992 in 715); the hold repair inserted
+  182 buffers and left some paths under the margin (RSZ-0064), none under
+  +1.44 ps in its view. The full global route ended with 39 overflow after
+  30 congestion iterations (4 on M2, 15 on M4, 20 on M6), one track in each
+  of a few gcells among the candidate port's pins at the west edge, and
+  stopped the ECO (GRT-0116), and with it ``make signoff``.
+- Commit 1c4bf5f lets that global route end congested while the detailed
+  route must end clean. It did: 0 violations after the ECO's routes. The
+  flow then read setup -15.0 ps at SS from ``u_cand_in.c0_at_least[1]`` to
+  ``u_ready.cand_ready``, a register path that the SLVT step could not
+  improve (16 swaps in all), and the last ECO stage's list found the same
+  endpoint at -0.73 ps of hold, which it kept for setup, and three nets
+  over the slew bound. The path was not read further. The run was stopped
+  by hand during the last stage, and commit a00e3fa put the ECO's hold and
+  slew margins back to the settings of runs B and C of section 1.3.
+- Commit a00e3fa: the ECO repeated run B of section 1.3 in every figure
+  that its log gives (992 slew and wire buffers in 715 nets, 41 hold
+  buffers, 1,409 instances new, resized or moved, 0 overflow, 0 routing
+  violations), the SLVT step made the same 48 swaps, and the last ECO
+  stage wrote the same list as run C (two hold buffers, three slew
+  buffers) and its detailed route went through the same counts to 0
+  violations (136, 67, 62, 2, 0). This last pass of ``make top-final``
+  took 3,222 s. The final report counts 23,792 cells (4,016 scan
+  flip-flops, 4.1% SLVT).
+
+The top's whole sign-off run (``signoff run signoff/pse_top.toml -j 8
+--record --out build/signoff/pse_top``, 2,318 s) ended ``SIGNOFF PASS
+pse_top: 28 passed``: setup +0.96 ps at SS (``u_cand_in.c0_sow`` to
+``u_ready.cand_ready``), hold +4.2 ps at FF in shift mode, IR drop 0.87%
+(VDD) and 1.07% (VSS) against 1.5%, DRC passed (258 rules), power 46.65 mW
+on the workload at TT, lines 99.5% and branches 99.3% covered, mutants
+96.7% of 30 and 100% of 20 in control. Its figures are the second
+checkout's run C in every digit that both runs report. The run wrote the
+record, runs/signoff.csv, with the tile's run. No release run of this top
+was made.
+
+1.5 Own checks
+--------------
+
+``make signoff-checks`` ran in the clone after the top's sign-off run;
+its result is not in this record.
+
 2. Commit 316e4d6, and the ECO fix of commit 072fa63
 ====================================================
 

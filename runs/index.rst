@@ -58,6 +58,12 @@ clean build 3        both GDS after ECO  +11.4       0           +5.6        0  
 clean build 3, ECO   GDS after Vt step   +11.4       0           +5.6        0         0      24,398 cells
 clean build 4        top ECO stopped     --          --          --          --        --     GRT-0116
 clean build 4, ECO   GDS after Vt step   -3.2        -3.2        -0.14       0         --     23,995 cells
+second checkout A    GDS after Vt step   -15.7       -86.3       -1.48       0         --     sign-off
+second checkout B    GDS after Vt step   +2.1        0           -0.53       0         --     sign-off
+second checkout C    GDS after last ECO  +0.96       0           +4.2        0         --     sign-off
+clean build 5        top ECO stopped     --          --          --          39        --     GRT-0116
+clean build 5        routed, after ECO   -15.0       --          -2.49       39        0      flow, stopped
+clean build 5        both GDS, last ECO  +0.96       0           +4.2        0         0      23,792 cells
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
@@ -72,7 +78,13 @@ f33b905, the signed-off top. Clean build 4 is ``make signoff`` of commit
 and "clean build 4, ECO" is the same clone's ECO, SLVT step and finish
 again with commit 072fa63's fix, judged by a timing-only sign-off run (DRC
 not run; it also failed one clock slew and 19 data slews). Their cell
-counts are the flow's final report's, fill aside.
+counts are the flow's final report's, fill aside. Clean build 5 is ``make
+signoff`` of commit 9836b02, with the top's ECO stages of commits 48d6d62
+(stopped by overflow), 1c4bf5f (stopped by hand at -15.0 ps in the flow's
+own timing) and a00e3fa, pulled into its clone during the build
+(runs/clean_build.rst, section 1); "second checkout" A to C are the ECO
+runs on the same routed top that section 1.3 of that record describes,
+each judged by a timing-only sign-off run.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
@@ -149,6 +161,15 @@ after the ECO fix                                        hold -0.14 ps, clock sl
 ``--only slack,clocks,electrical``, build 4  pse_top     FAIL: shift hold -0.12 ps, clock slew
 with the SLVT step for slew and setup                    86.6 ps at TT; setup +5.7 ps and
                                                          electrical passed
+whole, clean build 5, tile                   pse_tile    SIGNOFF PASS, 26 checks; recorded
+``--release``, clean build 5, tile           pse_tile    SIGNOFF PASS, 27 checks
+``--only slack,clocks,electrical``, second   pse_top     FAIL: setup -15.7 ps, shift hold -1.48 ps;
+checkout A                                               clocks and electrical passed
+``--only slack,clocks,electrical``, second   pse_top     FAIL: hold -0.53 ps, two slew pins up to
+checkout B                                               330.8 ps; setup +2.1 ps, clocks passed
+``--only slack,clocks,electrical``, second   pse_top     PASS all three: setup +0.96 ps, hold
+checkout C                                               +4.2 ps, slew 302.7 ps
+whole, clean build 5, top                    pse_top     SIGNOFF PASS, 28 checks; recorded
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

@@ -30,53 +30,34 @@ runs/pse_tile_place.png.
 
 ## Status
 
-Both levels are signed off, and release runs of the sign-off command pass
-at both levels. The figures come from one `make signoff` on a fresh clone
-of commit a7c71ad with an empty build folder, and, for the top, from the
-ECO step of commit f33b905 run on that build's routed database
-(runs/clean_build.rst, section 2).
+Both levels are signed off, from one fresh clone with an empty build
+folder (runs/clean_build.rst, section 1). `make signoff` of commit 9836b02
+built the tile and the top up to the top's detailed route; the top's ECO
+stages then ran from commits 48d6d62 to a00e3fa, which the clone was pulled
+to during the build and which change only those stages, and the rest ran by
+the commands of `make signoff`. A clean build of a single commit from RTL
+to both verdicts has not passed yet.
 
-- `pse_tile`: the clean build took the tile from RTL to GDS with its ECO and
-  ended `SIGNOFF PASS pse_tile: 26 passed` (setup +16.2 ps, hold +9.0 ps),
-  the same figures as the clean builds of commits c0b7b7c and 90f5846.
-  `signoff run signoff/pse_tile.toml --release` on the same results ended
-  `SIGNOFF PASS pse_tile: 27 passed`, in the clone of commit a7c71ad and
-  again in the clone of commit f33b905.
-- `pse_top`: the clean build took the top from RTL to GDS with its ECO
-  stages, and its whole sign-off run ended `SIGNOFF FAIL pse_top: 27
-  passed; failed: clocks`: slack passed (setup +11.4 ps at SS, hold +5.6
-  ps at FF), and one clk_fab register stood 126.2 ps behind its clock's
-  mean arrival against 125 ps, behind five repair repeaters on its own
-  clock branch. Commit f33b905 adds a scripted step to the top's ECO that
-  gives such a branch's repeaters their SLVT twins, with no new wire. Run
-  on the clean build's routed database, it swapped one repeater; the whole
-  sign-off run on the result (`--record`) ended `SIGNOFF PASS pse_top: 28
-  passed` (port skew 121.5 ps, the other figures unchanged), and the
-  release run on it (`--release`) `SIGNOFF PASS pse_top: 29 passed`.
-- Not yet done: one clean `make signoff` that passes at both levels. The
-  latest, of commit 316e4d6 (runs/clean_build.rst, section 1), signed off
-  its tile (`SIGNOFF PASS pse_tile: 26 passed`, setup +18.5 ps, hold +9.0
-  ps; release run 27 passed), a tile whose detailed route parted from the
-  earlier builds' for a cause not found. Its top's ECO stopped on a
-  congested incremental global route; with commit 072fa63's fix run in the
-  same clone, a timing-only sign-off run failed the top: setup -3.2 ps at
-  `cand_ready`, hold -0.14 ps in shift mode, one clock pin at 86.6 ps of
-  slew at TT (limit 60) and 19 data pins up to 361 ps at SS (limit 320),
-  all in the C1 stage. These misses are open; the record names what was
-  read on each. The clock slew and the hold miss came from two clock
-  branch nets that the global router kept on M2 and M3 because one
-  register hung on each; flow/top/clock_leaves.tcl now gives such
-  registers a leaf buffer, judged so far at global routing only (both
-  nets on M4 and M5). The SLVT step now also swaps for slew and for
-  register-to-register setup: on the same routed top, a timing-only
-  sign-off run then passed setup (+5.7 ps) and electrical, and failed
-  only the hold and clock slew of those two nets.
-- The top's flow now repeats: commit 316e4d6 takes the fence members in
-  name order (the clean builds of c0b7b7c and a7c71ad had parted at
-  detailed placement because the order followed memory addresses), and a
-  second checkout then wrote the same DEF as the clean build from
-  synthesis to detailed routing. Commit f52ce63 makes every target
-  synthesize the top as `make signoff` does (826 SLVT cells of 12,988).
+- `pse_tile`: `SIGNOFF PASS pse_tile: 26 passed` (setup +18.5 ps at SS,
+  hold +9.0 ps at FF, 38,692 cells); every tile figure and the three
+  Liberty views equal those of the clean build of commit 316e4d6, so the
+  tile's flow repeated. `signoff run signoff/pse_tile.toml --release` on
+  the same results ended `SIGNOFF PASS pse_tile: 27 passed`.
+- `pse_top`: `SIGNOFF PASS pse_top: 28 passed` (setup +0.96 ps at SS,
+  `c0_sow` to `cand_ready`; hold +4.2 ps at FF in shift mode; IR drop
+  0.87% VDD and 1.07% VSS; 23,792 cells in the flow's final report). The
+  figures equal those of a second checkout that ran the same ECO stages
+  on the same routed top, so the top's flow repeated through its ECO
+  stages. Setup is thin: +0.96 ps. No release run of this top was made.
+- The top's ECO (commits 48d6d62 to a00e3fa): hold buffers go only where
+  the paths through them keep 20 ps of setup (a 39 ps hold buffer had sat
+  on the `cand_ready` path, -15.7 ps), the SLVT step's hold pass slows a
+  path cell where the register can't take a slower twin, and a last ECO
+  stage on the routed database (flow/common/eco_last.tcl) buffers the
+  register inputs still under 3 ps of hold and the nets still over the
+  slew limit less 3%, routing only the nets that it changed. The clock
+  leaves of commit fa1d6e7 hold at the routed top: clock slew at most 26.9
+  ps at TT (86.6 ps before).
 - signoff/pending is empty.
 
 RTL freeze: the RTL of both levels is frozen. The top's candidate port was
@@ -88,60 +69,52 @@ the previous revision. The outline is in the plan, section 6.3: die
 
 ## Release 1.0
 
-Release 1.0 is not declared yet. Its candidate is commit 77c6637 (the
-sources and flow of commit f33b905 with the run record of the signed-off
-top), on the results named under Status. On them:
-
-- `signoff run signoff/pse_tile.toml --release -j 4` in the clone of commit
-  f33b905 ended `SIGNOFF PASS pse_tile: 27 passed` (28 min 8 s);
-- `signoff run signoff/pse_top.toml --release -j 8` in the same clone at
-  commit 77c6637, ended `SIGNOFF PASS pse_top: 29 passed` (45 min 44 s).
-
-The sign-off command refuses `--record` with `--release`, so the release
-runs compared the record and wrote none. signoff/pending has no row.
-Release 1.0 is to be declared once one `make signoff` of the release
-commit from a fresh clone passes at both levels: the signed-off top was
-finished by commit f33b905's ECO step on commit a7c71ad's routed
-database, and that build has not run (about 3 h 50 min here). The
-commits after the candidate change the top's flow (fence order, the
-synthesis target, the ECO's incremental route), so a clean build of the
-current commit makes another top, and the one made of commit 316e4d6
-failed as listed under Status.
+Release 1.0 is not declared yet. It is to be declared once one `make
+signoff` of the release commit from a fresh clone passes at both levels and
+the release runs of the sign-off command pass on its results. The build
+under Status signed off both levels, but its top's ECO stages came from
+commits pulled into the clone during the build, and no release run of its
+top was made (the tile's passed). The earlier candidate, commit 77c6637,
+passed both release runs (`SIGNOFF PASS pse_tile: 27 passed`, `SIGNOFF PASS
+pse_top: 29 passed`) on the tile of commit a7c71ad's clean build and its
+top finished by commit f33b905's ECO step; the commits since change the
+top's flow. The sign-off command refuses `--record` with `--release`, so
+release runs compare the record and write none. signoff/pending has no row.
 
 ## Targets and measured results
 
-Each figure names the run that gave it. "Clean build" is the `make
-signoff` of commit a7c71ad (runs/clean_build.rst, section 2), its whole
-`signoff run` at each level (SS, 0.63 V, 100 C for setup, FF for hold,
-extracted parasitics, propagated clocks, 5% derates). "Signed-off top" is
-the whole sign-off run of the top after the ECO step of commit f33b905 on
-that build's routed database (section 2.5). runs/signoff.csv was written by
-the tile's clean-build run and the signed-off top's run, with `--record`.
+Each figure names the run that gave it. "Clean build" is the build under
+Status (runs/clean_build.rst, section 1): its whole `signoff run` at each
+level (SS, 0.63 V, 100 C for setup, FF for hold, extracted parasitics,
+propagated clocks, 5% derates), which wrote runs/signoff.csv with
+`--record`. Rows marked "earlier pair" are from the tile of commit a7c71ad's
+clean build and its top finished by commit f33b905's ECO step
+(runs/clean_build.rst, section 3), and were not measured again.
 
 | Target                                  | Specification        | Measured                          | Run                          |
 |-----------------------------------------|----------------------|-----------------------------------|------------------------------|
-| Core clock, tile (routed)               | 943 ps, setup met    | setup +16.2 ps, hold +9.0 ps      | clean build, sign-off        |
-| Core clock, top (routed)                | 943 ps, setup met    | setup +11.4 ps, hold +5.6 ps      | signed-off top (and clean build), sign-off |
-| Port skew, top                          | 5% of the period     | clk_core 45.7 ps (limit 47.15), clk_fab 121.5 ps (limit 125) | signed-off top, sign-off |
-| Port skew, top, before the ECO step     | 5% of the period     | **missed**: clk_fab 126.2 ps (one register) | clean build, sign-off |
+| Core clock, tile (routed)               | 943 ps, setup met    | setup +18.5 ps, hold +9.0 ps      | clean build, sign-off        |
+| Core clock, top (routed)                | 943 ps, setup met    | setup +0.96 ps, hold +4.2 ps      | clean build, sign-off        |
+| Port skew, top                          | 5% of the period     | clk_core 39.8 ps (limit 47.15), clk_fab 2.0 ps (limit 125), in the second checkout's run C, whose figures the clean build repeats | timing-only sign-off run |
 | Token rate, sustained workload          | at least 99 per 100 cycles | 100                         | bench `+test=workload`       |
 | Latency, acceptance to first token      | at most 16 cycles    | 16 (12 into an empty pipeline)    | every bench run              |
-| Cells per tile                          | about 28,000         | 37,546 synthesized, 38,693 routed | clean build                  |
-| Cells in the top                        | about 17,000         | 12,988 synthesized, 24,382 routed | signed-off top               |
-| Cells in the block                      | about 465,000        | 643,470 routed (16 x 38,693 + 24,382); 581,138 logic cells (sign-off's all_levels_cells) | signed-off top |
-| Static IR drop per rail, top            | 1.5% of the 2%       | 0.66% VDD, 0.98% VSS, with the tiles' power | signed-off top, sign-off |
+| Cells per tile                          | about 28,000         | 37,546 synthesized, 38,692 routed | clean build                  |
+| Cells in the top                        | about 17,000         | 12,988 synthesized, 23,792 routed | clean build                  |
+| Cells in the block                      | about 465,000        | 642,864 routed (16 x 38,692 + 23,792) | clean build          |
+| Static IR drop per rail, top            | 1.5% of the 2%       | 0.87% VDD, 1.07% VSS, with the tiles' power | clean build, sign-off |
 | Static IR drop per rail, tile           | 0.5% of the 2%       | 0.46% VDD, 0.33% VSS              | clean build, sign-off        |
-| Top DRC, LVS, routing                   | clean                | pass (DRC on 353 of 1,764 windows) | signed-off top, sign-off    |
+| Top DRC, LVS, routing                   | clean                | pass                              | clean build, sign-off        |
 | Tile DRC, LVS, routing, clocks          | clean                | pass                              | clean build, sign-off        |
-| SLVT share                              | at most 25%          | tile 0%, top 3.6% of cells        | signed-off top               |
+| SLVT share                              | at most 25%          | tile 0%, top 4.1% of cells        | clean build (flow's final report) |
 | Plain channels                          | at most 10 um        | 4.32 um (feed channel 16.4 um)    | runs/top_floorplan.rst       |
 | Mutants caught                          | 85% of 30, 70% of 20 | tile 100% and 100% (96.7% and 95% by the top-level bench alone, as a release counts), top 96.7% and 100% | clean build, sign-off |
 | Line and branch coverage                | 90%                  | tile 100% and 100%, top 99.5% and 99.3% | clean build, sign-off  |
 
-The top's power in sign-off is 46.9 mW: each tile instance carries its own
-run's 2.66 mW (read in the drop analysis's script). Summed with the tile's
-own drop, the rails drop 1.12% (VDD) and 1.30% (VSS) of the 2%
-(scripts/check_targets.py). The hand-off path groups of the signed-off top,
+The top's power in the clean build's sign-off is 46.65 mW: each tile
+instance carries its own run's 2.66 mW (read in the drop analysis's
+script). The rest of this paragraph is the earlier pair's, not measured
+again: summed with the tile's own drop, the rails dropped 1.12% (VDD) and
+1.30% (VSS) of the 2% (scripts/check_targets.py). The hand-off path groups of the earlier pair's top,
 at SS in flat timing of both netlists: candidate port to C0 +71.3 ps
 (`cand_count[58]` to `u_cand_in.c0_at_least[3]`), port, C0 and C1 to C1
 and C2 +130.0 ps (`u_select.c1_slot[20]` to `u_compact.c2_patch[105]`), C3
@@ -184,7 +157,8 @@ Other targets:
 | `make tile-views`   | LEF and Liberty (slow, typical, fast) of the tile, one corner a session |
 | `make top-place`    | top from RTL through detailed placement                    |
 | `make top-final`    | top through clock tree, routing, the ECO stages, fill and GDS |
-| `make top-eco`      | timing, slew and clock-alignment ECO on the routed top, then the SLVT swaps of `make top-eco-vt` |
+| `make top-eco`      | timing, slew and clock-alignment ECO on the routed top, then the SLVT swaps of `make top-eco-vt` and the last repairs of `make top-eco-last` |
+| `make top-eco-last` | last hold and slew buffers on the routed top, with only the changed nets routed again |
 | `make handoff`      | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and sign-off SDCs of both levels, read back |
 | `make top-check`    | floorplan check of the placed top                          |
 | `make top-handoff`  | hand-off table of the three path groups                    |
