@@ -350,13 +350,15 @@ on the same results. The known limits and open items are listed below.
 ====================================  ==================================================================
 Item                                  State
 ====================================  ==================================================================
-Clean build of the final commit       The signed-off top was finished by the ECO step of commit f33b905
-                                      on the routed database of commit a7c71ad's clean build. A clean
-                                      ``make signoff`` of commit f33b905 has not run. The later clean
-                                      build of commit 316e4d6, whose top flow repeats, signed off its
-                                      tile and failed its top after the ECO (setup -3.2 ps, shift hold
-                                      -0.14 ps, clock and data slew in the C1 stage); the views and
-                                      figures here are not from it.
+Clean build of the final commit       The views and figures here are those of the earlier pair: the
+                                      tile of commit a7c71ad's clean build and its top finished by the
+                                      ECO step of commit f33b905. A later fresh clone (``make
+                                      signoff`` of commit 9836b02, with the top's ECO stages of commits
+                                      48d6d62 to a00e3fa pulled in during the build) passed both
+                                      levels' sign-off runs, with setup +0.96 ps at the top; its views
+                                      were written by ``make handoff`` in that clone, and this document
+                                      was not updated from them. No clean build of one commit has
+                                      passed both levels.
 Thin margins                          clk_core port skew 45.7 ps of 47.15 ps; setup +11.4 ps at SS;
                                       output hold +5.7 ps and hold +7.2 ps at FF (signed-off top).
 IR drop                               The figures of section 8 hold at the 54 um bump pattern that
