@@ -52,7 +52,7 @@ top-final, twice more   3,222       the ECO of commit 1c4bf5f, stopped by hand
                                     that of commit a00e3fa: ECO, SLVT step,
                                     last ECO stage, fill, report and GDS
 signoff-top             2,318       whole run with ``--record``
-signoff-checks          --          see section 1.5
+signoff-checks          516         passed, section 1.5
 ======================  ==========  ============================================
 
 1.2 Tile
@@ -189,8 +189,17 @@ was made.
 1.5 Own checks
 --------------
 
-``make signoff-checks`` ran in the clone after the top's sign-off run;
-its result is not in this record.
+``make signoff-checks`` ran in the clone after the top's sign-off run (516
+s) and passed every check: both floorplan checks, flat timing of both
+netlists with the hand-off table, the hand-off table with the tile's slow
+Liberty view (candidate port to C0 +42.8 ps, port, C0 and C1 to C1 and C2
++101.4 ps, C3 to the tile input registers +207.3 ps, tile result registers
+to the token register +268.5 ps), the scan shift simulation of all 36
+chains (``SCAN SHIFT PASS``), the scan path proofs of the tile and the top
+(``PROVE PASS``), the reset simulation (``XPROP PASS``) and
+scripts/check_targets.py (``TARGETS PASS``: rail drops 1.326% VDD and
+1.391% VSS summed over both levels against 2%, SLVT 0.0% in the tile and
+4.1% in the top).
 
 2. Commit 316e4d6, and the ECO fix of commit 072fa63
 ====================================================

@@ -112,9 +112,10 @@ clean build and its top finished by commit f33b905's ECO step
 
 The top's power in the clean build's sign-off is 46.65 mW: each tile
 instance carries its own run's 2.66 mW (read in the drop analysis's
-script). The rest of this paragraph is the earlier pair's, not measured
-again: summed with the tile's own drop, the rails dropped 1.12% (VDD) and
-1.30% (VSS) of the 2% (scripts/check_targets.py). The hand-off path groups of the earlier pair's top,
+script). Summed with the tile's own drop, the rails drop 1.33% (VDD) and
+1.39% (VSS) of the 2% (scripts/check_targets.py in the clean build's own
+checks, which all passed). The rest of this paragraph is the earlier
+pair's, not measured again here. The hand-off path groups of the earlier pair's top,
 at SS in flat timing of both netlists: candidate port to C0 +71.3 ps
 (`cand_count[58]` to `u_cand_in.c0_at_least[3]`), port, C0 and C1 to C1
 and C2 +130.0 ps (`u_select.c1_slot[20]` to `u_compact.c2_patch[105]`), C3
