@@ -17,19 +17,16 @@ are given in the Biobio-PSE interface specification, and the floorplan and
 clocking in the Biobio-PSE implementation specification.
 
 Every figure below names the run that produced it. "The clean build" is
-``make signoff`` of commit a7c71ad from a fresh clone, recorded in the run
-records. Its tile is signed off as built. Its top missed one port-skew item
-by 1.2 ps, and the ECO step of commit f33b905, run on the clean build's
-routed database, gave one repeater on that register's clock branch its
-SLVT twin; the top so finished is signed off, and is "the signed-off top"
-below. The views are from ``make handoff`` on the signed-off top and the
-clean build's tile.
+``make signoff`` of commit a11a709 from a fresh clone with an empty build
+folder, recorded in the run records. Both of its levels passed their whole
+sign-off runs as built. The views are from ``make handoff`` on the clean
+build's final databases.
 
 2. Pins and abutment
 ====================
 
 The block's pins are placed by side as listed below. Counts, layers and
-spans are read from the abstract LEF of the signed-off top by ``make
+spans are read from the abstract LEF of the clean build's top by ``make
 handoff``, with the spans measured from the block's south-west corner.
 
 =====  ====  ==============  ===========  ==============================================  =========================
@@ -60,21 +57,21 @@ section 2.1. In scan shift both run at 100 MHz.
 The insertion delay of each clock is the mean arrival at its registers, the
 tiles' registers excluded at the top. The figures below are sign-off's at
 each corner, with a BUFx2 driving the clock port, from the whole sign-off
-runs of the clean build's tile and of the signed-off top. The top's trunk to the tiles' clock pins is the
+runs of the clean build's tile and top. The top's trunk to the tiles' clock pins is the
 difference between the two ``clk_core`` figures, because the top's tree is
 balanced to the tiles' own registers.
 
 =====  =====================  =====================  ==================  =====================
 PVT    ``clk_core``, top      ``clk_core``, tile     Trunk to the tiles  ``clk_fab``, top
 =====  =====================  =====================  ==================  =====================
-SS     728.2 ps               361.9 ps               366.3 ps            66.9 ps
-TT     542.9 ps               265.7 ps               277.2 ps            49.6 ps
-FF     439.1 ps               212.2 ps               226.9 ps            39.6 ps
+SS     730.9 ps               362.5 ps               368.4 ps            66.6 ps
+TT     546.3 ps               266.0 ps               280.3 ps            49.3 ps
+FF     442.7 ps               212.4 ps               230.3 ps            39.3 ps
 =====  =====================  =====================  ==================  =====================
 
 The Liberty views count from an ideal edge at the clock pin. Measured that
-way in the views' sessions, the top's ``clk_core`` arrives 14.6 ps earlier at
-SS (713.6 ps, ``make handoff`` on the signed-off top). The SoC clocks the binner and
+way in the views' sessions, the top's ``clk_core`` arrives 14.9 ps earlier at
+SS (716.0 ps, ``make handoff`` on the clean build). The SoC clocks the binner and
 the token buffer at the mean arrival of the block's port registers (section
 4).
 
@@ -122,32 +119,32 @@ In shift mode the candidate, token and AHB ports keep the same budgets at the
 100 MHz period. The handed-off SDC files state every budget in the form that
 sign-off read (section 9).
 
-The port timing of the SS Liberty view of the signed-off top is compared with the
+The port timing of the SS Liberty view of the clean build's top is compared with the
 budgets in the table below, from build/handoff/summary.txt. The allowed setup
 constraint is the period less the mean arrival less the budget, the allowed
 hold constraint is the mean arrival, and the allowed clock-to-output delay
 at 5 fF is the period plus the mean arrival less the budget. The mean
-arrivals of the view are 713.6 ps for ``clk_core`` and 50.3 ps for
+arrivals of the view are 716.0 ps for ``clk_core`` and 49.7 ps for
 ``clk_fab``.
 
 ==========  ===  =====  ========  =========  ==========  ===========================
 Ports       Dir  Check  Liberty   Allowed    Margin      Worst pin
 ==========  ===  =====  ========  =========  ==========  ===========================
-``cand_*``  in   setup  -331.2    -195.6     +135.6      ``cand_count[57]``
-``cand_*``  in   hold   590.5     713.6      +123.1      ``cand_patch[404]``
-``cand_*``  out  c2q    988.1     1231.6     +243.5      ``cand_ready``
-``tok_*``   in   setup  -469.6    -240.6     +229.0      ``tok_credit``
-``tok_*``   in   hold   555.3     713.6      +158.3      ``tok_credit``
-``tok_*``   out  c2q    1085.8    1186.6     +100.8      ``tok_data[58]``
-AHB-Lite    in   setup  589.0     1199.7     +610.7      ``htrans[1]``
-AHB-Lite    in   hold   2.0       50.3       +48.3       ``hwdata[7]``
-AHB-Lite    out  c2q    624.7     1300.3     +675.6      ``hrdata[4]``
+``cand_*``  in   setup  -334.6    -198.0     +136.7      ``cand_count[5]``
+``cand_*``  in   hold   595.7     716.0      +120.3      ``cand_count[37]``
+``cand_*``  out  c2q    1020.7    1234.0     +213.3      ``cand_ready``
+``tok_*``   in   setup  -514.7    -243.0     +271.7      ``tok_credit``
+``tok_*``   in   hold   584.7     716.0      +131.3      ``tok_credit``
+``tok_*``   out  c2q    1095.4    1189.0     +93.6       ``tok_data[162]``
+AHB-Lite    in   setup  607.2     1200.3     +593.1      ``htrans[1]``
+AHB-Lite    in   hold   2.6       49.7       +47.0       ``haddr[3]``
+AHB-Lite    out  c2q    236.4     1299.7     +1063.3     ``hreadyout``
 ==========  ===  =====  ========  =========  ==========  ===========================
 
 All values are in ps. The Liberty views hold nominal delays of each corner,
 without the 5% derates of on-chip variation and without clock uncertainty,
 and are therefore optimistic against sign-off (section 12). Sign-off's own
-timing of the signed-off top passed every port path.
+timing of the clean build's top passed every port path.
 
 5. Candidate port
 =================
@@ -209,7 +206,7 @@ out.
 The block's grid ends in straps on M8 and M9, 1.6 um wide, at a pitch of
 10.8 um for each net, with VDD and VSS alternating 5.4 um apart. The M9
 straps run north to south and the M8 straps west to east, as listed below
-(centre lines in the LEF of the signed-off top, from the block's south-west corner).
+(centre lines in the LEF of the clean build's top, from the block's south-west corner).
 
 =====  ===========  ======  ===========================  ======
 Layer  Direction    Net     Centre lines (um)            Straps
@@ -236,17 +233,16 @@ whose drops add, and the rest is left to the SoC. The figures at 0.7 V are
 listed below.
 
 ========  ============================  ============================  ========================
-Rail      Tile (clean build)            Top (signed-off top)          Left to the SoC
+Rail      Tile (clean build)            Top (clean build)             Left to the SoC
 ========  ============================  ============================  ========================
-VDD       0.46% (3.23 mV)               0.66% (4.61 mV)               0.88% (6.2 mV)
-VSS       0.33% (2.28 mV)               0.98% (6.84 mV)               0.70% (4.9 mV)
+VDD       0.46% (3.22 mV)               0.87% (6.06 mV)               0.67% (4.7 mV)
+VSS       0.32% (2.27 mV)               1.07% (7.46 mV)               0.61% (4.3 mV)
 ========  ============================  ============================  ========================
 
 The figures are from the whole sign-off runs of the clean build's tile and
-the signed-off top, and the sums (1.12% and 1.30%) from
-scripts/check_targets.py on them. The top's analysis gives each tile
-instance its own sign-off run's power (2.66 mW) besides the top's cells,
-46.9 mW in all.
+top, and the sums (1.33% and 1.39%) from scripts/check_targets.py on them.
+The top's analysis gives each tile instance its own sign-off run's power
+(2.66 mW) besides the top's cells, 46.65 mW in all.
 The block uses all layers up to M9, and no SoC signal is routed over it.
 
 9. Views
@@ -255,8 +251,8 @@ The block uses all layers up to M9, and no SoC signal is routed over it.
 ``make handoff`` builds the views of both levels from the final databases
 into build/handoff/pse_tile/ and build/handoff/pse_top/, reads each of them
 back with the tool that uses it and writes build/handoff/summary.txt. On the
-signed-off top and the clean build's tile it took 2 min 23 s on 3 cores
-(views 105 s, read-back 38 s, summary under 1 s). The views of each level
+clean build it took 2 min 29 s on 3 cores (views 109 s, read-back 40 s,
+summary under 1 s). The views of each level
 are listed below.
 
 =========  ===============================  ===========================================  ===========================
@@ -327,46 +323,49 @@ result      tile result registers                       token register and ``tok
 ==========  ==========================================  ================================
 
 scripts/handoff_table.tcl writes the table and fails on a group with no path.
-The figures of the signed-off top at SS, setup, in flat timing of both
+The figures of the clean build's top at SS, setup, in flat timing of both
 netlists with each tile copy's SPEF and in a session with the tile's
 Liberty view, are listed below.
 
 ======================================  =========  ============  ==================================================
 Group                                   Flat (ps)  Liberty (ps)  Worst path (flat)
 ======================================  =========  ============  ==================================================
-candidate, port to C0                   +71.3      +40.3         ``cand_count[58]`` to ``u_cand_in.c0_at_least[3]``
-candidate, port, C0 and C1 to C1, C2    +130.0     +130.0        ``u_select.c1_slot[20]`` to ``u_compact.c2_patch[105]``
-broadcast                               +190.1     +230.6        ``u_drain.bc_data[17]`` to ``u_tile[14]/patch_0[17]``
-result                                  +305.3     +316.7        ``u_tile[0]/res_data[10]`` to ``u_result.tok_data[10]``
+candidate, port to C0                   +69.0      +42.8         ``cand_count[12]`` to ``u_cand_in.c0_at_least[4]``
+candidate, port, C0 and C1 to C1, C2    +101.4     +101.4        ``u_select.c1_slot[23]`` to ``u_compact.c2_patch[104]``
+broadcast                               +176.6     +207.3        ``u_drain.bc_data[107]`` to ``u_tile[8]/patch_0[107]``
+result                                  +255.7     +268.5        ``u_tile[0]/res_data[14]`` to ``u_result.tok_data[14]``
 ======================================  =========  ============  ==================================================
 
 12. Limits and open items
 =========================
 
-Both levels are signed off: the clean build's tile and the signed-off top
-passed their whole sign-off runs, and release runs of the sign-off command
-on the same results. The known limits and open items are listed below.
+Both levels are signed off: the clean build's tile and top passed their
+whole sign-off runs, and the release runs of the sign-off command on the
+same results (``SIGNOFF PASS pse_tile: 27 passed``, ``SIGNOFF PASS pse_top:
+29 passed``). This is release 1.0. The known limits and open items are
+listed below.
 
 ====================================  ==================================================================
 Item                                  State
 ====================================  ==================================================================
-Clean build of the final commit       The views and figures here are those of the earlier pair: the
-                                      tile of commit a7c71ad's clean build and its top finished by the
-                                      ECO step of commit f33b905. A later fresh clone (``make
-                                      signoff`` of commit 9836b02, with the top's ECO stages of commits
-                                      48d6d62 to a00e3fa pulled in during the build) passed both
-                                      levels' sign-off runs, with setup +0.96 ps at the top; its views
-                                      were written by ``make handoff`` in that clone, and this document
-                                      was not updated from them. No clean build of one commit has
-                                      passed both levels.
-Thin margins                          clk_core port skew 45.7 ps of 47.15 ps; setup +11.4 ps at SS;
-                                      output hold +5.7 ps and hold +7.2 ps at FF (signed-off top).
+Thin margins                          Setup +0.96 ps at SS, ``u_cand_in.c0_sow`` to
+                                      ``u_ready.cand_ready``; hold +4.2 ps at FF in shift mode and
+                                      +6.6 ps in functional mode; output hold +6.7 ps at FF; clk_core
+                                      port skew 39.8 ps of 47.15 ps (clean build's top).
 IR drop                               The figures of section 8 hold at the 54 um bump pattern that
                                       stands in for the SoC's.
 Liberty views                         Nominal delays without the 5% derates and clock uncertainty.
                                       Constraints are scalars, taken with an ideal input transition.
-Liberty clock tree paths              The views' minimum clock tree path of ``clk_core`` can exceed the
-                                      maximum; the insertion delays of section 3 apply instead (read
-                                      on top run 7's views, not again on the signed-off top's).
+Liberty clock tree paths              In the top's SS view, ``clk_core`` has a minimum clock tree path
+                                      of 302.9 ps (rise) and a maximum of 402.9 ps (rise) and 833.5 ps
+                                      (fall); neither is the mean arrival at the block's registers.
+                                      The insertion delays of section 3 apply instead.
 Tile Liberty supply pins              The tile's views list VDD and VSS as plain inputs.
+Hand-off SDC written without a        Where no sign-off run timed the same database with the same SDC,
+sign-off run                          ``make handoff`` writes each SDC in a session of its own. In the
+                                      previous fresh clone's build so written, the top's shift-mode files
+                                      held clk_core's mean arrival as 689.2 ps at SS where sign-off's
+                                      shift mode reads 730.9 ps; the functional-mode files matched. The
+                                      cause was not found. The clean build's SDC files are sign-off's
+                                      own copies, and this path was not used.
 ====================================  ==================================================================

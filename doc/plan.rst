@@ -471,8 +471,8 @@ Chains                 Level     Contents
 
 The sizes were first estimated before synthesis at 28,000 cells a tile and
 17,000 in the top, about 465,000 in all. The built design is larger, and
-the table below gives its counts from the clean build of commit a7c71ad
-(the top's final count after the ECO step of commit f33b905 on that build):
+the table below gives its counts from the clean build of commit a11a709
+(``make signoff`` from a fresh clone, recorded in the run records):
 synthesized as sign-off counts them (``synth_cells``), placed as the flow's
 detailed placement counts its standard cells, and final as sign-off counts
 the routed layout (``placed_cells``). Cells include the clock tree,
@@ -481,17 +481,17 @@ repeaters, hold buffers and tap cells, and exclude filler.
 ============  ===========  ===========  ===========  ==================================
 Level         Synthesized  Placed       Final        Main contents
 ============  ===========  ===========  ===========  ==================================
-``pse_tile``  37,546       38,426       38,693       64 4x8 multipliers, two 32-term
+``pse_tile``  37,546       38,426       38,692       64 4x8 multipliers, two 32-term
                                                      trees, two 17x16 multipliers, 4,278
                                                      scan flip-flops, 90 clock gates
-``pse_top``   12,988       21,324       24,382       4,016 scan flip-flops, compaction
+``pse_top``   12,988       21,540       23,776       4,016 scan flip-flops, compaction
                                                      network, drain multiplexer,
                                                      repeaters on the broadcast and
                                                      result buses
 ============  ===========  ===========  ===========  ==================================
 
-With sixteen tiles the block holds 643,470 cells by these final counts
-(16 x 38,693 + 24,382) and no macros; sign-off's ``all_levels_cells``, the
+With sixteen tiles the block holds 642,848 cells by these final counts
+(16 x 38,692 + 23,776) and no macros; sign-off's ``all_levels_cells``, the
 sum of each level's ``logic_cells`` figure (16 x 35,579 + 11,874), is
 581,138. The top grew between
 synthesis and placement by its repeaters and port buffers, and after the

@@ -64,17 +64,18 @@ second checkout C    GDS after last ECO  +0.96       0           +4.2        0  
 clean build 5        top ECO stopped     --          --          --          39        --     GRT-0116
 clean build 5        routed, after ECO   -15.0       --          -2.49       39        0      flow, stopped
 clean build 5        both GDS, last ECO  +0.96       0           +4.2        0         0      23,792 cells
+clean build 6        both GDS, last ECO  +0.96       0           +4.2        0         0      23,792 cells
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
-(runs/clean_build.rst, section 4); its row gives the top's sign-off figures,
+(runs/clean_build.rst, section 5); its row gives the top's sign-off figures,
 with TNS the sum of the setup misses. "Clean build 2, ECO" is its databases with the ECO
-attempts of runs/clean_build.rst, section 4.5, run again in the working
-checkout. Clean build 3 is ``make signoff`` of commit a7c71ad (section 3 of
+attempts of runs/clean_build.rst, section 5.5, run again in the working
+checkout. Clean build 3 is ``make signoff`` of commit a7c71ad (section 4 of
 the same record): its top missed only clk_fab's port skew, by 1.2 ps, and
 "clean build 3, ECO" is its routed database with the Vt step of commit
 f33b905, the signed-off top. Clean build 4 is ``make signoff`` of commit
-316e4d6 (section 2): its top's ECO stopped at the incremental global route,
+316e4d6 (section 3): its top's ECO stopped at the incremental global route,
 and "clean build 4, ECO" is the same clone's ECO, SLVT step and finish
 again with commit 072fa63's fix, judged by a timing-only sign-off run (DRC
 not run; it also failed one clock slew and 19 data slews). Their cell
@@ -82,9 +83,13 @@ counts are the flow's final report's, fill aside. Clean build 5 is ``make
 signoff`` of commit 9836b02, with the top's ECO stages of commits 48d6d62
 (stopped by overflow), 1c4bf5f (stopped by hand at -15.0 ps in the flow's
 own timing) and a00e3fa, pulled into its clone during the build
-(runs/clean_build.rst, section 1); "second checkout" A to C are the ECO
-runs on the same routed top that section 1.3 of that record describes,
-each judged by a timing-only sign-off run.
+(runs/clean_build.rst, section 2); "second checkout" A to C are the ECO
+runs on the same routed top that section 2.3 of that record describes,
+each judged by a timing-only sign-off run. Clean build 6 is ``make signoff`` of commit
+a11a709, which ran from RTL to both verdicts and the own checks without a
+stop or a change to its clone (runs/clean_build.rst, section 1); each of
+its databases, 20 of the tile and 22 of the top, is the same file as clean
+build 5's.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
@@ -170,6 +175,10 @@ checkout B                                               330.8 ps; setup +2.1 ps
 ``--only slack,clocks,electrical``, second   pse_top     PASS all three: setup +0.96 ps, hold
 checkout C                                               +4.2 ps, slew 302.7 ps
 whole, clean build 5, top                    pse_top     SIGNOFF PASS, 28 checks; recorded
+whole, clean build 6, tile                   pse_tile    SIGNOFF PASS, 26 checks; recorded
+``--release``, clean build 6, tile           pse_tile    SIGNOFF PASS, 27 checks
+whole, clean build 6, top                    pse_top     SIGNOFF PASS, 28 checks; recorded
+``--release``, clean build 6, top            pse_top     SIGNOFF PASS, 29 checks
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that
