@@ -365,7 +365,10 @@ Hand-off SDC written without a        Where no sign-off run timed the same datab
 sign-off run                          ``make handoff`` writes each SDC in a session of its own. In the
                                       previous fresh clone's build so written, the top's shift-mode files
                                       held clk_core's mean arrival as 689.2 ps at SS where sign-off's
-                                      shift mode reads 730.9 ps; the functional-mode files matched. The
-                                      cause was not found. The clean build's SDC files are sign-off's
-                                      own copies, and this path was not used.
+                                      shift mode reads 730.9 ps; the functional-mode files matched. In
+                                      such a session the stage registers' clock gates (ICGx1, SE at 1
+                                      in shift mode) pass no rising edge in OpenSTA, so the mean counts
+                                      468 of the 3,916 clk_core registers that the functional mode
+                                      counts. The path is not fixed. The clean build's SDC files are
+                                      sign-off's own copies, and this path was not used.
 ====================================  ==================================================================
