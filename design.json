@@ -15,12 +15,12 @@
     "rtl/top/pse_ahb_slave.sv",
     "rtl/top/pse_cfg_core.sv",
     "rtl/tile/pse_tile.sv",
-    "rtl/tile/pse_tile_column.sv",
+    "rtl/tile/pse_tile_compress.sv",
+    "rtl/tile/pse_tile_dot.sv",
     "rtl/tile/pse_tile_position.sv",
     "rtl/tile/pse_tile_round.sv",
     "rtl/tile/pse_tile_scale.sv",
     "rtl/tile/pse_tile_tables.sv",
-    "rtl/tile/pse_tile_tree.sv",
     "rtl/top/pse_top.sv"
   ],
   "inc": [],

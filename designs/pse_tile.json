@@ -3,12 +3,12 @@
   "files": [
     "rtl/common/pse_clock_gate.sv",
     "rtl/tile/pse_tile.sv",
-    "rtl/tile/pse_tile_column.sv",
+    "rtl/tile/pse_tile_compress.sv",
+    "rtl/tile/pse_tile_dot.sv",
     "rtl/tile/pse_tile_position.sv",
     "rtl/tile/pse_tile_round.sv",
     "rtl/tile/pse_tile_scale.sv",
-    "rtl/tile/pse_tile_tables.sv",
-    "rtl/tile/pse_tile_tree.sv"
+    "rtl/tile/pse_tile_tables.sv"
   ],
   "inc": [],
   "clocks": [

@@ -125,10 +125,10 @@ Edge  Stage  Contents                                                      Level
 2     C2     compacted beat, eight slots of 141 bits, k, eow               top
 3     C3     broadcast register ``bc_*``                                   top
 4     T0     tile input register                                           tile
-5     T1     64 products of the multiply columns, positional entries       tile
-6     T2     adder tree partial sums                                       tile
+5     T1     eight carry-save rows a channel, positional entries           tile
+6     T2     carry-save pair a channel, positional offset                  tile
 7     T3     two exact 17-bit dot products                                 tile
-8     T4     requantization product, first stage                           tile
+8     T4     requantization product as a carry-save pair                   tile
 9     T5     requantization product, 33 bits                               tile
 10    T6     shifted, rounded to nearest even, saturated to INT8           tile
 11    T7     sum with both positional entries, saturated, ``res_data``     tile
@@ -218,19 +218,45 @@ one beat into an empty pipeline      latency 12                           at lea
 ================
 
 The tile computes the arithmetic of the Biobio-PSE interface specification,
-section 5.1, on one survivor per cycle. Each of the 32 multiply columns takes
-one term of the patch, a 4-bit unsigned count, and forms its two 4x8 products
-with the weight of each channel (12 bits, signed). Two exact 32-term adder
-trees give the 17-bit dot products, which cannot overflow because 32 x 15 x
-128 is less than 2^16. Each dot product is multiplied by the channel's 16-bit
-unsigned SCALE in two stages, shifted right by SHIFT, rounded to nearest with
-ties to even and saturated to INT8. The positional entries X(x) and Y(y) are
-read from the tables at T1 by 80:1 and 60:1 selections, and the three terms
-are summed at T7 and saturated once.
+section 5.1, on one survivor per cycle. Each channel's dot product is the sum
+of 32 products of a 4-bit unsigned term and an INT8 weight. A product is four
+rows, the weight ANDed with one term bit and shifted by that bit's weight, so
+a channel sums 128 rows of 8 bits. The weight's sign is handled in the rows
+in the Baugh-Wooley form: the sign bit of each row is inverted, which adds
+2^(7+b) to a row of term bit b, and one constant row of -61,440 (17'h11000)
+takes back the sum of those offsets over all 128 rows.
 
-The survivor prefix count in the selector and the tile's adder trees may use
-the sparse carry tree of "A GaAs 32-bit Adder" (section 2), which gives up
-one logic level for shorter wires and lower fanout.
+The 129 rows are added in carry-save form by levels of 3:2 counters, at word
+level and modulo 2^17, with rows of the same term bit side by side so that
+the first counters see aligned rows. Seven levels at T1 leave eight rows,
+four more at T2 leave a pair, and one carry-propagate adder at T3 gives the
+exact 17-bit dot product, which cannot overflow because 32 x 15 x 128 is
+less than 2^16. Its range is -61,440 to 60,960.
+
+The requantization product is formed the same way. SCALE is unsigned, so
+each of its 16 bits selects one row of the signed dot product, whose sign
+bit is inverted, and a constant row of -(2^32 - 2^16) corrects the 16 rows.
+Six levels of counters at T4 leave a pair, and one 33-bit adder at T5 gives
+the exact product. T6 shifts it right by SHIFT, rounds to nearest with ties
+to even and saturates to INT8. The positional entries X(x) and Y(y) are read
+from the tables at T1 by one-hot selects of 80 and 60 entries and added at
+T2, because the 80:1 select alone takes most of a cycle. The offset joins the
+requantized value at T7, and the sum is saturated once.
+
+The datapath stages T1 to T6 load together on the datapath clock gate's
+output, and each table operand is read at the stage that uses it (weights at
+T1, SCALE at T4, SHIFT at T6), as in release 1.0. The carry-propagate adders
+have most of their stage to themselves and are left to the synthesis
+mapping. The sparse carry tree of "A GaAs 32-bit Adder" (section 2), which
+gives up one logic level for shorter wires and lower fanout, stays an option
+for them and for the selector's survivor prefix count.
+
+Release 1.0 formed each product as a 12 x 12 signed multiplication in its
+own module and registered all 64 products at T1. That mapped to 468 cells a
+column, 40% of the tile, as recorded in the run record of the tile's first
+synthesis (section 4). The datapath above replaced it in release 1.1, and
+the tile is synthesized flat, so that the constant bits of the rows and the
+inverters behind the QN-only flip-flops are absorbed.
 
 COLUMNS stays at 32. The specification's token rate goal of at least 99
 tokens per hundred cycles in the sustained workload rules out 16 columns,

@@ -14,7 +14,7 @@ tile_orfs   = $(call orfs,tile,pse_tile,$(1))
 tile_report = CELLS_ODB=$(1) openroad -exit -no_splash -log $(TILE_BUILD)/$(2) \
 	flow/common/report_cells.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-check tile-early tile-views
+.PHONY: tile-synth tile-units tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-check tile-early tile-views
 
 # ============================================================================
 # Stages
@@ -23,6 +23,20 @@ tile_report = CELLS_ODB=$(1) openroad -exit -no_splash -log $(TILE_BUILD)/$(2) \
 tile-synth:
 	$(call tile_orfs,synth)
 	$(call tile_report,$(TILE_RESULTS)/1_synth.odb,synth_cells.txt)
+
+# Cells by unit: a second synthesis in which each unit keeps its module
+# and the compressors are flattened into their parents. The kept edges add
+# the inverters that the flat tile absorbs, so only the units' shares
+# compare with the flat total.
+TILE_UNITS_RTLIL = build/pse_tile_units/results/base/1_1_yosys_canonicalize.rtlil
+TILE_UNIT_MODULES = pse_tile_dot* pse_tile_scale* pse_tile_position* pse_tile_round* pse_tile_tables*
+
+tile-units:
+	rm -rf build/pse_tile_units
+	$(call orfs,tile,pse_tile_units,do-yosys-canonicalize)
+	yosys -q -p 'read_rtlil $(TILE_UNITS_RTLIL); setattr -mod -set keep_hierarchy 1 $(TILE_UNIT_MODULES); write_rtlil $(TILE_UNITS_RTLIL)'
+	$(call orfs,tile,pse_tile_units,do-yosys)
+	python3 scripts/unit_cells.py build/pse_tile_units/reports/base/synth_stat.txt | tee build/pse_tile_units/unit_cells.txt
 
 tile-floorplan:
 	$(call tile_orfs,floorplan)

@@ -24,7 +24,7 @@ if {!$count} {
 }
 set moved 0
 foreach inst [$block getInsts] {
-    if {[string match tables/write_* [$inst getName]]} {
+    if {[string match tables?write_* [$inst getName]]} {
         $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
         incr moved
     }

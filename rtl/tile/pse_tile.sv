@@ -21,8 +21,6 @@ module pse_tile (
   output logic [1:0]    scan_out
 );
 
-  localparam int COLUMNS = 32;
-
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -105,123 +103,70 @@ module pse_tile (
   end
 
   // ---------------------------------------------------------------------------
-  // T1 products and positional offset
+  // T1 to T3 dot products
   // ---------------------------------------------------------------------------
 
-  logic [1:0][COLUMNS-1:0][11:0]  product;
-  logic [1:0][COLUMNS-1:0][11:0]  product_1;
-  logic [1:0][8:0]                offset;
-  logic [1:0][8:0]                offset_1;
+  logic [1:0][16:0] dot_3;
 
-  for (genvar column = 0; column < COLUMNS; column++) begin : multiply_column
-    logic [1:0][11:0] column_product;
-
-    pse_tile_column column_unit (
-      .term    (patch_0[4 * column +: 4]),
-      .weight  ({weights[1][column], weights[0][column]}),
-      .product (column_product)
+  for (genvar channel = 0; channel < 2; channel++) begin : channel_dot
+    pse_tile_dot dot_unit (
+      .clk    (datapath_clk),
+      .term   (patch_0),
+      .weight (weights[channel]),
+      .dot    (dot_3[channel])
     );
-
-    assign product[0][column] = column_product[0];
-    assign product[1][column] = column_product[1];
   end
+
+  // ---------------------------------------------------------------------------
+  // T1 positional entries and T2 offset
+  // ---------------------------------------------------------------------------
+
+  // The sum waits for T2 because the 80:1 read alone takes most of T1
+  logic [1:0][7:0] x_entry;
+  logic [1:0][7:0] y_entry;
+  logic [1:0][7:0] x_entry_1;
+  logic [1:0][7:0] y_entry_1;
+  logic [1:0][8:0] offset;
+  logic [1:0][8:0] offset_2;
+  logic [1:0][8:0] offset_3;
+  logic [1:0][8:0] offset_4;
+  logic [1:0][8:0] offset_5;
 
   pse_tile_position position (
     .x       (x_0),
     .y       (y_0),
     .x_table (x_table),
     .y_table (y_table),
-    .offset  (offset)
+    .x_entry (x_entry),
+    .y_entry (y_entry)
   );
 
-  always_ff @(posedge datapath_clk) begin
-    product_1 <= product;
-    offset_1  <= offset;
-  end
-
-  // ---------------------------------------------------------------------------
-  // T2 partial sums
-  // ---------------------------------------------------------------------------
-
-  logic [1:0][3:0][14:0]  partial;
-  logic [1:0][3:0][14:0]  partial_2;
-  logic [1:0][8:0]        offset_2;
-
-  for (genvar channel = 0; channel < 2; channel++) begin : channel_tree
-    pse_tile_tree tree (
-      .product (product_1[channel]),
-      .partial (partial[channel])
-    );
+  for (genvar channel = 0; channel < 2; channel++) begin : channel_offset
+    assign offset[channel] = 9'($signed(x_entry_1[channel])) + 9'($signed(y_entry_1[channel]));
   end
 
   always_ff @(posedge datapath_clk) begin
-    partial_2 <= partial;
-    offset_2  <= offset_1;
+    x_entry_1 <= x_entry;
+    y_entry_1 <= y_entry;
+    offset_2  <= offset;
+    offset_3  <= offset_2;
+    offset_4  <= offset_3;
+    offset_5  <= offset_4;
   end
 
   // ---------------------------------------------------------------------------
-  // T3 dot products
+  // T4 and T5 requantization products
   // ---------------------------------------------------------------------------
 
-  logic [1:0][16:0]  dot;
-  logic [1:0][16:0]  dot_3;
-  logic [1:0][8:0]   offset_3;
-
-  for (genvar channel = 0; channel < 2; channel++) begin : channel_dot
-    assign dot[channel] = 17'($signed(partial_2[channel][0])) + 17'($signed(partial_2[channel][1]))
-                        + 17'($signed(partial_2[channel][2])) + 17'($signed(partial_2[channel][3]));
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    dot_3    <= dot;
-    offset_3 <= offset_2;
-  end
-
-  // ---------------------------------------------------------------------------
-  // T4 scale products by nibble
-  // ---------------------------------------------------------------------------
-
-  logic [1:0][3:0][20:0]  nibble_product;
-  logic [1:0][3:0][20:0]  nibble_product_4;
-  logic [1:0][8:0]        offset_4;
+  logic [1:0][32:0] scaled_5;
 
   for (genvar channel = 0; channel < 2; channel++) begin : channel_scale
     pse_tile_scale scale_unit (
-      .dot            (dot_3[channel]),
-      .scale          (scale[channel]),
-      .nibble_product (nibble_product[channel])
+      .clk     (datapath_clk),
+      .dot     (dot_3[channel]),
+      .scale   (scale[channel]),
+      .product (scaled_5[channel])
     );
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    nibble_product_4 <= nibble_product;
-    offset_4         <= offset_3;
-  end
-
-  // ---------------------------------------------------------------------------
-  // T5 full requantization product
-  // ---------------------------------------------------------------------------
-
-  logic [1:0][32:0]  scaled;
-  logic [1:0][32:0]  scaled_5;
-  logic [1:0][8:0]   offset_5;
-
-  for (genvar channel = 0; channel < 2; channel++) begin : channel_scaled
-    logic signed [32:0] sum;
-
-    always_comb begin
-      sum = '0;
-      for (int part = 0; part < 4; part++) begin
-        sum = sum + (33'($signed(nibble_product_4[channel][part])) <<< (4 * part));
-      end
-    end
-
-    assign scaled[channel] = sum;
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    scaled_5 <= scaled;
-    offset_5  <= offset_4;
   end
 
   // ---------------------------------------------------------------------------
