@@ -36,7 +36,7 @@ $(HANDOFF)/$(1)/$(1).lef: build/$(1)/results/base/6_final.odb scripts/handoff/le
 	    $(handoff_openroad) -log $$(@D)/logs/$(1)_lef.log scripts/handoff/lef.tcl)
 
 $(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/results/base/6_final.odb build/$(1)/results/base/6_final.spef \
-        constraints/$(1)_func.sdc scripts/handoff/views.tcl scripts/handoff/common.tcl \
+        constraints/$(1)_func.sdc scripts/handoff/views.tcl scripts/handoff/common.tcl scripts/handoff/liberty.tcl \
         $(foreach macro,$(2),$(HANDOFF)/$(macro)/$(macro)_%.lib)
 	mkdir -p $$(@D)/logs
 	$$(call handoff_timed,$(1)_$$*.lib,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$* \

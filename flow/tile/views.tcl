@@ -2,6 +2,8 @@
 # views.tcl  Tile abstract LEF and Liberty for one corner
 # ============================================================================
 
+source scripts/handoff/liberty.tcl
+
 # One corner a session: with several loaded, every view gets the slow
 # corner's clock-to-output, which hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
@@ -20,9 +22,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set flavours $flavour 1
     }
 }
+set kit_libs {}
 foreach flavour [dict keys $flavours] {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${tag}_nldm_2\[12\]????.lib*] {
         read_liberty $lib
+        lappend kit_libs $lib
     }
 }
 
@@ -58,6 +62,7 @@ if {$routed} {
 # ============================================================================
 
 write_timing_model -library_name pse_tile_$corner -cell_name pse_tile $out/pse_tile_$corner.lib
+add_supply_pins $out/pse_tile_$corner.lib pse_tile {*}[block_supplies] [kit_supply_voltage $kit_libs]
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/pse_tile.lef

@@ -103,8 +103,8 @@ def liberty_cell(path, name):
             key, value = attribute.groups()
             if arc is not None and key in ("related_pin", "timing_type"):
                 arc["related" if key == "related_pin" else "type"] = value
-            elif arc is None and key == "direction":
-                pins[pin]["direction"] = value
+            elif arc is None and key in ("direction", "related_power_pin", "related_ground_pin"):
+                pins[pin][key] = value
             continue
         values = re.match(r'(index_1|values)\s*\((.*)\)\s*;', text)
         if values and table:
@@ -113,6 +113,34 @@ def liberty_cell(path, name):
     if not pins:
         raise ValueError(f"{path}: no pins of cell {name}")
     return pins
+
+
+def liberty_supplies(path, name):
+    """Voltage map of the library and pg_pin groups of one cell: ({supply: volts}, {pin: {"pg_type", "voltage_name"}})."""
+    voltages, pg_pins, stack = {}, {}, []
+    pg_pin = None
+    for line in open(path):
+        text = line.strip()
+        mapped = re.match(r'voltage_map\s*\(\s*"?(\w+)"?\s*,\s*(-?[\d.]+)\s*\)\s*;', text)
+        if mapped and stack == ["library"]:
+            voltages[mapped.group(1)] = float(mapped.group(2))
+            continue
+        opened = re.match(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', text)
+        if opened:
+            group, argument = opened.groups()
+            stack.append("other_cell" if group == "cell" and argument != name else group)
+            if group == "pg_pin" and "cell" in stack:
+                pg_pin = argument
+                pg_pins[pg_pin] = {"pg_type": "", "voltage_name": ""}
+            continue
+        if text.startswith("}"):
+            if stack and stack.pop() == "pg_pin":
+                pg_pin = None
+            continue
+        attribute = re.match(r'(\w+)\s*:\s*"?([^";]*)"?\s*;', text)
+        if attribute and pg_pin and attribute.group(1) in ("pg_type", "voltage_name"):
+            pg_pins[pg_pin][attribute.group(1)] = attribute.group(2)
+    return voltages, pg_pins
 
 
 def table_at(table, load):

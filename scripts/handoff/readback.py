@@ -5,8 +5,10 @@
 
 import argparse
 import concurrent.futures
+import gzip
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import time
@@ -73,8 +75,8 @@ def run(check):
 
 
 # The LEF's signal pins, every Liberty view's pins and the netlist's ports
-# must be the same bits. write_timing_model keeps a supply port of the
-# database as a plain input, so the LEF's supply pins are set aside.
+# must be the same bits. The supplies are pins of the LEF and pg_pin groups
+# of the Liberty views.
 def same_ports(root, level):
     folder = root / level
     try:
@@ -86,14 +88,63 @@ def same_ports(root, level):
             views[f"lib {corner}"] = set(parse.liberty_cell(folder / f"{level}_{corner}.lib", level))
     except (OSError, ValueError) as error:
         return f"READBACK FAIL ports {folder}: {error}"
-    kept = sorted(set.union(*views.values()) & supplies)
     for view, names in views.items():
-        if names - supplies != netlist:
-            apart = sorted((names - supplies) ^ netlist)
+        if names != netlist:
+            apart = sorted(names ^ netlist)
             return (f"READBACK FAIL ports {folder}: {view} differs from the netlist in {len(apart)} bits, "
                     f"first {apart[0]}")
-    note = f"; supply pins {', '.join(kept)} are plain inputs in the Liberty views" if kept else ""
-    return f"READBACK PASS ports {folder}: {len(netlist)} bits alike in netlist, LEF and {len(CORNERS)} Liberty views{note}"
+    return f"READBACK PASS ports {folder}: {len(netlist)} bits alike in netlist, LEF and {len(CORNERS)} Liberty views"
+
+
+# Supply voltage that the kit's libraries of one corner map to VDD
+def kit_voltage(corner):
+    folder = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
+    found = set()
+    for path in folder.glob(f"asap7sc7p5t_*_{corner}_nldm_2[12]????.lib*"):
+        with (gzip.open(path, "rt") if path.suffix == ".gz" else open(path)) as stream:
+            for line in stream:
+                mapped = re.match(r"\s*voltage_map\s*\(\s*VDD\s*,\s*([\d.]+)\s*\)", line)
+                if mapped:
+                    found.add(float(mapped.group(1)))
+                    break
+                if re.match(r"\s*cell\s*\(", line):
+                    break
+    if len(found) != 1:
+        raise ValueError(f"the kit's {corner} libraries map VDD to {sorted(found) or 'nothing'}")
+    return found.pop()
+
+
+# Every Liberty view gives the LEF's supplies as primary power and ground
+# pg_pins at the kit's voltage of its corner, and relates each signal pin
+# to them
+def liberty_supplies(root, level):
+    folder = root / level
+    try:
+        _, pins = parse.lef_macro(folder / f"{level}.lef", level)
+        power = [name for name, pin in pins.items() if pin["use"] == "POWER"]
+        ground = [name for name, pin in pins.items() if pin["use"] == "GROUND"]
+        if len(power) != 1 or len(ground) != 1:
+            raise ValueError(f"LEF supplies {power} and {ground}, one of each expected")
+        power, ground = power[0], ground[0]
+        volts = []
+        for corner in CORNERS:
+            path = folder / f"{level}_{corner}.lib"
+            voltage = kit_voltage(corner)
+            voltages, pg_pins = parse.liberty_supplies(path, level)
+            wanted = {power: {"pg_type": "primary_power", "voltage_name": power},
+                      ground: {"pg_type": "primary_ground", "voltage_name": ground}}
+            if pg_pins != wanted:
+                raise ValueError(f"{path.name}: pg_pin groups {pg_pins or 'none'}, expected {wanted}")
+            if voltages.get(power) != voltage or voltages.get(ground) != 0.0:
+                raise ValueError(f"{path.name}: voltage map {voltages or 'none'}, expected {power} {voltage} V and {ground} 0 V")
+            for name, pin in parse.liberty_cell(path, level).items():
+                if pin.get("related_power_pin") != power or pin.get("related_ground_pin") != ground:
+                    raise ValueError(f"{path.name}: pin {name} is not related to {power} and {ground}")
+            volts.append(f"{voltage:g}")
+    except (OSError, ValueError, KeyError) as error:
+        return f"READBACK FAIL supplies {folder}: {error}"
+    return (f"READBACK PASS supplies {folder}: {power} and {ground} are pg pins at {', '.join(volts)} V "
+            f"({', '.join(CORNERS)}), every signal pin related to them")
 
 
 def main():
@@ -114,6 +165,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         lines = list(pool.map(run, work))
     lines += [same_ports(root, level) for level in arguments.levels]
+    lines += [liberty_supplies(root, level) for level in arguments.levels]
 
     (root / "readback.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source scripts/handoff/common.tcl
+source scripts/handoff/liberty.tcl
 
 set level  $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
@@ -23,9 +24,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set flavours $flavour 1
     }
 }
+set kit_libs {}
 foreach flavour [dict keys $flavours] {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${corner}_nldm_2\[12\]????.lib*] {
         read_liberty $lib
+        lappend kit_libs $lib
     }
 }
 
@@ -70,3 +73,7 @@ close $arrivals
 # write_timing_model leaves the SDC's timing derates out, so the model's
 # arcs are nominal delays of the corner
 write_timing_model -library_name ${level}_$corner -cell_name $level $::env(HANDOFF_OUT)
+
+set voltage [kit_supply_voltage $kit_libs]
+add_supply_pins $::env(HANDOFF_OUT) $level {*}[block_supplies] $voltage
+puts "Supplies [join [block_supplies] { and }] at $voltage V"
