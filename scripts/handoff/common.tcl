@@ -45,3 +45,53 @@ proc check_annotation {what} {
     }
     return $count
 }
+
+# Clock latency of each register of a clock, midway between early and
+# late, for the rise and fall at its clock pin: {pin {rise time fall time}},
+# in seconds. A path's arrival counts from its own edge at the clock source,
+# which for a fall is half a period on. Hardened macros are no registers of
+# the level. An edge that does not arrive is left out.
+proc register_arrivals {clock} {
+    sta::worst_slack_cmd max
+    set macros {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isBlock]} {
+                lappend macros [$master getName]
+            }
+        }
+    }
+    set source [sta::find_clock $clock]
+    set found {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        if {[get_property [$pin instance] ref_name] in $macros} continue
+        set vertex [lindex [$pin vertices] 0]
+        dict set found [get_full_name $pin] {}
+        foreach edge {rise fall} {
+            set times {}
+            foreach side {min max} {
+                set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+                if {$path eq "NULL" || ![regexp {([v^]) \(clock} [$path tag] -> mark]} continue
+                lappend times [expr {[$path arrival] - [$source time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
+            }
+            if {[llength $times] == 2} {
+                dict set found [get_full_name $pin] $edge [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+            }
+        }
+    }
+    return $found
+}
+
+# Mean of one edge's arrivals over the registers that it reaches, in ps
+proc mean_edge_arrival {arrivals edge} {
+    set times {}
+    dict for {pin edges} $arrivals {
+        if {[dict exists $edges $edge]} {
+            lappend times [dict get $edges $edge]
+        }
+    }
+    if {![llength $times]} {
+        error "no register has a $edge arrival"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+}

@@ -1,5 +1,5 @@
 # ============================================================================
-# liberty.tcl  Supply pins of a timing model
+# liberty.tcl  Supply pins and clock tree paths of a timing model
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -90,6 +90,46 @@ proc add_supply_pins {path cell power ground voltage} {
     }
     if {!$mapped || !$inside} {
         error "$path: no nom_voltage or no cell $cell to add the supplies to"
+    }
+    write_text $path $out
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree paths
+# ----------------------------------------------------------------------------
+
+# The clock tree paths that write_timing_model gives a clock pin are not the
+# mean arrival at the registers (302.9 to 833.5 ps for the top's clk_core at
+# SS, against 716.0), and OpenSTA takes them as the block's latency when the
+# clock is ideal. Both groups take the mean arrival instead, the insertion
+# delay that the integration notes define. figures: {clock {rise ps fall ps}}
+proc set_clock_tree_paths {path figures} {
+    set out {}
+    set pin ""
+    set tree 0
+    set edge ""
+    set written {}
+    foreach line [read_text $path] {
+        if {[regexp {time_unit\s*:\s*"(\S+)"} $line -> unit] && $unit ne "1ps"} {
+            error "$path: time unit $unit, expected 1ps"
+        }
+        regexp {^\s*cell_(rise|fall)\s*\(} $line -> edge
+        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin]} {
+            set tree 0
+        } elseif {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+            set tree 0
+        } elseif {[regexp {^\s*timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $line]} {
+            set tree [dict exists $figures $pin]
+        } elseif {$tree && [regexp {^(\s*)values\s*\(} $line -> indent]} {
+            set line [format {%svalues("%.5f");} $indent [dict get $figures $pin $edge]]
+            dict incr written $pin
+        }
+        lappend out $line
+    }
+    dict for {clock edges} $figures {
+        if {![dict exists $written $clock] || [dict get $written $clock] != 4} {
+            error "$path: clock $clock has no min and max clock tree path with rise and fall"
+        }
     }
     write_text $path $out
 }

@@ -147,6 +147,40 @@ def liberty_supplies(root, level):
             f"({', '.join(CORNERS)}), every signal pin related to them")
 
 
+# The clock tree paths of every Liberty view carry the mean arrival at the
+# level's registers that the view's own session measured, early and late
+def clock_tree_paths(root, level):
+    folder = root / level
+    figures = []
+    try:
+        for corner in CORNERS:
+            path = folder / f"{level}_{corner}.lib"
+            means = {}
+            for line in open(folder / "logs" / f"{level}_{corner}.arrival"):
+                clock, value = line.split()
+                means[clock] = float(value)
+            found = {}
+            for name, pin in parse.liberty_cell(path, level).items():
+                for arc in pin["arcs"]:
+                    if arc["type"] in ("min_clock_tree_path", "max_clock_tree_path"):
+                        found.setdefault(name, {})[arc["type"]] = arc
+            if set(found) != set(means):
+                raise ValueError(f"{path.name}: clock tree paths on {sorted(found) or 'no pin'}, "
+                                 f"mean arrivals of {sorted(means)}")
+            for clock, mean in means.items():
+                for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                    arc = found[clock].get(kind)
+                    if arc is None or "cell_fall" not in arc:
+                        raise ValueError(f"{path.name}: {clock} has no {kind} with rise and fall")
+                    rise = arc["cell_rise"][1]
+                    if len(rise) != 1 or abs(rise[0] - mean) > 0.001:
+                        raise ValueError(f"{path.name}: {clock} {kind} rise {rise}, mean arrival {mean} ps")
+            figures.append(f"{corner} " + ", ".join(f"{clock} {mean:.1f}" for clock, mean in sorted(means.items())))
+    except (OSError, ValueError, KeyError) as error:
+        return f"READBACK FAIL clock tree paths {folder}: {error}"
+    return f"READBACK PASS clock tree paths {folder}: the mean arrivals in ps, {'; '.join(figures)}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("handoff")
@@ -166,6 +200,7 @@ def main():
         lines = list(pool.map(run, work))
     lines += [same_ports(root, level) for level in arguments.levels]
     lines += [liberty_supplies(root, level) for level in arguments.levels]
+    lines += [clock_tree_paths(root, level) for level in arguments.levels]
 
     (root / "readback.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

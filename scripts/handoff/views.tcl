@@ -59,10 +59,19 @@ set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 puts "Unloaded drivers without parasitics: [check_annotation $::env(HANDOFF_SPEF)]"
 
-# Mean clock arrivals at this corner, for the port summary
+# Mean clock arrivals at this corner, for the port summary and the model's
+# clock tree paths
 set arrivals [open $::env(HANDOFF_ARRIVAL) w]
+set tree {}
 foreach clock [all_clocks] {
-    puts $arrivals [format "%-10s %.3f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+    set name [get_name $clock]
+    set mean [mean_clock_arrival $name]
+    set registers [register_arrivals $name]
+    set fall [mean_edge_arrival $registers fall]
+    puts $arrivals [format "%-10s %.3f" $name $mean]
+    puts [format "%s: mean arrival %.3f ps rise, %.3f ps fall, at %d registers (rise %.3f ps over the same registers)" \
+        $name $mean $fall [dict size $registers] [mean_edge_arrival $registers rise]]
+    dict set tree $name [dict create rise $mean fall $fall]
 }
 close $arrivals
 
@@ -76,4 +85,5 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $::env(HANDO
 
 set voltage [kit_supply_voltage $kit_libs]
 add_supply_pins $::env(HANDOFF_OUT) $level {*}[block_supplies] $voltage
-puts "Supplies [join [block_supplies] { and }] at $voltage V"
+set_clock_tree_paths $::env(HANDOFF_OUT) $tree
+puts "Supplies [join [block_supplies] { and }] at $voltage V, clock tree paths [dict keys $tree]"
