@@ -50,7 +50,7 @@ $(HANDOFF)/$(1)/$(1)_%.lib: build/$(1)/results/base/6_final.odb build/$(1)/resul
 # sign-off does (scripts/handoff/constraints.py says which in each file)
 $(HANDOFF)/$(1)/$(1)_%.sdc: build/$(1)/results/base/6_final.odb build/$(1)/results/base/6_final.spef \
         $(HANDOFF_MODES:%=constraints/$(1)_%.sdc) scripts/handoff/constraints.py scripts/handoff/constraints.tcl \
-        $$($(1)_HANDOFF_MACRO_LIBS)
+        scripts/handoff/common.tcl $$($(1)_HANDOFF_MACRO_LIBS)
 	mkdir -p $$(@D)/logs
 	$$(call handoff_timed,$(1)_$$*.sdc,python3 scripts/handoff/constraints.py $(1) $$* \
 	    --odb $$($(1)_HANDOFF_FINAL).odb --spef $$($(1)_HANDOFF_FINAL).spef --out $$@ \
