@@ -250,10 +250,12 @@ The block uses all layers up to M9, and no SoC signal is routed over it.
 
 ``make handoff`` builds the views of both levels from the final databases
 into build/handoff/pse_tile/ and build/handoff/pse_top/, reads each of them
-back with the tool that uses it and writes build/handoff/summary.txt. On the
-clean build it took 2 min 29 s on 3 cores (views 109 s, read-back 40 s,
-summary under 1 s). The views of each level
-are listed below.
+back with the tool that uses it and writes build/handoff/summary.txt. The
+figures of this section are from ``make handoff`` of the release 1.0
+results, with the fixes of this branch, which took 1 min 54 s on 3 cores
+(views 74 s, read-back 40 s, summary under 1 s). All 32 of its read-back
+checks passed, and its summary equals that of the release. The views of
+each level are listed below.
 
 =========  ===============================  ===========================================  ===========================
 View       File                             Contents                                     Use
@@ -263,8 +265,8 @@ GDS        ``LEVEL.gds``                    the flow's routed layout, with the t
 LEF        ``LEVEL.lef``                    abstract of the level (write_abstract_lef,   SoC placement and routing
                                             occupied layers blocked)
 Liberty    ``LEVEL_SS.lib``,                timing model, functional mode, one corner    SoC timing
-           ``LEVEL_TT.lib``,                in each file
-           ``LEVEL_FF.lib``
+           ``LEVEL_TT.lib``,                in each file, supplies as pg pins, clock
+           ``LEVEL_FF.lib``                 tree paths at the mean arrival
 netlist    ``LEVEL.v``                      final Verilog                                LVS, gate-level simulation,
                                                                                          flat timing
 SPEF       ``LEVEL.spef``                   the flow's extracted parasitics              flat timing
@@ -285,13 +287,57 @@ FF      0.77 V   0 C
 
 Each Liberty view is written in a session of its own from the final database
 and the flow's SPEF, with the functional SDC and without driving cells, and
-the top's views link the tile's view of the same corner. The SDC files state
-times in ns and capacitances in fF. Where the port budgets of ``clk_core``
-are numbers, they hold that corner's mean arrival. An SDC file is copied from
-sign-off where a sign-off run timed the same database with the same SDC, and
-otherwise written by a session that reads the SDC as sign-off does. Its
-first lines say which. The flat timing of both levels together is described in
-section 11.
+the top's views link the tile's view of the same corner. Only that corner's
+cell libraries are loaded in the session. VDD and VSS are pg_pin groups of
+type primary_power and primary_ground, the library's voltage_map gives them
+the corner's supply from the table above, and every signal pin names them
+as its related power and ground pins. The views carry no power figures.
+
+The min_clock_tree_path and max_clock_tree_path groups of each clock pin
+both hold the mean arrival at the level's registers, measured in the view's
+own session from an ideal edge at the clock pin, for the rising edge, and
+the mean latency of the falling edge at the same registers. The figures are
+listed below in ps.
+
+======  =====================  =====================  =====================
+Corner  ``clk_core``, top      ``clk_fab``, top       ``clk_core``, tile
+        (rise, fall)           (rise, fall)           (rise, fall)
+======  =====================  =====================  =====================
+SS      716.0, 756.0           49.7, 51.3             337.6, 349.1
+TT      536.5, 553.9           37.8, 38.3             249.7, 255.5
+FF      436.1, 445.6           31.3, 31.6             200.8, 204.8
+======  =====================  =====================  =====================
+
+Sign-off's insertion delays in section 3 are higher, at SS by 14.9 ps for
+the top's ``clk_core`` and by 24.9 ps for the tile's, mainly for the BUFx2
+that drives the clock port in sign-off's SDC. With propagated clocks
+the clock tree paths do not change the timing through a view. With ideal
+clocks OpenSTA takes them as the block's internal latency, so the block's
+registers are seen at the clock edge on average. In the top's SS view with
+no delay outside the block, for example, the hold margin of
+``cand_count[37]`` then reads +120.3 ps, as in section 4.
+
+The SDC files state times in ns and capacitances in fF. Where the port
+budgets of ``clk_core`` are numbers, they hold that corner's mean arrival.
+An SDC file is copied from sign-off where a sign-off run timed the same
+database with the same SDC, and otherwise written by a session that reads
+the SDC as sign-off does. Its first lines say which. Such a session sets
+the SDC's case values only after the SDC has been read. With SE held at 1
+the ICGx1 clock gates pass no rising edge in OpenSTA, although they pass the
+clock, and the mean arrivals that the SDC measures as it is read must count
+the registers behind them, as sign-off's do. The session writes no file if
+a clock's mean would leave out a register, or if a case value moves a
+register's clock arrival or stops it anywhere but at a gate with SE at 1.
+With an empty build/signoff, ``make handoff`` of the release 1.0 results,
+with the fixes of this branch, wrote all 12 SDC files of both levels in such
+sessions in 3 min 49 s on 3 cores, and each equals sign-off's copy line for
+line.
+
+The read-back fails a Liberty view whose pins differ from the netlist's
+ports, that lacks the pg pins or the voltage map of its corner, that leaves
+a signal pin without its related supplies, or whose clock tree paths differ
+from the mean arrival of its session. The flat timing of both levels
+together is described in section 11.
 
 10. Scan
 ========
@@ -336,6 +382,15 @@ broadcast                               +176.6     +207.3        ``u_drain.bc_da
 result                                  +255.7     +268.5        ``u_tile[0]/res_data[14]`` to ``u_result.tok_data[14]``
 ======================================  =========  ============  ==================================================
 
+The Liberty column is from the clean build's own checks, with the tile's
+slow view that its flow wrote for the top. The tile's views with pg pins,
+written by flow/tile/views.tcl of this branch from the same tile, give the
+same four figures, and the top's flow reads them with its paths through the
+tiles unchanged. With the hand-off view ``pse_tile_SS.lib`` in its place,
+from ``make handoff`` of the release 1.0 results with the fixes of this
+branch, the first three groups read the same and the result group +252.1 ps,
+as with the release's own hand-off view.
+
 12. Limits and open items
 =========================
 
@@ -356,19 +411,18 @@ IR drop                               The figures of section 8 hold at the 54 um
                                       stands in for the SoC's.
 Liberty views                         Nominal delays without the 5% derates and clock uncertainty.
                                       Constraints are scalars, taken with an ideal input transition.
-Liberty clock tree paths              In the top's SS view, ``clk_core`` has a minimum clock tree path
-                                      of 302.9 ps (rise) and a maximum of 402.9 ps (rise) and 833.5 ps
-                                      (fall); neither is the mean arrival at the block's registers.
-                                      The insertion delays of section 3 apply instead.
-Tile Liberty supply pins              The tile's views list VDD and VSS as plain inputs.
+Liberty clock tree paths              The views' clock tree paths hold the mean arrival at the block's
+                                      registers from an ideal edge at the clock pin (section 9). They
+                                      leave out the SoC's clock driver, which sign-off's insertion
+                                      delays of section 3 include (14.9 ps for the top's ``clk_core``
+                                      at SS).
+Liberty supply pins                   VDD and VSS are pg pins of both levels' views (section 9). The
+                                      views carry no power figures, and section 8 gives the power.
 Hand-off SDC written without a        Where no sign-off run timed the same database with the same SDC,
-sign-off run                          ``make handoff`` writes each SDC in a session of its own. In the
-                                      previous fresh clone's build so written, the top's shift-mode files
-                                      held clk_core's mean arrival as 689.2 ps at SS where sign-off's
-                                      shift mode reads 730.9 ps; the functional-mode files matched. In
-                                      such a session the stage registers' clock gates (ICGx1, SE at 1
-                                      in shift mode) pass no rising edge in OpenSTA, so the mean counts
-                                      468 of the 3,916 clk_core registers that the functional mode
-                                      counts. The path is not fixed. The clean build's SDC files are
-                                      sign-off's own copies, and this path was not used.
+sign-off run                          ``make handoff`` writes each SDC in a session of its own, which
+                                      sets the case values after the SDC has been read (section 9). On
+                                      the release 1.0 results so written, all 12 files equal sign-off's
+                                      copies. The session stops without a file where a case value
+                                      changes the clock network other than at an ICGx1 gate whose SE
+                                      is held at 1. The release's SDC files are sign-off's own copies.
 ====================================  ==================================================================
