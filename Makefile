@@ -9,6 +9,7 @@ SHELL := /bin/bash
 include flow/tile.mk
 include flow/top.mk
 include flow/handoff.mk
+include flow/cases.mk
 
 SIGNOFF_CORES ?= 6
 
@@ -53,6 +54,7 @@ ci-function: bench-tile bench-top
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory mutants-tile
 	$(MAKE) --no-print-directory xprop
+	$(MAKE) --no-print-directory tile-cases
 
 ci-flow:
 	$(MAKE) --no-print-directory tile-place

@@ -369,21 +369,42 @@ the two, with a small margin at each edge, about 363 x 363 um.
 6.3 Outline at RTL freeze
 -------------------------
 
-The outline below is the one that the first full layout of both levels used
-(runs top_place and tile_route). The tile is sized from its cell area with
-scan flip-flops at 62% utilization, and its height is set so that the tile
-plus the spine is a whole number of M8 strap pitches (22 of 10.8 um).
+The tile is sized by its floorplan script from the synthesized cell area,
+with every flip-flop counted as its scan twin, at 62% utilization. The width
+is solved so that the array of tiles is square, and the height is rounded up
+to whole row pairs. The top then stacks the tile and the spine on a whole
+number of M8 strap pitches (10.8 um), spaces the columns by the plain and
+feed channels on the placement grid, and draws the square die around the
+array with a 1.35 um margin.
 
-=======================  ========================  =============================================
-Item                     Value                     Set by
-=======================  ========================  =============================================
-Tile                     46.656 x 173.340 um       cell area with 4,278 scan flip-flops at 62%
-Spine height             64.26 um                  1,102 candidate pins, tile plus spine on pitch
-Plain channel            4.32 um                   placement blocked, limit 10 um
-Feed channel             16.416 um                 port buffers, fabric logic and registers
-Die                      418.5 x 418.5 um          square around the tile columns and margins
-Die area                 175,142 um2
-=======================  ========================  =============================================
+For release 1.1 the synthesized tile is 3,050 um2 of cells with 3,596
+flip-flops, and scan adds 263 um2. The core at 62% is 5,343 um2, which gives
+a tile of 38.448 x 142.020 um. The tile and a 62 um spine need 204.0 um, so
+the pair takes 19 pitches (205.2 um) and the spine is 63.18 um high. At the
+alternate M4 and M6 tracks of section 6.2, 63.18 um holds 1,151 pin sites
+for the 1,102 candidate pins, and 2,303 M4 and M6 tracks for the about 480
+wires along the spine. The columns take 7 x 42.768 + 12.096 + 38.448 =
+349.92 um and the rows 2 x 142.020 + 63.18 = 347.22 um, so the die is
+352.62 um square.
+
+The outlines of both releases are listed below. Release 1.0's figures are
+the RTL freeze of its first full layout (runs top_place and tile_route).
+
+=======================  ========================  ========================  ================================
+Item                     Release 1.0               Release 1.1               Set by
+=======================  ========================  ========================  ================================
+Tile                     46.656 x 173.340 um       38.448 x 142.020 um       cell area with scan at 62%
+Tile area                8,087 um2                 5,460 um2
+Scan flip-flops          4,278                     3,596
+Spine height             64.26 um                  63.18 um                  candidate pins, on pitch
+Plain channel            4.32 um                   4.32 um                   placement blocked, limit 10 um
+Feed channel             16.416 um                 16.416 um                 port buffers, fabric logic
+Die                      418.5 x 418.5 um          352.62 x 352.62 um        square around the tile columns
+Die area                 175,142 um2               124,341 um2
+=======================  ========================  ========================  ================================
+
+Both outlines stand in the sign-off configurations as die area goals. The
+locked limits keep release 1.0's outline as a ceiling.
 
 7. Routing layers and power grid
 ================================

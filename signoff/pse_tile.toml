@@ -82,3 +82,8 @@ reason = "the tile has no reset bypass or test mux, and keeps the port so that e
 top      = "pse_tile_tb"
 files    = ["model/pse_model.sv", "tb/pse_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+# Outline of release 1.1, the plan's section 6.3
+[[goal]]
+figure = "die_area_um2"
+max = 5461

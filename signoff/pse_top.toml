@@ -103,3 +103,8 @@ from   = ["rst_fab_n"]
 to     = ["u_reset.u_fab_core_sync.first_stage"]
 modes  = ["func"]
 reason = "the fabric reset reaches the core domain only through its own synchronizer"
+
+# Outline of release 1.1, the plan's section 6.3
+[[goal]]
+figure = "die_area_um2"
+max = 124341

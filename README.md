@@ -133,7 +133,8 @@ The test command is
 
 which installs its Debian packages and runs `make ci`: the testbench, line
 and branch coverage and the mutants at both levels through the sign-off
-tool, the four-state reset simulation in Icarus, the tile's flow through
+tool, the four-state reset simulation in Icarus, the directed datapath
+cases of the tile (`make tile-cases`), the tile's flow through
 detailed placement with its floorplan check, a scan shift simulation of
 both tile chains and the proof that shift paths are no functional paths
 (also run on a bad scan cell, which it must reject), the tile's abstract views, the top's synthesis, and
@@ -159,6 +160,8 @@ Other targets:
 | `make tile-eco`     | timing ECO on the routed tile (reads 5_3_fillcell.odb, writes 5_route.odb) |
 | `make tile-check`   | floorplan and scan check of the placed tile                |
 | `make tile-views`   | LEF and Liberty (slow, typical, fast) of the tile, one corner a session |
+| `make tile-units`   | a second tile synthesis with each unit kept, and its cells by unit |
+| `make tile-cases`   | directed datapath cases of the tile in Icarus (`TILE_CASES_RTL` for another copy of rtl/) |
 | `make top-place`    | top from RTL through detailed placement                    |
 | `make top-final`    | top through clock tree, routing, the ECO stages, fill and GDS |
 | `make top-eco`      | timing, slew and clock-alignment ECO on the routed top, then the SLVT swaps of `make top-eco-vt` and the last repairs of `make top-eco-last` |
