@@ -10,6 +10,7 @@ include flow/tile.mk
 include flow/top.mk
 include flow/handoff.mk
 include flow/cases.mk
+include flow/equiv.mk
 
 SIGNOFF_CORES ?= 6
 

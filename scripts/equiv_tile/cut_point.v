@@ -1,0 +1,10 @@
+// ============================================================================
+// cut_point.v  Cut point, everted into an input and an output
+// ============================================================================
+
+(* blackbox *)
+module cut_point (
+  input  D,
+  output Q
+);
+endmodule
