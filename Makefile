@@ -11,6 +11,7 @@ include flow/top.mk
 include flow/handoff.mk
 include flow/cases.mk
 include flow/equiv.mk
+include flow/equiv_dot.mk
 
 SIGNOFF_CORES ?= 6
 

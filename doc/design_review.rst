@@ -191,7 +191,10 @@ on the placed tile of the first layout run of release 1.1, and both passed.
 To find what the locked tile testbench reaches, its three sign-off seeds
 were run once with a monitor of the dot products, the round units and the
 T7 sums. That monitor is not kept. The equivalence proof of the tile
-datapath against release 1.0 had not reported when this review was written.
+datapath against release 1.0 had not reported when this review was
+written. It has since proven every stage (``make equiv-tile``, the run
+record of the tile's equivalence with release 1.0, sections 3 and 8), and
+the rows below name it where it applies.
 
 The cases and their outcome are listed below.
 
@@ -212,7 +215,7 @@ The cases and their outcome are listed below.
      - None needed.
      - directed cases "extremes" (13 SCALE and SHIFT pairs, each channel at
        both ends), equivalence proof of the tile datapath against release
-       1.0 (pending). The tile testbench's dot products stay within -16,755
+       1.0 (``make equiv-tile``, proven). The tile testbench's dot products stay within -16,755
        and 20,400.
    * - 18
      - A weight of -128 against a term of 15. Each of the four rows has its
@@ -249,7 +252,7 @@ The cases and their outcome are listed below.
      - None needed.
      - directed cases "row of column" (each of the 128 rows alone, with
        weights of -128, 127 and 64 others), 1,500 random survivors, tile testbench seeds 1 to 3,
-       equivalence proof (pending)
+       equivalence proof (``make equiv-tile``, proven)
    * - 22
      - Rows of one term bit are side by side, but 32 rows do not divide by
        three. Of the 43 counters of the first level, 40 see rows of one term

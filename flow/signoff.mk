@@ -44,6 +44,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory scan-paths PROVE_ODB=$(TOP_FINAL) || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory tile-cases || status=1; \
+	$(MAKE) --no-print-directory equiv-tile || status=1; \
 	python3 scripts/check_targets.py || status=1; \
 	exit $$status
 

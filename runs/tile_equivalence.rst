@@ -69,7 +69,7 @@ rest      next state of every other cut register,             ABC ``&cec``
           ``res_data``, ``scan_out``, clock gate pins
 position  ``offset_2`` to ``offset_6`` (from ``x_0``,         ABC ``&cec``
           ``y_0`` and the positional tables)
-dot       ``dot_3`` (from ``patch_0`` and the weights)        ABC ``&cec``
+dot       ``dot_3`` (from ``patch_0`` and the weights)        algebraic proof, section 8
 scale     ``scaled_5`` (from ``dot_3`` and SCALE)             exhaustive simulation
 ========  ==================================================  ==========================
 
@@ -99,21 +99,27 @@ the same cycles through the argument given there.
 3. Results
 ==========
 
-The runs of 26 December 2026 gave the results below, on four cores. The
-stage script took 542 s in all and exited 1, because the dot group was not
-proven.
+The first runs of 26 December 2026, on four cores, gave the results below.
+The stage script took 542 s and exited 1, because ``&cec`` left the dot
+group undecided. The dot group was then given to the algebraic proof of
+section 8, and ``make equiv-tile`` with that change
+proved every group in 307 s and exited 0 (last column). Its simulator for
+the scale group was built with ``-O3 -mavx2`` in place of
+``-march=native``, which the project does not use. Built with ``-O2``
+alone, it did not finish within the 300 s limit.
 
-==========  ==========================  ===================  ========
-Check       Engine and limit            Result               Time (s)
-==========  ==========================  ===================  ========
-rest        ``&cec``                    proven               0
-position    ``&cec``                    proven               1
-dot         ``&cec -T 300``             undecided            300
-scale       exhaustive, 2 x 2^33        proven               224
-whole tile  SBY ``abc pdr``, 300 s      undecided (timeout)  303
-==========  ==========================  ===================  ========
+==========  ============================  ===================  ========  ====================
+Check       Engine and limit              First runs           Time (s)  ``make equiv-tile``
+==========  ============================  ===================  ========  ====================
+rest        ``&cec``                      proven               0         proven, 0 s
+position    ``&cec``                      proven               1         proven, 0 s
+dot         ``&cec -T 300``, then         undecided            300       proven, 51 s
+            section 8
+scale       exhaustive, 2 x 2^33          proven               224       proven, 232 s
+whole tile  SBY ``abc pdr``, 300 s        undecided (timeout)  303       not run
+==========  ============================  ===================  ========  ====================
 
-The lines of the two runs were as follows::
+The lines of the first runs were as follows::
 
     rest: proven by &cec in 0 s
     position: proven by &cec in 1 s
@@ -122,6 +128,13 @@ The lines of the two runs were as follows::
 
     engine_0: Timing out on output 0 in frame 15 (retrying in next anytime pass).
     DONE (TIMEOUT, rc=8)
+
+The lines of ``make equiv-tile`` were as follows::
+
+    rest: proven by &cec in 0 s
+    position: proven by &cec in 0 s
+    dot: proven against the exact sum of products in 51 s (scripts/equiv_dot)
+    scale: proven by exhaustive simulation in 232 s
 
 4. Attempts left undecided
 ==========================
@@ -172,17 +185,20 @@ bad groups were as follows::
 6. Not proven
 =============
 
-The dot product (T1 to T3) is not proven, so the rebuilt tile is not
-proven equal to release 1.0. The following points are also open.
+Every group of the stage models is proven, the dot group by section 8, so
+the rebuilt tile's stages are proven equal to release 1.0's under the
+argument of section 2.1. The whole-tile miter stays undecided. The
+following points are not checked by a tool.
 
 * The removal of the unmatched stage registers rests on the argument of
-  section 2.1, not on a tool.
+  section 2.1.
 * Unreachable x defaults are set to zero, which would hide a difference
   that shows only as x.
 * The scale proof rests on the project's own simulator, which was checked
   only on the planted differences of sections 2.1 and 5.
 * ``port_check.sv`` has no cover of its flush condition, so a future pass
   of the whole-tile run must be checked for vacuity.
+* The points of section 8.5.
 
 7. Commands
 ===========
@@ -196,4 +212,215 @@ The runs above were made as follows::
     EQUIV_TIME_LIMIT=120 scripts/equiv_tile/equiv_tile.sh a11a709 /var/cache/pse-h2/bad_dot
 
 ``make equiv-tile`` and ``make equiv-tile-port`` run the first two, keeping
-their models and logs in ``build/equiv_tile``.
+their models and logs in ``build/equiv_tile``. ``make equiv-tile`` runs
+section 8's proof for the dot group, and it is one of the project's own
+checks in ``make signoff``.
+
+8. Algebraic proof of the dot product
+=====================================
+
+Both dot product units are proven against the exact sum of their 32
+products, each a 4-bit unsigned term times an 8-bit signed weight, read as
+a 17-bit two's complement word. The rebuilt unit is proven by linear
+arithmetic over its adders and release 1.0's by bit-vector queries on its
+three stages. Together they stand in for the dot group of section 3, which
+``&cec`` left undecided. ``scripts/equiv_dot/equiv_dot.sh`` runs both, and
+``make equiv-dot`` runs it from ``flow/equiv_dot.mk``.
+
+8.1 Rebuilt unit
+----------------
+
+yosys elaborates ``pse_tile_dot`` alone with ``read_slang``. The run stops
+unless its registers are exactly ``stage_rows_1`` (136 bits), ``pair_2`` (34
+bits) and ``dot`` (17 bits), all plain flip-flops on the rising edge of
+``clk``, and these are then replaced by wires. The netlist is mapped to
+single-bit gates, optimized, and searched first for full adders and then
+for half adders (``extract_fa -fa``, ``extract_fa -ha``). The T3 adder
+``pair_2[0] + pair_2[1]`` stays one 17-bit ``$add``. ABC ``&cec`` proves the
+extracted netlist equal to the elaborated one, so the algebra below holds
+for the elaborated unit and not only for the extracted netlist.
+
+``dot_algebra.py`` writes the extracted netlist for z3 in linear integer
+arithmetic, with every net an integer of value 0 or 1. The cells and their
+identities are listed in the following table, where ``a`` and ``b`` are a
+cell's inputs seen through inverters and ``ab`` is their product.
+
+=================================  ==========================================
+Cell                               Identity
+=================================  ==========================================
+Full adder (A, B, C)               A + B + C = Y + 2 X
+Half adder, constant input at 0    Y = a + b - 2 ab, X = ab
+Half adder, constant input at 1    Y = 1 - a - b + 2 ab, X = a + b - ab
+Inverter                           Y = 1 - A
+Other two-input gate               ab, a + b - ab or a + b - 2 ab, or one
+                                   minus these
+Partial product AND                Y = ab
+17-bit ``$add``                    Y = A + B - 2^17 c, with c 0 or 1
+=================================  ==========================================
+
+Each product ``ab`` is one variable, shared by every cell that uses the
+same two nets, and it is not tied to the values of ``a`` and ``b``. That only
+widens the problem, so an unsat answer is still a proof. The sharing is
+needed because constant propagation leaves half adders that take the
+inverted inputs of another. With each half adder written as its own
+``A + B + C = Y + 2 X``, z3 gave no verdict in 300 s. Every partial product
+AND must join term bit ``b`` and weight bit ``i`` of one column ``j``, and each
+of the 1,024 triples must be formed exactly once. The exact sum is then
+linear in these products::
+
+    spec = sum over j, b of ( sum over i < 7 of 2^(b+i) p(j,b,i)  -  2^(b+7) p(j,b,7) )
+
+Before the queries the extracted netlist is simulated for 204 vectors (all
+zero, three vectors of extreme values and 200 random ones) against the
+exact sum. A difference fails the run with its input, and the residue
+query is then written but not solved. The queries put to z3 are listed
+below.
+
+==========  =========================================================  ========
+Query       Question                                                   Expected
+==========  =========================================================  ========
+identities  All identities, with every net at its value in the         sat
+            last simulated vector
+residue     All identities and ``(dot - spec) mod 2^17`` not zero      unsat
+range       ``spec`` below -2^16 or above 2^16 - 1                     unsat
+signed      ``dot - spec = 2^17 q``, ``spec`` in range, and the        unsat
+            signed value of ``dot`` not equal to ``spec``
+column      The weights of ``spec`` for one column, summed over its    unsat
+            32 products, not equal to term times weight (bits 0 or 1)
+==========  =========================================================  ========
+
+The first query shows that the identities are not contradictory, because a
+contradiction would make every unsat answer void.
+
+8.2 Release 1.0
+---------------
+
+1.0's RTL is taken from git as in section 2.1. yosys elaborates the whole
+1.0 tile, removes the clock gates and writes an SMT-LIB model
+(``write_smt2``). The first three queries of the following table are
+bit-vector queries over one transition of that model, in which every
+register loads its D input, and they cover both channels.
+
+========  ==================================================================
+Query     Claim
+========  ==================================================================
+products  ``product_1`` of each column, sign-extended to 20 bits, equals the
+          20-bit product of ``patch_0[4c+3:4c]`` and ``weights[channel][c]``
+          and lies in -1,920 to 1,905
+partials  ``partial_2`` of each group is the 15-bit sum of its eight
+          sign-extended ``product_1`` values
+sums      ``dot_3`` is the 17-bit sum of the four sign-extended ``partial_2``
+          values
+chain     Integers in the signed ranges of 12, 15 and 17 bits that obey the
+          three claims as congruences give ``dot_3`` equal to the sum of the
+          32 products
+========  ==================================================================
+
+The products are exact because a 4-bit by 8-bit product cannot wrap in 20
+bits. ``patch_0`` and ``weights[channel]`` are the nets that the rebuilt
+tile connects to ``pse_tile_dot``.
+
+8.3 Results
+-----------
+
+The run of 26 December 2026 on the current RTL gave the results below. It
+took 49 s and exited 0.
+
+==============  ======================  ========  ========
+Check           Engine                  Result    Time (s)
+==============  ======================  ========  ========
+extraction      ``&cec``                proven    1
+identities      z3, nets fixed          sat       0.2
+residue         z3, 4,882 variables     proven    8.8
+range           z3                      proven    0.2
+signed          z3                      proven    0.5
+column          z3                      proven    0.0
+1.0 products    z3                      proven    27.5
+1.0 partials    z3                      proven    0.1
+1.0 sums        z3                      proven    0.1
+1.0 chain       z3                      proven    0.0
+==============  ======================  ========  ========
+
+The lines of the run were as follows::
+
+    extraction: proven by &cec in 1 s
+    netlist: 187 register bits joined, 999 adders, 113 half adders, 95 inverters, 0 gates, 1024 partial products, 1 word adders
+    simulation: 204 vectors agree
+    identities: consistent, z3 found a solution in 0.2 s
+    residue: proven by z3 in 8.8 s
+    range: proven by z3 in 0.2 s
+    signed: proven by z3 in 0.5 s
+    column: proven by z3 in 0.0 s
+    release products: proven by z3 in 27.5 s
+    release partials: proven by z3 in 0.1 s
+    release sums: proven by z3 in 0.1 s
+    release chain: proven by z3 in 0.0 s
+
+Earlier runs of the residue query took 7.4 to 10.0 s and of the 1.0
+products query 15.8 to 29.3 s.
+
+8.4 Demonstration on bad input
+------------------------------
+
+``make equiv-dot`` was run on two copies of ``rtl/tile`` in a scratch folder,
+each with one error. The results are listed below.
+
+==============================================  ============================  ====
+Error                                           Result                        make
+==============================================  ============================  ====
+``pse_tile_dot.sv``: ``CORRECTION`` of -61,312   simulation: ``dot`` 128 for     2
+instead of -61,440                              all inputs at zero
+``pse_tile_compress.sv``: majority of counter   simulation: ``dot`` 256 for     2
+3 at level 1 of ``first_levels`` replaced by    all inputs at zero
+``a | b | c``
+==============================================  ============================  ====
+
+The lines of the failing checks were as follows::
+
+    simulation: FAILED, dot 128 against 0 for term 'h0 and weight 'h0
+    simulation: FAILED, dot 256 against 0 for term 'h0 and weight 'h0
+
+Extraction was proven in both, and the second netlist held 14 gates outside
+any adder. All other checks ended as on the real RTL. The residue problems
+that both runs wrote were also given to z3 alone (``z3 -T:600``). The
+first was answered sat in 39 s, and the second timed out at 600 s. An
+error in a counter is therefore found by the simulation, and the residue
+query alone would only fail the run by its time limit.
+
+8.5 Not proven
+--------------
+
+The two proofs meet in the exact sum, so the dot products of both tiles
+are equal for equal ``patch_0`` and ``weights``. The following points are not
+checked by a tool.
+
+* The registers of both units are taken out by the argument of section
+  2.1. The rebuilt unit's three registers are replaced by wires, and each
+  1.0 query covers one transition.
+* The 1.0 claims are carried into the chain query as congruences of
+  signed values, by reading each bit-vector sum as a sum modulo 2^n.
+* yosys's elaboration (``read_slang``, ``proc``) and its models of ``$add``
+  and ``$fa`` are trusted. The optimization and adder extraction are
+  checked by ``&cec``, and the simulation checks the cell model that
+  ``dot_algebra.py`` uses on 204 vectors only.
+* The connections of ``pse_tile_dot`` in ``pse_tile.sv`` (``term`` from
+  ``patch_0``, ``weight`` from ``weights[channel]``) are read from the RTL.
+* A sat answer to the residue query need not be a real input, because the
+  product variables are free. Only the simulation gives real
+  counterexamples.
+
+8.6 Commands
+------------
+
+The flow file is included from the Makefile by ``include flow/equiv_dot.mk``.
+The runs above were made as follows::
+
+    make equiv-dot EQUIV_DOT_BUILD=/var/cache/pse-h4/final_good
+    make equiv-dot EQUIV_DOT_RTL=/var/cache/pse-h4/bad_constant EQUIV_DOT_BUILD=/var/cache/pse-h4/final_bad_constant
+    make equiv-dot EQUIV_DOT_RTL=/var/cache/pse-h4/bad_majority EQUIV_DOT_BUILD=/var/cache/pse-h4/final_bad_majority
+    z3 -T:600 /var/cache/pse-h4/final_bad_constant/residue.smt2
+    z3 -T:600 /var/cache/pse-h4/final_bad_majority/residue.smt2
+
+``make equiv-dot`` keeps its models and logs in ``build/equiv_dot``. Each
+yosys, ABC and z3 step is bounded by ``EQUIV_DOT_TIME_LIMIT`` (300 s by
+default) and the whole run by 1,800 s.

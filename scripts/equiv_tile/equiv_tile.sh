@@ -112,7 +112,19 @@ prove_exhaustive() {
     report $group "proven by exhaustive simulation in $(( $(date +%s) - start )) s"
 }
 
-cc -O3 -march=native -pthread -o "$work/exhaust" "$here/exhaust.c"
+# SAT on the dot product's two adder structures stays undecided, so both
+# tiles' dot paths are proven against the exact sum of products instead
+prove_algebraic() {
+    local group=$1 start=$(date +%s)
+    if EQUIV_KEEP="$work/equiv_dot" "$root/scripts/equiv_dot/equiv_dot.sh" "$sources" "$revision" \
+            >> "$work/$group.log" 2>&1; then
+        report $group "proven against the exact sum of products in $(( $(date +%s) - start )) s (scripts/equiv_dot)"
+    else
+        report $group "NOT PROVEN by scripts/equiv_dot, see $work/$group.log"
+    fi
+}
+
+cc -O3 -mavx2 -pthread -o "$work/exhaust" "$here/exhaust.c"
 
 for group in rest position dot scale; do
     if ! python3 "$here/order_aiger.py" \
@@ -124,6 +136,7 @@ for group in rest position dot scale; do
     fi
     case $group in
         scale) prove_exhaustive $group 33 ;;
+        dot)   prove_algebraic $group ;;
         *)     prove_cec $group ;;
     esac
 done

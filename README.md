@@ -161,7 +161,7 @@ Other targets:
 | `make tile-check`   | floorplan and scan check of the placed tile                |
 | `make tile-views`   | LEF and Liberty (slow, typical, fast) of the tile, one corner a session |
 | `make tile-units`   | a second tile synthesis with each unit kept, and its cells by unit |
-| `make equiv-tile`   | tile stages against release 1.0 (ABC and exhaustive simulation); fails while the dot product is undecided |
+| `make equiv-tile`   | tile stages against release 1.0: ABC, exhaustive simulation, and the dot product proven against the exact sum (`make equiv-dot`) |
 | `make tile-cases`   | directed datapath cases of the tile in Icarus (`TILE_CASES_RTL` for another copy of rtl/) |
 | `make top-place`    | top from RTL through detailed placement                    |
 | `make top-final`    | top through clock tree, routing, the ECO stages, fill and GDS |
