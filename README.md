@@ -191,6 +191,9 @@ checks. Latency and token rate are goals that the sign-off command judges.
   `signoff/*.limits.toml`.
 - OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD,
   Yosys with `read_slang`, Verilator and Icarus Verilog.
+- For the equivalence proofs of `make equiv-tile`: ABC as `yosys-abc`, the
+  z3 solver, a C compiler and the git history back to release 1.0 (commit
+  a11a709). The exhaustive simulator is built for AVX2.
 
 ## Repository
 
