@@ -14,7 +14,7 @@ tile_orfs   = $(call orfs,tile,pse_tile,$(1))
 tile_report = CELLS_ODB=$(1) openroad -exit -no_splash -log $(TILE_BUILD)/$(2) \
 	flow/common/report_cells.tcl
 
-.PHONY: tile-synth tile-units tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-check tile-early tile-views
+.PHONY: tile-synth tile-units tile-eco-vt tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-check tile-early tile-views
 
 # ============================================================================
 # Stages
@@ -64,14 +64,38 @@ tile-eco: ORFS_CORES = 6
 tile-eco:
 	rm -f $(TILE_ECO_SUM)
 	$(call tile_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb)
+	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco.odb)
 	grep -q 'ECO after routing' $(TILE_BUILD)/logs/base/5_4_eco.log
+	$(MAKE) --no-print-directory tile-eco-vt
 	sha1sum < $(TILE_ECO_IN) > $(TILE_ECO_SUM)
+
+# The ECO routes every net again, and its routes moved the positional read
+# of the clean build of commit 0ea24d3 from +8.3 ps before its repair to
+# -11.0 ps after (x_0[5] to x_entry_1[2], the launching register 55 ps
+# behind the free clock's mean on a repaired leaf wire). Paths still under
+# 20 ps then take SLVT twins of their data cells, which share footprint and
+# pins, so no wire changes (flow/common/eco_vt.tcl, as at the top). Port
+# registers more than 10 ps under sign-off's port skew bound (47.15 ps)
+# after the clock's mean get SLVT twins of the repeaters of their own leaf.
+# The stages from here on load the SLVT libraries.
+TILE_VT_ALL      = ASAP7_USE_VT="LVT RVT SLVT"
+TILE_ECO_VT_ARGS = ECO_VT_MARGIN_PS=20 ECO_VT_SETUP_MARGIN_PS=20 \
+	ECO_VT_HOLD_MARGIN_PS=5 ECO_VT_HOLD_KEEP_PS=30 ECO_VT_OUTPUT_HOLD_MARGIN_PS=5 \
+	ECO_VT_SLEW_LIMIT_PS=320 ECO_VT_SLEW_MARGIN=5 \
+	ECO_VT_PORT_LATE='clk_core 37.15' PORT_REG_INPUTS='bc_* cfg_* rst_n'
+
+tile-eco-vt:
+	$(call tile_orfs,run $(TILE_VT_ALL) RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
+	    ECO_IN=5_4_eco.odb ECO_VT_PHASE=list ECO_VT_LIST=$(CURDIR)/$(TILE_RESULTS)/5_5_eco_vt.txt $(TILE_ECO_VT_ARGS))
+	$(call tile_orfs,run $(TILE_VT_ALL) RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_apply \
+	    ECO_IN=5_4_eco.odb ECO_OUT=5_route.odb ECO_VT_PHASE=apply \
+	    ECO_VT_LIST=$(CURDIR)/$(TILE_RESULTS)/5_5_eco_vt.txt)
+	grep -q 'ECO VT: [0-9]* cells swapped' $(TILE_BUILD)/logs/base/5_5_eco_vt_apply.log
 
 tile-final:
 	$(call tile_orfs,route)
 	sha1sum < $(TILE_ECO_IN) | cmp -s - $(TILE_ECO_SUM) || $(MAKE) --no-print-directory tile-eco
-	$(call tile_orfs,finish)
+	$(call tile_orfs,finish $(TILE_VT_ALL))
 	$(call tile_report,$(TILE_FINAL),final_cells.txt)
 
 # Restart from a stage: make tile-clean-floorplan tile-place

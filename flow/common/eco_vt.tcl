@@ -17,6 +17,12 @@ load_design $::env(ECO_IN) 5_route.sdc
 set block [ord::get_db_block]
 set list  $::env(ECO_VT_LIST)
 
+# The tile is built without SLVT, so its database has no SLVT masters
+# until their library is read here. The Liberty comes with ASAP7_USE_VT.
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+    read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+
 proc slvt_twin {master} {
     if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {
         return ""
@@ -99,7 +105,24 @@ if {[env_var_exists_and_non_empty ECO_VT_PORT_LATE]} {
                 $round $clock [dict size $offsets] [tcl::mathfunc::max {*}[dict values $offsets]] [dict size $late] $bound]
             dict for {label offset} $late {
                 set net [[sta::sta_to_db_pin [get_pins $label]] getNet]
-                while {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+                # A leaf net may also feed other port registers, which then
+                # move with this one, but nothing else. In the clean build
+                # of commit 0ea24d3 six tile T0 registers hung on two
+                # repaired leaf wires and read 60 ps after the mean.
+                set came_from [[sta::sta_to_db_pin [get_pins $label]] getInst]
+                while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+                    set shared 0
+                    foreach load [$net getITerms] {
+                        if {[$load isOutputSignal]} continue
+                        set load_inst [$load getInst]
+                        set load_name [string map {\\ ""} [$load_inst getName]]
+                        # The tree builder's dummy loads drive nothing
+                        if {[string match clkload* $load_name]} continue
+                        if {$load_inst ne $came_from && ([is_repeater $load_inst] || ![dict exists $port_insts $load_name])} {
+                            set shared 1
+                        }
+                    }
+                    if {$shared} break
                     set driver [$net getFirstOutput]
                     if {$driver eq "NULL"} break
                     set inst [$driver getInst]
@@ -115,6 +138,7 @@ if {[env_var_exists_and_non_empty ECO_VT_PORT_LATE]} {
                     }
                     set inputs [input_iterms $inst]
                     if {[llength $inputs] != 1} break
+                    set came_from $inst
                     set net [[lindex $inputs 0] getNet]
                 }
             }

@@ -8,10 +8,15 @@
 
 # Names of the instances that start or end a timed port path. The scan
 # inputs are left out: their paths are false in functional mode. scan_en,
-# test_mode and rst_core_n carry no input delay.
+# test_mode and rst_core_n carry no input delay. PORT_REG_INPUTS names the
+# inputs of a level other than the top.
 proc port_register_insts {} {
     set insts {}
-    set inputs [get_ports {cand_* tok_credit h* rst_fab_n}]
+    set patterns {cand_* tok_credit h* rst_fab_n}
+    if {[info exists ::env(PORT_REG_INPUTS)] && $::env(PORT_REG_INPUTS) ne ""} {
+        set patterns $::env(PORT_REG_INPUTS)
+    }
+    set inputs [get_ports $patterns]
     foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs timing] {
         set name [get_full_name $pin]
         set slash [string last / $name]
