@@ -517,8 +517,8 @@ Chains                 Level     Contents
 ---------
 
 The sizes were first estimated before synthesis at 28,000 cells a tile and
-17,000 in the top, about 465,000 in all. The built design is larger, and
-the table below gives its counts from the clean build of commit a11a709
+17,000 in the top, about 465,000 in all. Release 1.0 is larger, and the
+first table below gives its counts from the clean build of commit a11a709
 (``make signoff`` from a fresh clone, recorded in the run records):
 synthesized as sign-off counts them (``synth_cells``), placed as the flow's
 detailed placement counts its standard cells, and final as sign-off counts
@@ -537,7 +537,24 @@ Level         Synthesized  Placed       Final        Main contents
                                                      result buses
 ============  ===========  ===========  ===========  ==================================
 
-With sixteen tiles the block holds 642,848 cells by these final counts
+Release 1.1 rebuilt the tile's datapath (section 4). The clean build of
+commit 0ea24d3 gave the tile below, and its top had not been routed when
+this table was written.
+
+============  ===========  ===========  ===========  ==================================
+Level         Synthesized  Placed       Final        Main contents
+============  ===========  ===========  ===========  ==================================
+``pse_tile``  19,715       19,995       21,798       two 129-row carry-save dot
+                                                     products, two 17-row scale
+                                                     products, 3,596 scan flip-flops,
+                                                     90 clock gates
+============  ===========  ===========  ===========  ==================================
+
+The tile of release 1.1 is below the estimate of 28,000 cells, so the
+planned size stands. Sixteen such tiles hold 348,768 cells, and with the
+top's 23,776 of release 1.0 the block would hold about 372,500.
+
+With sixteen tiles the block of release 1.0 holds 642,848 cells by these final counts
 (16 x 38,692 + 23,776) and no macros; sign-off's ``all_levels_cells``, the
 sum of each level's ``logic_cells`` figure (16 x 35,579 + 11,874), is
 581,138. The top grew between

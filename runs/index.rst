@@ -65,6 +65,10 @@ clean build 5        top ECO stopped     --          --          --          39 
 clean build 5        routed, after ECO   -15.0       --          -2.49       39        0      flow, stopped
 clean build 5        both GDS, last ECO  +0.96       0           +4.2        0         0      23,792 cells
 clean build 6        both GDS, last ECO  +0.96       0           +4.2        0         0      23,792 cells
+tile_datapath        synthesis           +275        0           --          --        --     3,050.5
+tile_datapath (1)    detailed placement  +18.0       0           --          --        --     3,348.3
+tile_datapath (2)    detailed placement  +49.1       0           --          --        --     3,327.8
+clean build 7        tile GDS after ECO  -11.0       -11.0       +4.4        0         0      3,568.3
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
@@ -90,6 +94,13 @@ a11a709, which ran from RTL to both verdicts and the own checks without a
 stop or a change to its clone (runs/clean_build.rst, section 1); each of
 its databases, 20 of the tile and 22 of the top, is the same file as clean
 build 5's.
+
+The tile_datapath rows are release 1.1's tile (runs/tile_datapath.rst):
+its synthesis (register paths in OpenSTA on the netlist), its placement
+with the positional sum at T1 (1) and at T2 (2). Clean build 7 is ``make
+signoff`` of commit 0ea24d3 from a fresh clone, whose tile is the first
+routed tile of release 1.1; its top was still in layout when the table was
+written.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
@@ -179,6 +190,14 @@ whole, clean build 6, tile                   pse_tile    SIGNOFF PASS, 26 checks
 ``--release``, clean build 6, tile           pse_tile    SIGNOFF PASS, 27 checks
 whole, clean build 6, top                    pse_top     SIGNOFF PASS, 28 checks; recorded
 ``--release``, clean build 6, top            pse_top     SIGNOFF PASS, 29 checks
+``--only lock,design,bench``, release 1.1    both        PASS, 14 items, token rate 100, latency 16
+``--only coverage``, release 1.1             both        PASS, tile 100% and 100%, top 99.455% and
+                                                         99.281%
+``--only mutants``, release 1.1              pse_tile    PASS, 30 of 30 and 20 of 20 in control
+``--early 3_place.odb``, release 1.1         pse_tile    PARTIAL, every judged check passed
+whole, clean build 7, tile                   pse_tile    FAIL: slack (setup -11.0 ps), clocks (port
+                                                         skew 60.0 ps), 24 passed; recorded in its
+                                                         clone only
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

@@ -29,14 +29,20 @@ runs/pse_tile_place.png.
 
 ## Status
 
-Both levels are signed off from one clean build: `make signoff` of commit
+Release 1.0 (commit a11a709) is the signed-off release. Release 1.1, which
+rebuilds the tile's datapath for area and lets both outlines follow, is in
+progress and is not signed off. Its state is given under "Release 1.1"
+below.
+
+Release 1.0 was signed off from one clean build: `make signoff` of commit
 a11a709 in a fresh clone, with an empty build folder and an empty HOME,
 took both levels from RTL to GDS with their ECO stages, ran the whole
 `signoff run ... --record` at each level and the project's own checks, and
 every one of them passed (runs/clean_build.rst, section 1). Its figures
 equal those of the previous fresh clone's build, whose top's ECO stages
 had been pulled in during the build (section 2 of the same record), so
-both levels' flows repeat.
+both levels' flows repeat. Release 1.0 is rebuilt by `make signoff` in a
+checkout of commit a11a709.
 
 - `pse_tile`: `SIGNOFF PASS pse_tile: 26 passed` (setup +18.5 ps at SS,
   hold +9.0 ps at FF, 38,692 cells).
@@ -51,14 +57,15 @@ both levels' flows repeat.
 - Release runs on the same results: `signoff run signoff/pse_tile.toml
   --release` ended `SIGNOFF PASS pse_tile: 27 passed` and `signoff run
   signoff/pse_top.toml --release` ended `SIGNOFF PASS pse_top: 29 passed`.
-- signoff/pending is empty.
+- signoff/pending was empty.
 
-RTL freeze: the RTL of both levels is frozen. The top's candidate port was
-restructured since, for top run 7's `cand_ready` miss (a reason from a
-report): the pass test and the ready rule's late term are modules that keep
-their hierarchy, and scripts/equiv_port.sh proves the port modules equal to
-the previous revision. The outline is in the plan, section 6.3: die
-418.5 x 418.5 um (175,142 um2) around sixteen tiles of 46.656 x 173.340 um.
+RTL freeze of release 1.0: the top's candidate port was restructured
+after its first freeze, for top run 7's `cand_ready` miss (a reason from a
+report): the pass test and the ready rule's late term are modules that
+keep their hierarchy, and scripts/equiv_port.sh proves the port modules
+equal to the previous revision. Release 1.0's outline is a die of
+418.5 x 418.5 um (175,142 um2) around sixteen tiles of 46.656 x 173.340 um
+(the plan, section 6.3).
 
 ## Release 1.0
 
@@ -84,7 +91,61 @@ under Status; the commits after it change only records and documents.
 
 The run record is runs/clean_build.rst, section 1.
 
-## Targets and measured results
+## Release 1.1 (in progress)
+
+Release 1.1 rebuilds the tile's datapath for area: each channel's 32
+products are Baugh-Wooley partial-product rows reduced by carry-save
+counters with one adder a channel, the requantization product likewise,
+and the positional tables are read by one-hot selects (the plan, section 4;
+runs/tile_datapath.rst). No function was cut. The outlines follow at the
+specification's 62% tile utilization (the plan, section 6.3), and they
+stand as die area goals in signoff/pse_tile.toml and signoff/pse_top.toml.
+The figures of both releases are listed below, each from the run named.
+
+| Figure                         | Release 1.0 (a11a709, clean build 6) | Release 1.1 so far                   | Run of 1.1                         |
+|--------------------------------|--------------------------------------|--------------------------------------|------------------------------------|
+| Tile cells, synthesized        | 37,546                               | 19,715                               | clean build of 0ea24d3, sign-off   |
+| Tile cells, routed             | 38,692                               | 21,798                               | same                               |
+| Tile cell area                 | 5,130.8 um2                          | 3,568.3 um2                          | same                               |
+| Tile outline                   | 46.656 x 173.340 um (8,087 um2)      | 38.448 x 142.020 um (5,460 um2)      | same                               |
+| Die                            | 418.5 x 418.5 um (175,142 um2)       | 352.62 x 352.62 um (124,341 um2)     | top floorplan of the same build    |
+| Tile setup, SS                 | +18.5 ps                             | -11.0 ps (miss)                      | same, sign-off                     |
+| Tile hold, FF                  | +9.0 ps                              | +4.4 ps                              | same                               |
+| Tile port skew                 | 20.2 ps                              | 60.0 ps (miss, limit 47.15)          | same                               |
+| Tile power, workload at TT     | 2.66 mW                              | 2.07 mW                              | same                               |
+| Tile IR drop                   | 0.46%                                | 0.27%                                | same                               |
+| Tile SLVT share                | 0%                                   | 0%                                   | same                               |
+| Top cells, synthesized/routed  | 12,988 / 23,776                      | not yet routed                       | --                                 |
+| Top setup / hold               | +0.96 ps / +4.2 ps                   | not yet routed                       | --                                 |
+| Top power, workload at TT      | 46.65 mW                             | not yet routed                       | --                                 |
+
+Done for release 1.1:
+
+- RTL of the tile's datapath, with both benches, coverage (tile 100% and
+  100%, top 99.455% and 99.281%) and mutants (all caught) passing through
+  the sign-off command, and the directed datapath cases (`make
+  tile-cases`).
+- `make equiv-tile`: every stage of the rebuilt tile proven equal to
+  release 1.0, the dot product by an algebraic proof against the exact sum
+  of products (runs/tile_equivalence.rst).
+- The datapath review of the design review, section 3, and the table of
+  cells by unit (runs/tile_datapath.rst, section 2).
+- The hand-off fixes of doc/integration.rst, section 12: supply pins in the
+  Liberty views, the written SDCs' clock arrivals computed as sign-off
+  does, and the views' clock tree paths carrying the insertion delay.
+
+Open for release 1.1:
+
+- The tile misses sign-off in the clean build of commit 0ea24d3 by setup
+  -11.0 ps and port skew 60.0 ps, from one cause (runs/tile_datapath.rst,
+  section 5). The Vt step of commit 1756926 brings the late registers to
+  47.2 ps, still over the bound; keeping `x_0` and `y_0` on T0's clock
+  leaves is the next fix, not yet run.
+- The top of release 1.1 has not been routed and signed off against a
+  signed-off tile, and `make handoff` has not been run on release 1.1.
+- One clean `make signoff` of release 1.1, and the release runs.
+
+## Targets and measured results, release 1.0
 
 Each figure names the run that gave it. "Clean build" is the build under
 Status (runs/clean_build.rst, section 1): its whole `signoff run` at each
