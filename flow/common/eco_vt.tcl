@@ -88,13 +88,32 @@ set swaps  {}
 # register's clock moves. In the clean build of commit a7c71ad a clk_fab
 # register that samples rst_fab_n hung on five repair repeaters behind its
 # leaf and read 126.2 ps from the mean at SS, against 125 ps.
+# True when every sink below a repeater is a port register or a dummy load
+proc serves_port_registers {inst port_insts} {
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load_inst [$load getInst]
+        set load_name [string map {\\ ""} [$load_inst getName]]
+        if {[string match clkload* $load_name]} continue
+        if {[is_repeater $load_inst]} {
+            if {![serves_port_registers $load_inst $port_insts]} { return 0 }
+        } elseif {![dict exists $port_insts $load_name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 if {[env_var_exists_and_non_empty ECO_VT_PORT_LATE]} {
     source /opt/signoff/sdc.tcl
     source [file join [file dirname [info script]] procs.tcl]
     source [file join [file dirname [info script]] port_regs.tcl]
     set port_insts [port_register_insts]
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         set changed 0
+        set round_swaps {}
         foreach {clock bound} $::env(ECO_VT_PORT_LATE) {
             set offsets [port_offsets $clock $port_insts slow]
             set late {}
@@ -118,7 +137,9 @@ if {[env_var_exists_and_non_empty ECO_VT_PORT_LATE]} {
                         set load_name [string map {\\ ""} [$load_inst getName]]
                         # The tree builder's dummy loads drive nothing
                         if {[string match clkload* $load_name]} continue
-                        if {$load_inst ne $came_from && ([is_repeater $load_inst] || ![dict exists $port_insts $load_name])} {
+                        if {$load_inst eq $came_from} continue
+                        if {[is_repeater $load_inst] ? ![serves_port_registers $load_inst $port_insts]
+                                                      : ![dict exists $port_insts $load_name]} {
                             set shared 1
                         }
                     }
@@ -128,13 +149,19 @@ if {[env_var_exists_and_non_empty ECO_VT_PORT_LATE]} {
                     set inst [$driver getInst]
                     if {![is_repeater $inst]} break
                     set name   [$inst getName]
+                    if {[dict exists $round_swaps $name]} break
                     set master [[$inst getMaster] getName]
                     set twin   [slvt_twin $master]
                     if {$twin ne "" && [[ord::get_db] findMaster $twin] ne "NULL"} {
                         utl::report "  $label: $name ($master) to $twin"
+                        dict set round_swaps $name 1
                         replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
                         dict set swaps $name $twin
                         incr changed
+                        # One swap a register and round, nearest its clock
+                        # pin first, so that the branch moves no further
+                        # than its bound asks
+                        break
                     }
                     set inputs [input_iterms $inst]
                     if {[llength $inputs] != 1} break
