@@ -69,6 +69,7 @@ tile_datapath        synthesis           +275        0           --          -- 
 tile_datapath (1)    detailed placement  +18.0       0           --          --        --     3,348.3
 tile_datapath (2)    detailed placement  +49.1       0           --          --        --     3,327.8
 clean build 7        tile GDS after ECO  -11.0       -11.0       +4.4        0         0      3,568.3
+clean build 7        top placement       +0.5        --          --          --        --     C2 paths
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
@@ -100,7 +101,8 @@ its synthesis (register paths in OpenSTA on the netlist), its placement
 with the positional sum at T1 (1) and at T2 (2). Clean build 7 is ``make
 signoff`` of commit 0ea24d3 from a fresh clone, whose tile is the first
 routed tile of release 1.1; its top was still in layout when the table was
-written.
+written. Its placement row is the worst of the top's register and port
+groups in a session of its own, as in runs/top_outline11.rst.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs

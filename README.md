@@ -143,6 +143,10 @@ Open for release 1.1:
   leaves is the next fix, not yet run.
 - The top of release 1.1 has not been routed and signed off against a
   signed-off tile, and `make handoff` has not been run on release 1.1.
+  Placed in the new outline, the top gains 120 ps on the result bus and
+  loses 190 ps on the compaction network's C1 to C2 paths (+0.5 ps at
+  placement), whose repair buffers stand outside the west fences
+  (runs/top_outline11.rst).
 - One clean `make signoff` of release 1.1, and the release runs.
 
 ## Targets and measured results, release 1.0
