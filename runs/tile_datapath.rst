@@ -182,3 +182,47 @@ not close the port skew. The next fix is at placement: the tile's clock
 tree hook already moves the table write registers beside T0 so that they
 share its leaves, and ``x_0`` and ``y_0`` are T0 registers as well. That
 change needs the tile to be routed again, and it has not been run.
+
+6. Vt step on the clean build's database
+========================================
+
+The step of commit 77fa845 walks from a late port register's clock pin
+towards the root, through repeaters whose whole fan-out is port registers
+and the tree builder's dummy loads, and swaps one repeater a register and
+round to its SLVT twin, for up to eight rounds. It ran on a copy of clean
+build 7's ECO database (``5_4_eco.odb``) in a folder of its own, with the
+list and apply passes, ORFS's finish steps and GDS, all with the SLVT
+libraries loaded. The flow's lines were as follows::
+
+    ECO VT clock, round 0: clk_core, 206 port registers, latest 60.0 ps from the mean, 8 over 37.1 ps
+    ECO VT clock, round 3: clk_core, 206 port registers, latest 47.2 ps from the mean, 6 over 37.1 ps
+    ECO VT clock, round 7: clk_core, 206 port registers, latest 35.2 ps from the mean, 0 over 37.1 ps
+    ECO VT setup, round 0: 1 register paths under 20 ps
+    ECO VT setup, round 1: 0 register paths under 20 ps
+    ECO VT: 18 cells to swap
+
+Eight clock repeaters of the free clock's tree (a leaf buffer of
+``patch_0``, the two leaf buffers of ``x_0``, the leaf and branch buffers
+above them and the two ``free_clock_delay`` buffers) and the nine data
+cells of the path from ``x_0[5]`` to ``x_entry_1[2]`` took SLVT twins, and
+one table register its RVT twin for hold. The free clock's 188 registers,
+all port registers, arrive earlier by the swaps above their leaves.
+
+A whole sign-off run of the result, in a clone of commit 909990d whose
+build folder pointed at it, passed every check but the record, which
+compares the figures with release 1.0's (``SIGNOFF FAIL pse_tile (not
+signed off): 26 passed; failed: record``). The figures are listed below.
+
+============================  ==============  ==============
+Figure                        Clean build 7   With the Vt
+                                              step
+============================  ==============  ==============
+Setup slack, SS (ps)          -11.0           +28.7
+Hold slack, FF (ps)           +4.4            +8.0
+Port skew, clk_core (ps)      60.0            35.2
+SLVT cells                    0               17
+Power, workload at TT (mW)    2.07            2.08
+============================  ==============  ==============
+
+This tile is not a clean build's. The next clean ``make signoff`` runs the
+step within ``make tile-final``, and it has not been run there.

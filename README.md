@@ -109,12 +109,12 @@ The figures of both releases are listed below, each from the run named.
 | Tile cell area                 | 5,130.8 um2                          | 3,568.3 um2                          | same                               |
 | Tile outline                   | 46.656 x 173.340 um (8,087 um2)      | 38.448 x 142.020 um (5,460 um2)      | same                               |
 | Die                            | 418.5 x 418.5 um (175,142 um2)       | 352.62 x 352.62 um (124,341 um2)     | top floorplan of the same build    |
-| Tile setup, SS                 | +18.5 ps                             | -11.0 ps (miss)                      | same, sign-off                     |
-| Tile hold, FF                  | +9.0 ps                              | +4.4 ps                              | same                               |
-| Tile port skew                 | 20.2 ps                              | 60.0 ps (miss, limit 47.15)          | same                               |
+| Tile setup, SS                 | +18.5 ps                             | -11.0 ps (miss); +28.7 ps after the Vt step | same; the Vt step on its database (runs/tile_datapath.rst, section 6) |
+| Tile hold, FF                  | +9.0 ps                              | +4.4 ps; +8.0 ps after the Vt step   | same                               |
+| Tile port skew                 | 20.2 ps                              | 60.0 ps (miss, limit 47.15); 35.2 ps after the Vt step | same                    |
 | Tile power, workload at TT     | 2.66 mW                              | 2.07 mW                              | same                               |
 | Tile IR drop                   | 0.46%                                | 0.27%                                | same                               |
-| Tile SLVT share                | 0%                                   | 0%                                   | same                               |
+| Tile SLVT share                | 0%                                   | 0%; 17 cells after the Vt step       | same                               |
 | Top cells, synthesized/routed  | 12,988 / 23,776                      | not yet routed                       | --                                 |
 | Top setup / hold               | +0.96 ps / +4.2 ps                   | not yet routed                       | --                                 |
 | Top power, workload at TT      | 46.65 mW                             | not yet routed                       | --                                 |
@@ -136,11 +136,13 @@ Done for release 1.1:
 
 Open for release 1.1:
 
-- The tile misses sign-off in the clean build of commit 0ea24d3 by setup
+- The tile missed sign-off in the clean build of commit 0ea24d3 by setup
   -11.0 ps and port skew 60.0 ps, from one cause (runs/tile_datapath.rst,
-  section 5). The Vt step of commit 1756926 brings the late registers to
-  47.2 ps, still over the bound; keeping `x_0` and `y_0` on T0's clock
-  leaves is the next fix, not yet run.
+  section 5). The scripted Vt step after the ECO (commits 1756926 and
+  77fa845, `make tile-eco-vt`), run on a copy of that build's database,
+  gave a tile that passed every sign-off check but the record, which
+  compares with release 1.0's figures (section 6 of the same record). No
+  clean build has run the step yet.
 - The top of release 1.1 has not been routed and signed off against a
   signed-off tile, and `make handoff` has not been run on release 1.1.
   Placed in the new outline, the top gains 120 ps on the result bus and
