@@ -206,8 +206,10 @@ detailed placement with its floorplan check, a scan shift simulation of
 both tile chains and the proof that shift paths are no functional paths
 (also run on a bad scan cell, which it must reject), the tile's abstract views, the top's synthesis, and
 `signoff run --early` at both levels (the tile on its placed database, the
-top on its synthesized netlist). The CI run of commit a11a709, `bash
-.ci/run` on a clean clone on this machine, passed in 15 min 48 s (948 s).
+top on its synthesized netlist). The CI run of commit 1756926, `bash
+.ci/run` on a clean clone with an empty HOME, passed in 21 min 16 s (1,276
+s) beside a clean `make signoff` and a sign-off run. That of commit
+a11a709 passed in 15 min 48 s (948 s).
 An earlier timed run, `bash .ci/run` on a
 clean clone of commit 895be68 with an empty HOME, passed in 19 min 40 s on
 this machine's 15 cores with nothing else running, at the default thread
