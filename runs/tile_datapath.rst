@@ -95,6 +95,11 @@ Worst of the tile               +18.0           +49.1
 
 Release 1.0's tile placed at -5.5 ps in its clean build.
 
+The picture runs/pse_tile_place_11.png is the second placement, drawn by
+scripts/layout_picture.py (flip-flops dark, other cells light, pins red on
+the north edge). The lower third is the tables' flip-flops, and the
+counters and the positional reads fill the upper two thirds below the pins.
+
 4. Function of the new RTL
 ==========================
 
