@@ -97,8 +97,9 @@ Release 1.0's tile placed at -5.5 ps in its clean build.
 
 The picture runs/pse_tile_place_11.png is the second placement, drawn by
 scripts/layout_picture.py (flip-flops dark, other cells light, pins red on
-the north edge). The lower third is the tables' flip-flops, and the
-counters and the positional reads fill the upper two thirds below the pins.
+the north edge). Flip-flops pack the lower third, where most of the
+tables' 2,794 must stand, and logic fills the two thirds below the pins.
+The picture was not checked against the cells' names.
 
 4. Function of the new RTL
 ==========================
