@@ -200,6 +200,11 @@ whole, clean build 6, top                    pse_top     SIGNOFF PASS, 28 checks
 whole, clean build 7, tile                   pse_tile    FAIL: slack (setup -11.0 ps), clocks (port
                                                          skew 60.0 ps), 24 passed; recorded in its
                                                          clone only
+whole, clean build 7's tile after the Vt     pse_tile    FAIL: record only (figures against release
+step                                                     1.0's), 26 passed; setup +28.7 ps, port
+                                                         skew 35.2 ps
+the same with ``--record``                   pse_tile    SIGNOFF PASS, 26 checks; recorded in its
+                                                         clone only
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

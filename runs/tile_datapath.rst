@@ -230,5 +230,8 @@ SLVT cells                    0               17
 Power, workload at TT (mW)    2.07            2.08
 ============================  ==============  ==============
 
-This tile is not a clean build's. The next clean ``make signoff`` runs the
+A second whole run with ``--record`` in the same clone, which writes the
+figures to the clone's runs/signoff.csv and compares none, ended
+``SIGNOFF PASS pse_tile: 26 passed``. The project's runs/signoff.csv keeps
+release 1.0's figures. This tile is not a clean build's. The next clean ``make signoff`` runs the
 step within ``make tile-final``, and it has not been run there.

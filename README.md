@@ -141,8 +141,9 @@ Open for release 1.1:
   section 5). The scripted Vt step after the ECO (commits 1756926 and
   77fa845, `make tile-eco-vt`), run on a copy of that build's database,
   gave a tile that passed every sign-off check but the record, which
-  compares with release 1.0's figures (section 6 of the same record). No
-  clean build has run the step yet.
+  compares with release 1.0's figures, and a second run with `--record`
+  ended `SIGNOFF PASS pse_tile: 26 passed` (section 6 of the same record).
+  No clean build has run the step yet.
 - The top of release 1.1 has not been routed and signed off against a
   signed-off tile, and `make handoff` has not been run on release 1.1.
   Placed in the new outline, the top gains 120 ps on the result bus and
