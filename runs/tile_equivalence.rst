@@ -179,7 +179,7 @@ The other groups of those runs ended as on the real RTL, except that the
 dot group of the second run was undecided after 120 s. The lines of the
 bad groups were as follows::
 
-    dot: NOT EQUIVALENT, &cec counterexample in /var/cache/pse-h2/demo_bad_dot/dot.log
+    dot: NOT EQUIVALENT, &cec counterexample in $SCRATCH/demo_bad_dot/dot.log
     scale: NOT EQUIVALENT in word 0, output 15 differs (inputs at 1: none)
 
 6. Not proven
@@ -204,12 +204,13 @@ following points are not checked by a tool.
 ===========
 
 The flow file is included from the Makefile by ``include flow/equiv.mk``.
-The runs above were made as follows::
+The runs above were made as follows, with ``$SCRATCH`` a scratch folder
+outside the checkout::
 
     scripts/equiv_tile/equiv_tile.sh
     scripts/equiv_tile/port.sh
-    EQUIV_TIME_LIMIT=120 scripts/equiv_tile/equiv_tile.sh a11a709 /var/cache/pse-h2/bad_scale
-    EQUIV_TIME_LIMIT=120 scripts/equiv_tile/equiv_tile.sh a11a709 /var/cache/pse-h2/bad_dot
+    EQUIV_TIME_LIMIT=120 scripts/equiv_tile/equiv_tile.sh a11a709 $SCRATCH/bad_scale
+    EQUIV_TIME_LIMIT=120 scripts/equiv_tile/equiv_tile.sh a11a709 $SCRATCH/bad_dot
 
 ``make equiv-tile`` and ``make equiv-tile-port`` run the first two, keeping
 their models and logs in ``build/equiv_tile``. ``make equiv-tile`` runs
@@ -413,13 +414,13 @@ checked by a tool.
 ------------
 
 The flow file is included from the Makefile by ``include flow/equiv_dot.mk``.
-The runs above were made as follows::
+The runs above were made as follows, ``$SCRATCH`` as in section 7::
 
-    make equiv-dot EQUIV_DOT_BUILD=/var/cache/pse-h4/final_good
-    make equiv-dot EQUIV_DOT_RTL=/var/cache/pse-h4/bad_constant EQUIV_DOT_BUILD=/var/cache/pse-h4/final_bad_constant
-    make equiv-dot EQUIV_DOT_RTL=/var/cache/pse-h4/bad_majority EQUIV_DOT_BUILD=/var/cache/pse-h4/final_bad_majority
-    z3 -T:600 /var/cache/pse-h4/final_bad_constant/residue.smt2
-    z3 -T:600 /var/cache/pse-h4/final_bad_majority/residue.smt2
+    make equiv-dot EQUIV_DOT_BUILD=$SCRATCH/final_good
+    make equiv-dot EQUIV_DOT_RTL=$SCRATCH/bad_constant EQUIV_DOT_BUILD=$SCRATCH/final_bad_constant
+    make equiv-dot EQUIV_DOT_RTL=$SCRATCH/bad_majority EQUIV_DOT_BUILD=$SCRATCH/final_bad_majority
+    z3 -T:600 $SCRATCH/final_bad_constant/residue.smt2
+    z3 -T:600 $SCRATCH/final_bad_majority/residue.smt2
 
 ``make equiv-dot`` keeps its models and logs in ``build/equiv_dot``. Each
 yosys, ABC and z3 step is bounded by ``EQUIV_DOT_TIME_LIMIT`` (300 s by
