@@ -56,7 +56,8 @@ tile-route:
 
 # Timing ECO on the routed tile: reads the route stage's 5_3_fillcell.odb
 # and writes 5_route.odb, which the finish stage reads. It runs again
-# only when its input's content changes.
+# only when the content of its inputs changes: the routed database, the
+# ECO scripts and their settings (TILE_ECO_KEY, defined below them).
 TILE_ECO_IN  = $(TILE_RESULTS)/5_3_fillcell.odb
 TILE_ECO_SUM = $(TILE_RESULTS)/5_4_eco.input.sha1
 
@@ -67,7 +68,7 @@ tile-eco:
 	    ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco.odb)
 	grep -q 'ECO after routing' $(TILE_BUILD)/logs/base/5_4_eco.log
 	$(MAKE) --no-print-directory tile-eco-vt
-	sha1sum < $(TILE_ECO_IN) > $(TILE_ECO_SUM)
+	$(TILE_ECO_KEY) > $(TILE_ECO_SUM)
 
 # The ECO routes every net again, and its routes moved the positional read
 # of the clean build of commit 0ea24d3 from +8.3 ps before its repair to
@@ -92,9 +93,13 @@ tile-eco-vt:
 	    ECO_VT_LIST=$(CURDIR)/$(TILE_RESULTS)/5_5_eco_vt.txt)
 	grep -q 'ECO VT: [0-9]* cells swapped' $(TILE_BUILD)/logs/base/5_5_eco_vt_apply.log
 
+# One sum over the ECO's inputs
+TILE_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_vt.tcl flow/common/procs.tcl flow/common/port_regs.tcl
+TILE_ECO_KEY = { cat $(TILE_ECO_IN) $(TILE_ECO_SCRIPTS); echo '$(subst ',,$(subst ",,$(TILE_VT_ALL) $(TILE_ECO_VT_ARGS)))'; } | sha1sum
+
 tile-final:
 	$(call tile_orfs,route)
-	sha1sum < $(TILE_ECO_IN) | cmp -s - $(TILE_ECO_SUM) || $(MAKE) --no-print-directory tile-eco
+	$(TILE_ECO_KEY) | cmp -s - $(TILE_ECO_SUM) || $(MAKE) --no-print-directory tile-eco
 	$(call tile_orfs,finish $(TILE_VT_ALL))
 	$(call tile_report,$(TILE_FINAL),final_cells.txt)
 

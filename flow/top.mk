@@ -65,9 +65,15 @@ top-route:
 
 # Timing and slew ECO on the routed top (flow/common/eco.tcl), as at the
 # tile: reads 5_3_fillcell.odb, writes 5_route.odb, and runs again only
-# when its input's content changes
+# when the content of its inputs changes (TOP_ECO_KEY)
 TOP_ECO_IN  = $(TOP_RESULTS)/5_3_fillcell.odb
 TOP_ECO_SUM = $(TOP_RESULTS)/5_4_eco.input.sha1
+
+# One sum over the ECO's inputs: the routed database, the ECO scripts, and
+# this file, which holds their settings
+TOP_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_vt.tcl flow/common/eco_last.tcl \
+	flow/common/procs.tcl flow/common/port_regs.tcl flow/top.mk
+TOP_ECO_KEY = cat $(TOP_ECO_IN) $(TOP_ECO_SCRIPTS) | sha1sum
 
 # The ready and C0 thermometer registers take useful skew on the extracted
 # wires: one buffer of about 17 ps while a register stands within 20 ps of
@@ -166,7 +172,7 @@ top-eco:
 	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_GRT_ALLOW_CONGESTION=$(TOP_ECO_GRT_ALLOW_CONGESTION))
 	grep -q 'ECO after routing' $(TOP_BUILD)/logs/base/5_4_eco.log
 	$(MAKE) --no-print-directory top-eco-vt
-	sha1sum < $(TOP_ECO_IN) > $(TOP_ECO_SUM)
+	$(TOP_ECO_KEY) > $(TOP_ECO_SUM)
 
 top-eco-vt:
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
@@ -210,7 +216,7 @@ top-eco-last:
 # configuration (a generated file, committed)
 top-final:
 	$(call top_orfs,route)
-	sha1sum < $(TOP_ECO_IN) | cmp -s - $(TOP_ECO_SUM) || $(MAKE) --no-print-directory top-eco
+	$(TOP_ECO_KEY) | cmp -s - $(TOP_ECO_SUM) || $(MAKE) --no-print-directory top-eco
 	$(call top_orfs,finish)
 	cp $(TOP_RESULTS)/power_sources.toml signoff/pse_top.power.toml
 	CELLS_ODB=$(TOP_FINAL) openroad -exit -no_splash -log $(TOP_BUILD)/final_cells.txt \
