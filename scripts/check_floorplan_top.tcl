@@ -104,9 +104,10 @@ puts "INFO spine [um [expr {$spine_y1 - $spine_y0}]] um from y [um $spine_y0] to
 # Channels
 # ============================================================================
 
-# The gap between columns 3 and 4 of each row is the feed channel or the
-# north gap and must hold the top's cells. Every other gap is a plain
-# channel, at most max_plain_channel wide and free of cells.
+# The widest gap of the south row, between columns feed_column and the next,
+# is the feed channel in the south row and the north gap in the north row,
+# and must hold the top's cells. Every other gap is a plain channel, at most
+# max_plain_channel wide and free of cells.
 proc cells_in {block box} {
     set count 0
     foreach inst [$block getInsts] {
@@ -121,6 +122,17 @@ proc cells_in {block box} {
     return $count
 }
 
+set feed_column 0
+set feed_width 0
+for {set column 0} {$column < 7} {incr column} {
+    set width [expr {[[[lindex $south [expr {$column + 1}]] getBBox] xMin] - [[[lindex $south $column] getBBox] xMax]}]
+    if {$width > $feed_width} {
+        set feed_column $column
+        set feed_width $width
+    }
+}
+set next_column [expr {$feed_column + 1}]
+
 set widest 0
 foreach row [list $south $north] name {south north} {
     for {set column 0} {$column < 7} {incr column} {
@@ -129,8 +141,8 @@ foreach row [list $south $north] name {south north} {
         set gap [list $x1 $y0 $next $y1]
         set cells [cells_in $block $gap]
         set width [expr {($next - $x1) / double($dbu)}]
-        if {$column == 3} {
-            verdict [expr {$cells > 0}] gap_$name "[format %.3f $width] um between columns 3 and 4 holds $cells cells"
+        if {$column == $feed_column} {
+            verdict [expr {$cells > 0}] gap_$name "[format %.3f $width] um between columns $feed_column and $next_column holds $cells cells"
         } else {
             set widest [expr {max($widest, $width)}]
             verdict [expr {$width <= $max_plain_channel && $cells == 0}] channel_${name}_$column \
@@ -144,8 +156,8 @@ puts "INFO widest plain channel [format %.3f $widest] um, limit $max_plain_chann
 # Pin sides
 # ============================================================================
 
-set feed_x0 [[[lindex $south 3] getBBox] xMax]
-set feed_x1 [[[lindex $south 4] getBBox] xMin]
+set feed_x0 [[[lindex $south $feed_column] getBBox] xMax]
+set feed_x1 [[[lindex $south $next_column] getBBox] xMin]
 
 proc pin_edge {bterm} {
     global die_x0 die_y0 die_x1 die_y1

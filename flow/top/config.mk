@@ -61,6 +61,14 @@ export SYNTH_BLACKBOXES = pse_tile
 export SPINE_MIN_HEIGHT = 62
 export PLAIN_CHANNEL    = 4
 export FEED_CHANNEL     = 16
+# The feed channel stands between columns 4 and 5 (of 0 to 7). Between
+# columns 3 and 4, in release 1.1's outline it fell on the C2 fence's east
+# edge (x = 170 to 182 um against 181.35 um), where the compaction network's
+# output crosses into the drain, and the clean build of commit 0ea24d3
+# overflowed global routing there (451 gcells after 10 iterations, all at
+# x = 160 to 190 um across the spine). In release 1.0 it stood inside the
+# drain fence, 19 um east of that edge.
+export FEED_COLUMN      = 5
 export DIE_MARGIN       = 1.35
 export WEST_SLICE_WIDTH = 60
 

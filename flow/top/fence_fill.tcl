@@ -8,7 +8,20 @@
 # have rows. So a cell that stands in a fence joins it, and so does one in
 # the feed column or in the strip between a tile row and the die edge. A
 # cell over a tile or a plain channel stays free and moves into the spine.
+#
+# Position alone strands the repeaters of a net that lies inside one fence.
+# Global placement keeps every cell without a group out of the fences, so
+# the repeaters that the place stage's repair adds stand east of the west
+# fences however short their net. In the clean build of commit 0ea24d3 a
+# select line of the C2 fence ran from its decode at x = 152 um through
+# buffers at x = 255 and 319 um and back to its C2 loads at x = 153 um (top
+# run in the outline of release 1.1, section 2). So first a tree of
+# repeaters without group whose every other cell is a member of one fence,
+# with no port on its nets, joins that fence, and each of its repeaters
+# moves to the mean place of the members that it drives or is driven by
+# (of the whole tree's members where it touches none), within the fence.
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] .. common procs.tcl]
 
 set block   [ord::get_db_block]
 set outline [pse_outline]
@@ -21,6 +34,133 @@ set groups [dict create]
 foreach region [$block getRegions] {
     dict set groups [$region getName] [list [lindex [$region getGroups] 0] [$region getBoundaries] 0]
 }
+
+# The hook is sourced inside a procedure of the flow, so the tables are
+# the caller's
+proc count_join {name} {
+    upvar 1 groups groups
+    dict set groups $name [lreplace [dict get $groups $name] 2 2 [expr {[lindex [dict get $groups $name] 2] + 1}]]
+}
+
+# Signal nets of a cell; power and clock nets are not followed
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc join_repeater_trees {block} {
+    upvar 1 groups groups outline outline
+    # Free repeaters, and trees of them joined through shared nets
+    set free [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] eq "NULL" && ![$inst isFixed] && ![[$inst getMaster] isBlock]
+            && [is_repeater $inst]} {
+            dict set free [$inst getName] $inst
+        }
+    }
+    set seen [dict create]
+    set joined 0
+    foreach name [lsort [dict keys $free]] {
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        set tree {}
+        set outside [dict create]
+        set ports 0
+        set frontier [list [dict get $free $name]]
+        dict set seen $name 1
+        while {[llength $frontier]} {
+            set next {}
+            foreach inst $frontier {
+                lappend tree $inst
+                foreach net [signal_nets $inst] {
+                    if {[llength [$net getBTerms]]} {
+                        set ports 1
+                    }
+                    foreach iterm [$net getITerms] {
+                        set other [$iterm getInst]
+                        set other_name [$other getName]
+                        if {[dict exists $free $other_name]} {
+                            if {![dict exists $seen $other_name]} {
+                                dict set seen $other_name 1
+                                lappend next $other
+                            }
+                        } elseif {$other ne $inst} {
+                            dict set outside $other_name $other
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+        # One fence, no port, no free cell of other kinds
+        set names {}
+        foreach other [dict values $outside] {
+            set group [$other getGroup]
+            lappend names [expr {$group eq "NULL" ? "" : [$group getName]}]
+        }
+        set names [lsort -unique $names]
+        if {$ports || [llength $names] != 1 || [lindex $names 0] eq ""
+            || ![dict exists $groups [lindex $names 0]]} {
+            continue
+        }
+        set target [lindex $names 0]
+        lassign [dict get $groups $target] group boxes
+        set box [lindex $boxes 0]
+        # One um inside the fence's edge
+        set margin [dict get $outline dbu]
+        set lo_x [expr {[$box xMin] + $margin}]
+        set hi_x [expr {[$box xMax] - $margin}]
+        set lo_y [expr {[$box yMin] + $margin}]
+        set hi_y [expr {[$box yMax] - $margin}]
+        set all_x 0
+        set all_y 0
+        foreach other [dict values $outside] {
+            lassign [$other getLocation] x y
+            incr all_x $x
+            incr all_y $y
+        }
+        set count [dict size $outside]
+        foreach inst $tree {
+            set sum_x 0
+            set sum_y 0
+            set near 0
+            foreach net [signal_nets $inst] {
+                foreach iterm [$net getITerms] {
+                    set other [$iterm getInst]
+                    if {[dict exists $outside [$other getName]]} {
+                        lassign [$other getLocation] x y
+                        incr sum_x $x
+                        incr sum_y $y
+                        incr near
+                    }
+                }
+            }
+            if {$near} {
+                set x [expr {$sum_x / $near}]
+                set y [expr {$sum_y / $near}]
+            } else {
+                set x [expr {$all_x / $count}]
+                set y [expr {$all_y / $count}]
+            }
+            set x [expr {min(max($x, $lo_x), $hi_x)}]
+            set y [expr {min(max($y, $lo_y), $hi_y)}]
+            $inst setLocation $x $y
+            $group addInst $inst
+            count_join $target
+            incr joined
+        }
+    }
+    utl::report "Fence fill: $joined repeaters joined the fence of their tree"
+}
+
+join_repeater_trees $block
 
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
@@ -64,9 +204,12 @@ foreach inst [$block getInsts] {
     }
     if {$target ne ""} {
         [lindex [dict get $groups $target] 0] addInst $inst
-        dict set groups $target [lreplace [dict get $groups $target] 2 2 [expr {[lindex [dict get $groups $target] 2] + 1}]]
+        count_join $target
     }
 }
+
+# Trees whose other cells have just joined by position
+join_repeater_trees $block
 
 dict for {name entry} $groups {
     lassign $entry group boxes joined

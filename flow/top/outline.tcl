@@ -91,10 +91,12 @@ proc pse_outline {} {
 
     set column_step [pse_snap_up [expr {$width + $channel}] $x_grid]
     set feed_step   [pse_snap_up [expr {$width + $feed}] $x_grid]
+    # The feed channel stands west of column FEED_COLUMN (0 to 7)
+    set feed_column $::env(FEED_COLUMN)
     set offsets {}
     for {set column 0} {$column < 8} {incr column} {
         set x [expr {$column * $column_step}]
-        if {$column >= 4} {
+        if {$column >= $feed_column} {
             incr x [expr {$feed_step - $column_step}]
         }
         lappend offsets $x
@@ -117,8 +119,8 @@ proc pse_outline {} {
     }
 
     set spine_bottom [expr {$y0 + $height}]
-    set feed_west    [expr {$x0 + [lindex $offsets 3] + $width}]
-    set feed_east    [expr {$x0 + [lindex $offsets 4]}]
+    set feed_west    [expr {$x0 + [lindex $offsets [expr {$feed_column - 1}]] + $width}]
+    set feed_east    [expr {$x0 + [lindex $offsets $feed_column]}]
 
     return [dict create \
         dbu          $dbu \
