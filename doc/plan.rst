@@ -308,7 +308,13 @@ R0 in the south row and MX in the north row. Each tile then faces the spine.
 
 Plain channels between tile columns are 4 um wide with placement blocked,
 against the specification's limit of 10 um. A feed channel of 16 um lies
-between columns 3 and 4 in both rows. The south one holds the port buffers of
+between columns 4 and 5 (columns counted 0 to 7 from the west) in both
+rows. Release 1.0 had it between columns 3 and 4, which in its outline put
+it inside the drain's fence. In release 1.1's narrower outline that gap
+falls on the C2 fence's east edge, where the compaction network's output
+crosses into the drain, and global routing overflowed there (run
+top_outline11, section 3); between columns 4 and 5 it stands inside the
+drain's fence again. The south one holds the port buffers of
 the AHB, clock, reset and test ports, the AHB slave, the fabric half of the
 crossing and the reset synchronizers. The north one keeps the columns aligned
 and holds the core half of the crossing, the configuration registers and the

@@ -50,11 +50,66 @@ so buffers for nets inside the west fences stand in the unfenced spine
 east of them. That part of the spine is 110 um long in release 1.1
 against 176 um, and it also holds the delay line and the result logic.
 
-3. Not done
+3. Global routing of the clean build's top
+==========================================
+
+The clean build's top went on to global routing, which ran its 30 extra
+iterations and a second round with the clock trunk's non-default rule
+dropped, and had not ended when the session stopped (over an hour). The
+same database (4_cts.odb) was routed again in a session of its own with 10
+iterations and congestion allowed, to see where: 451 gcells overflowed (M2
+114, M3 46, M4 134, M5 18, M6 128, M7 11), every one of them at x = 160 to
+190 um and y = 140 to 210 um, across the whole spine. That is the C2
+fence's east edge (x = 181.35 um), where the compaction network's output
+crosses into the drain, and the feed channel, which stood between columns 3
+and 4 at x = 170.0 to 182.5 um. The feed channel brings the AHB, reset and
+configuration nets through the spine there. In release 1.0's wider outline
+the same gap stood at x = 201 to 217 um, inside the drain's fence and 20 um
+east of that edge.
+
+4. Fixes and trial tops
+=======================
+
+Two fixes went into the top's flow, each at its cause:
+
+- flow/top/fence_fill.tcl: a tree of repeaters without group whose every
+  other cell stands in one fence, with no port on its nets, joins that
+  fence, and each repeater moves to the mean place of the members that it
+  touches before legalization.
+- flow/top/config.mk, ``FEED_COLUMN = 5``: the feed channel stands between
+  columns 4 and 5 (x = 210.8 to 227.2 um), inside the drain's fence as in
+  release 1.0. The die, the tiles' pitch and the channels' widths are
+  unchanged (the plan, section 6.1).
+
+Two trial tops were run from the clean build's databases, on the routed
+tile's views of that build (before the tile's Vt step), on eight threads:
+
+================================  ======================  ======================
+Figure                            Trial x: fence fix      Trial y: both fixes,
+                                  only, from 3_4 of the   from the clean build's
+                                  clean build             synthesis
+================================  ======================  ======================
+C1 to C2, placement               +135.9 ps               +300.3 ps
+``c0_at_least``, placement        +70.1 ps                +57.1 ps
+``remaining_budget``, placement   +61.0 ps                +119.4 ps
+Global routing                    still overflowing after  no overflow after 9
+                                  30 extra iterations and  extra iterations
+                                  13 of the second round;
+                                  stopped
+Wire length, global routing       --                      603,514 um (759,620 in
+                                                          the clean build)
+Worst setup after global routing  --                      -25.5 ps, ``cand_ready``
+                                                          (flow SDC, estimated
+                                                          wires)
+================================  ======================  ======================
+
+The placement figures are timed as in section 2. Release 1.0's clean build
+read -52.2 ps at the same point of its flow and closed at +0.96 ps after
+its ECO stages. Trial y's fences hold 9 to 23% of their area in cells.
+
+5. Not done
 ===========
 
-The clean build's top was still in its flow when this record was written,
-so no routed or signed-off figure of release 1.1's top exists yet. The
-next fix to try is at the cause: a repair buffer whose driver and loads
-all stand in one fence joins that fence before legalization. It has not
-been written or run.
+Neither trial is a clean build. Trial y was continued through detailed
+routing and the top's ECO stages as an early look; the clean build of
+release 1.1 runs with both fixes from the top's synthesis on.
