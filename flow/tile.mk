@@ -97,9 +97,19 @@ tile-eco-vt:
 TILE_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_vt.tcl flow/common/procs.tcl flow/common/port_regs.tcl
 TILE_ECO_KEY = { cat $(TILE_ECO_IN) $(TILE_ECO_SCRIPTS); echo '$(subst ',,$(subst ",,$(TILE_VT_ALL) $(TILE_ECO_VT_ARGS)))'; } | sha1sum
 
+# ORFS writes the KLayout technology file, with the cell LEFs of the Vt
+# flavours in use, when the first GDS merge needs it, and keeps it. In the
+# checkout of commit 0ea24d3, whose tile was finished before the Vt step
+# existed, the file lacked the SLVT LEF, so the merge after the step drew
+# the 18 SLVT cells as empty dummies, and the tile's sign-off failed DRC
+# and LVS ("not at its place in the GDS"). A file without the SLVT LEF is
+# written again.
+TILE_LYT = $(TILE_BUILD)/objects/base/klayout.lyt
+
 tile-final:
 	$(call tile_orfs,route)
 	$(TILE_ECO_KEY) | cmp -s - $(TILE_ECO_SUM) || $(MAKE) --no-print-directory tile-eco
+	if [ -f $(TILE_LYT) ] && ! grep -q 'asap7sc7p5t_28_SL_1x' $(TILE_LYT); then rm -f $(TILE_LYT); fi
 	$(call tile_orfs,finish $(TILE_VT_ALL))
 	$(call tile_report,$(TILE_FINAL),final_cells.txt)
 

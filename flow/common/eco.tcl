@@ -95,8 +95,18 @@ set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# The resizer's buffer moves read the global routes
-global_route -start_incremental
+# The resizer's buffer moves read the global routes. Where the level lets
+# the ECO's global routes end congested (ECO_GRT_ALLOW_CONGESTION, below),
+# the incremental routes that the repairs update may be congested too: in
+# trial y of release 1.1's top, the wire and slew repair stopped the ECO
+# after 245 buffers (GRT-0232) on a database whose own global route had
+# ended with no overflow. Every wire is routed again below, from a global
+# route of all nets.
+set incremental_args {}
+if {[env_var_exists_and_non_empty ECO_GRT_ALLOW_CONGESTION] && $::env(ECO_GRT_ALLOW_CONGESTION)} {
+    lappend incremental_args -allow_congestion
+}
+global_route -start_incremental {*}$incremental_args
 
 # Sign-off reads a few ps worse than the flow's extraction, so the repair
 # keeps the flow's margins
