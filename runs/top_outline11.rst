@@ -107,9 +107,25 @@ The placement figures are timed as in section 2. Release 1.0's clean build
 read -52.2 ps at the same point of its flow and closed at +0.96 ps after
 its ECO stages. Trial y's fences hold 9 to 23% of their area in cells.
 
-5. Not done
+5. Trial y's ECO
+================
+
+Trial y was routed (detailed route clean after its passes) and its ECO
+started on six threads. The ECO read -13.6 ps of setup and -4.6 ps of
+hold on the extracted wires before its repairs. Its slew and wire repair
+then stopped after 245 buffers with GRT-0232 (routing congestion too high)
+in the incremental global routes that the resizer updates, although the
+flow's own global route of the same database had ended with no overflow.
+The ECO already lets its own global routes end congested at the top
+(every wire is routed again from a full global route, whose detailed route
+must end clean), so flow/common/eco.tcl now starts the incremental routes
+with congestion allowed where the level allows it. Run again, the repair
+inserted 1,126 buffers in 1,027 nets (release 1.0's clean build: 992 in
+715) and went on to detailed routing; that run was stopped there to free
+the cores for the clean build, so trial y has no ECO result.
+
+6. Not done
 ===========
 
-Neither trial is a clean build. Trial y was continued through detailed
-routing and the top's ECO stages as an early look; the clean build of
-release 1.1 runs with both fixes from the top's synthesis on.
+Neither trial is a clean build. The clean build of release 1.1 runs with
+the fixes of sections 4 and 5 from the top's synthesis on.
