@@ -134,14 +134,27 @@ tile-early: tile-place
 # From the routed tile once it exists, else from the placed one
 TILE_VIEW_ODB = $(if $(wildcard $(TILE_FINAL)),$(TILE_FINAL),$(TILE_PLACED))
 
+# The views are written into a folder of their own, and a view replaces
+# the one in TILE_VIEWS only where its content differs. The top's ORFS
+# stages depend on the tile's LEF and Liberty by date, so views written
+# again with the same content made a second make signoff in one checkout
+# rebuild the whole top from its synthesis (an identical rebuild, as the
+# databases' checksums showed, of about 100 minutes).
+TILE_VIEWS_NEW = $(TILE_BUILD)/views.new
+
 tile-views:
-	mkdir -p $(TILE_VIEWS)
+	rm -rf $(TILE_VIEWS_NEW)
+	mkdir -p $(TILE_VIEWS) $(TILE_VIEWS_NEW)
 	for corner in slow typ fast; do \
 	    VIEW_ODB=$(TILE_VIEW_ODB) VIEW_ROUTED=$(if $(wildcard $(TILE_FINAL)),1,0) \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS) \
-	    openroad -exit -no_splash -log $(TILE_VIEWS)/views_$$corner.log \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS_NEW) \
+	    openroad -exit -no_splash -log $(TILE_VIEWS_NEW)/views_$$corner.log \
 	    flow/tile/views.tcl || exit 1; \
 	done
+	for view in $(TILE_VIEWS_NEW)/*; do \
+	    cmp -s $$view $(TILE_VIEWS)/$${view##*/} || cp $$view $(TILE_VIEWS)/ || exit 1; \
+	done
+	rm -rf $(TILE_VIEWS_NEW)
 
 # One stage again without remaking what it reads: make tile-do-cts
 tile-do-%:
