@@ -543,9 +543,9 @@ Level         Synthesized  Placed       Final        Main contents
                                                      result buses
 ============  ===========  ===========  ===========  ==================================
 
-Release 1.1 rebuilt the tile's datapath (section 4). The clean build of
-commit 0ea24d3 gave the tile below, and its top had not been routed when
-this table was written.
+Release 1.1 rebuilt the tile's datapath (section 4). Its build (run
+clean_build11, from one checkout in stages; commit 357101e's flow) gave the
+counts below. The top's placed count is the flow's detailed placement's.
 
 ============  ===========  ===========  ===========  ==================================
 Level         Synthesized  Placed       Final        Main contents
@@ -554,11 +554,14 @@ Level         Synthesized  Placed       Final        Main contents
                                                      products, two 17-row scale
                                                      products, 3,596 scan flip-flops,
                                                      90 clock gates
+``pse_top``   12,988       17,170       22,047       as in release 1.0
 ============  ===========  ===========  ===========  ==================================
 
 The tile of release 1.1 is below the estimate of 28,000 cells, so the
-planned size stands. Sixteen such tiles hold 348,768 cells, and with the
-top's 23,776 of release 1.0 the block would hold about 372,500.
+planned size stands. With sixteen tiles the block of release 1.1 holds
+370,815 cells by the final counts (16 x 21,798 + 22,047), against 642,848
+in release 1.0 and the estimate of about 465,000; sign-off's
+``all_levels_cells`` is 315,634.
 
 With sixteen tiles the block of release 1.0 holds 642,848 cells by these final counts
 (16 x 38,692 + 23,776) and no macros; sign-off's ``all_levels_cells``, the

@@ -70,6 +70,10 @@ tile_datapath (1)    detailed placement  +18.0       0           --          -- 
 tile_datapath (2)    detailed placement  +49.1       0           --          --        --     3,327.8
 clean build 7        tile GDS after ECO  -11.0       -11.0       +4.4        0         0      3,568.3
 clean build 7        top placement       +0.5        --          --          --        --     C2 paths
+top trial x          global routing      --          --          --          >0        --     stopped
+top trial y          global routing      -25.5       -200.6      --          0         --     603,514 um wire
+build 1.1            top global routing  +7.6        0           --          0         --     flow's SDC
+build 1.1            both GDS, last ECO  +22.4       0           +7.9        0         0      22,063 cells
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
@@ -102,7 +106,12 @@ with the positional sum at T1 (1) and at T2 (2). Clean build 7 is ``make
 signoff`` of commit 0ea24d3 from a fresh clone, whose tile is the first
 routed tile of release 1.1; its top was still in layout when the table was
 written. Its placement row is the worst of the top's register and port
-groups in a session of its own, as in runs/top_outline11.rst.
+groups in a session of its own, as in runs/top_outline11.rst. Top trials x
+and y are that build's top again with the fence fix alone and with the
+fence fix and the moved feed channel (runs/top_outline11.rst, section 4).
+"Build 1.1" is release 1.1's build, made in the same checkout in stages as
+the flow was fixed (runs/clean_build11.rst); its GDS row gives the top's
+sign-off figures.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
@@ -205,6 +214,15 @@ step                                                     1.0's), 26 passed; setu
                                                          skew 35.2 ps
 the same with ``--record``                   pse_tile    SIGNOFF PASS, 26 checks; recorded in its
                                                          clone only
+``--only timing``, build 1.1, top            pse_top     PARTIAL, 8 passed: setup +22.4 ps, hold
+                                                         +7.9 ps, port skew 35.5 ps
+whole, build 1.1, tile (step 3)              pse_tile    FAIL: drc, lvs (16 SLVT cells not at their
+                                                         place in the GDS), 24 passed
+whole, build 1.1, tile (step 5)              pse_tile    SIGNOFF PASS, 26 checks; recorded in its
+                                                         clone only
+``--release``, build 1.1, tile               pse_tile    SIGNOFF PASS, 27 checks
+whole, build 1.1, top                        pse_top     FAIL: ir (VSS 1.62%, limit 1.5%), 27
+                                                         passed; recorded in its clone only
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

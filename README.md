@@ -30,9 +30,15 @@ runs/pse_tile_place.png.
 ## Status
 
 Release 1.0 (commit a11a709) is the signed-off release. Release 1.1, which
-rebuilds the tile's datapath for area and lets both outlines follow, is in
-progress and is not signed off. Its state is given under "Release 1.1"
-below.
+rebuilds the tile's datapath for area and lets both outlines follow, is
+not signed off. In its build (runs/clean_build11.rst) the tile ended
+`SIGNOFF PASS pse_tile: 26 passed` and its release run 27 passed, and the
+top ended `SIGNOFF FAIL pse_top: 27 passed; failed: ir`: the static drop
+of VSS read 1.62% against the top's share of 1.5%, at a clump of clock
+delay buffers in the south feed channel. Every other check of the top
+passed, setup +22.4 ps and hold +7.9 ps among them. That build was made in
+one checkout in stages, not by one `make signoff` of a fresh clone. Its
+state is given under "Release 1.1" below.
 
 Release 1.0 was signed off from one clean build: `make signoff` of commit
 a11a709 in a fresh clone, with an empty build folder and an empty HOME,
@@ -100,31 +106,38 @@ and the positional tables are read by one-hot selects (the plan, section 4;
 runs/tile_datapath.rst). No function was cut. The outlines follow at the
 specification's 62% tile utilization (the plan, section 6.3), and they
 stand as die area goals in signoff/pse_tile.toml and signoff/pse_top.toml.
-The figures of both releases are listed below, each from the run named.
+The feed channel stands between tile columns 4 and 5 (the plan, section
+6.1). The figures of both releases are listed below. Release 1.1's are
+from the staged build of runs/clean_build11.rst (commit 357101e's flow),
+its whole sign-off run at each level with `--record`.
 
-| Figure                         | Release 1.0 (a11a709, clean build 6) | Release 1.1 so far                   | Run of 1.1                         |
-|--------------------------------|--------------------------------------|--------------------------------------|------------------------------------|
-| Tile cells, synthesized        | 37,546                               | 19,715                               | clean build of 0ea24d3, sign-off   |
-| Tile cells, routed             | 38,692                               | 21,798                               | same                               |
-| Tile cell area                 | 5,130.8 um2                          | 3,568.3 um2                          | same                               |
-| Tile outline                   | 46.656 x 173.340 um (8,087 um2)      | 38.448 x 142.020 um (5,460 um2)      | same                               |
-| Die                            | 418.5 x 418.5 um (175,142 um2)       | 352.62 x 352.62 um (124,341 um2)     | top floorplan of the same build    |
-| Tile setup, SS                 | +18.5 ps                             | -11.0 ps (miss); +28.7 ps after the Vt step | same; the Vt step on its database (runs/tile_datapath.rst, section 6) |
-| Tile hold, FF                  | +9.0 ps                              | +4.4 ps; +8.0 ps after the Vt step   | same                               |
-| Tile port skew                 | 20.2 ps                              | 60.0 ps (miss, limit 47.15); 35.2 ps after the Vt step | same                    |
-| Tile power, workload at TT     | 2.66 mW                              | 2.07 mW                              | same                               |
-| Tile IR drop                   | 0.46%                                | 0.27%                                | same                               |
-| Tile SLVT share                | 0%                                   | 0%; 17 cells after the Vt step       | same                               |
-| Top cells, synthesized/routed  | 12,988 / 23,776                      | not yet routed                       | --                                 |
-| Top setup / hold               | +0.96 ps / +4.2 ps                   | not yet routed                       | --                                 |
-| Top power, workload at TT      | 46.65 mW                             | not yet routed                       | --                                 |
+| Figure                         | Release 1.0 (a11a709, clean build)   | Release 1.1 build (357101e)          |
+|--------------------------------|--------------------------------------|--------------------------------------|
+| Tile cells, synthesized        | 37,546                               | 19,715                               |
+| Tile cells, routed             | 38,692                               | 21,798                               |
+| Tile cell area                 | 5,130.8 um2                          | 3,568.3 um2                          |
+| Tile outline                   | 46.656 x 173.340 um (8,087 um2)      | 38.448 x 142.020 um (5,460 um2)      |
+| Tile setup, SS / hold, FF      | +18.5 ps / +9.0 ps                   | +28.7 ps / +8.0 ps                   |
+| Tile port skew                 | 20.2 ps                              | 35.2 ps (limit 47.15)                |
+| Tile power, workload at TT     | 2.66 mW                              | 2.08 mW                              |
+| Tile IR drop                   | 0.46%                                | 0.27%                                |
+| Tile SLVT share                | 0%                                   | 0.1% (17 cells)                      |
+| Top cells, synthesized/routed  | 12,988 / 23,776                      | 12,988 / 22,047                      |
+| Cells in the block             | 642,848                              | 370,815 (16 x 21,798 + 22,047)       |
+| Die                            | 418.5 x 418.5 um (175,142 um2)       | 352.62 x 352.62 um (124,341 um2)     |
+| Top setup, SS / hold, FF       | +0.96 ps / +4.2 ps                   | +22.4 ps / +7.9 ps                   |
+| Top port skew, clk_core        | 39.8 ps                              | 35.5 ps                              |
+| Top power, workload at TT      | 46.65 mW                             | 37.04 mW                             |
+| Top IR drop, VDD / VSS         | 0.87% / 1.07%                        | 1.32% / 1.62% (miss, limit 1.5%)     |
+| Top SLVT share                 | 4.1%                                 | 3.3% (flow's final report)           |
+| Sign-off                       | PASS, PASS                           | tile PASS (26; release run 27), top FAIL (27 passed; ir) |
 
 Done for release 1.1:
 
 - RTL of the tile's datapath, with both benches, coverage (tile 100% and
-  100%, top 99.455% and 99.281%) and mutants (all caught) passing through
-  the sign-off command, and the directed datapath cases (`make
-  tile-cases`).
+  100%, top 99.455% and 99.281%) and mutants (tile 100%, top 96.7% and
+  100%) passing through the sign-off command, and the directed datapath
+  cases (`make tile-cases`).
 - `make equiv-tile`: every stage of the rebuilt tile proven equal to
   release 1.0, the dot product by an algebraic proof against the exact sum
   of products (runs/tile_equivalence.rst).
@@ -133,24 +146,24 @@ Done for release 1.1:
 - The hand-off fixes of doc/integration.rst, section 12: supply pins in the
   Liberty views, the written SDCs' clock arrivals computed as sign-off
   does, and the views' clock tree paths carrying the insertion delay.
+- The tile signed off in the build: setup and port skew closed by the
+  scripted Vt step after its ECO.
+- The top in the new outline: the feed channel moved off the C2 fence's
+  east edge, where global routing overflowed, and repeater trees that
+  serve one fence join it (runs/top_outline11.rst). Setup at the top
+  gained 21 ps over release 1.0.
 
 Open for release 1.1:
 
-- The tile missed sign-off in the clean build of commit 0ea24d3 by setup
-  -11.0 ps and port skew 60.0 ps, from one cause (runs/tile_datapath.rst,
-  section 5). The scripted Vt step after the ECO (commits 1756926 and
-  77fa845, `make tile-eco-vt`), run on a copy of that build's database,
-  gave a tile that passed every sign-off check but the record, which
-  compares with release 1.0's figures, and a second run with `--record`
-  ended `SIGNOFF PASS pse_tile: 26 passed` (section 6 of the same record).
-  No clean build has run the step yet.
-- The top of release 1.1 has not been routed and signed off against a
-  signed-off tile, and `make handoff` has not been run on release 1.1.
-  Placed in the new outline, the top gains 120 ps on the result bus and
-  loses 190 ps on the compaction network's C1 to C2 paths (+0.5 ps at
-  placement), whose repair buffers stand outside the west fences
-  (runs/top_outline11.rst).
-- One clean `make signoff` of release 1.1, and the release runs.
+- The top's static IR drop of VSS, 1.62% against 1.5%, at 19 clock delay
+  buffers that the tree left within 4 um in the south feed channel
+  (runs/clean_build11.rst, section 3). In release 1.0 the same buffers
+  stood in a line. A trial that spreads them along the channel before the
+  ECO is recorded in the same section.
+- One `make signoff` of a fresh clone of the fixed commit, with SIGNOFF PASS
+  at both levels, the release runs and `make handoff` on its results; the
+  build above was made in stages as the flow was fixed, and `make handoff`
+  has not been run on release 1.1.
 
 ## Targets and measured results, release 1.0
 
