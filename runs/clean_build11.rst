@@ -137,4 +137,16 @@ the clump is 37 um away, at (208.55, 149.31 um).
 4. Release runs and own checks
 ==============================
 
-RELEASE_SECTION
+The tile's release run on step 5's results (``signoff run
+signoff/pse_tile.toml --release -j 4 --out build/signoff/pse_tile.release``,
+beside the top's sign-off run) ended ``SIGNOFF PASS pse_tile: 27 passed``
+(not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults;
+the lock check has no reference in the clone). The top's release run (-j
+3) and ``make signoff-checks`` were run on step 6's results after the top's
+sign-off run; their outcome is in section 5. ``make handoff`` was not run:
+release 1.1 is not signed off.
+
+5. Top release run and own checks
+=================================
+
+Not ended when this section was first written.
