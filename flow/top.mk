@@ -72,7 +72,8 @@ TOP_ECO_SUM = $(TOP_RESULTS)/5_4_eco.input.sha1
 # One sum over the ECO's inputs: the routed database, the ECO scripts, and
 # this file, which holds their settings
 TOP_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_vt.tcl flow/common/eco_last.tcl \
-	flow/common/procs.tcl flow/common/port_regs.tcl flow/top.mk
+	flow/common/procs.tcl flow/common/port_regs.tcl flow/top/eco_spread.tcl flow/top/outline.tcl \
+	flow/top.mk
 TOP_ECO_KEY = cat $(TOP_ECO_IN) $(TOP_ECO_SCRIPTS) | sha1sum
 
 # The ready and C0 thermometer registers take useful skew on the extracted
@@ -169,7 +170,8 @@ top-eco:
 	    PSE_FLOW_OUTPUT_MARGIN=$(TOP_ECO_OUTPUT_MARGIN) \
 	    ECO_LATE_PINS='$(TOP_ECO_LATE_PINS)' ECO_LATE_PS=$(TOP_ECO_LATE_PS) ECO_LATE_KEEP_PS=$(TOP_ECO_LATE_KEEP) \
 	    ECO_SKEW_PINS='$(TOP_ECO_SKEW_PINS)' ECO_HOLD_SETUP_MARGIN=$(TOP_ECO_HOLD_SETUP_MARGIN) \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_GRT_ALLOW_CONGESTION=$(TOP_ECO_GRT_ALLOW_CONGESTION))
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_GRT_ALLOW_CONGESTION=$(TOP_ECO_GRT_ALLOW_CONGESTION) \
+	    ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/top/eco_spread.tcl)
 	grep -q 'ECO after routing' $(TOP_BUILD)/logs/base/5_4_eco.log
 	$(MAKE) --no-print-directory top-eco-vt
 	$(TOP_ECO_KEY) > $(TOP_ECO_SUM)

@@ -149,4 +149,15 @@ release 1.1 is not signed off.
 5. Top release run and own checks
 =================================
 
-Not ended when this section was first written.
+``make signoff-checks`` on step 6's results (717 s, HOME empty) exited
+with status 2. Every check passed but one: the floorplan checks of both
+levels (``FLOORPLAN CHECK PASS`` at the tile, 36 passed at the top), the
+hand-off path table in flat timing of both netlists, the scan shift of all
+36 chains (``SCAN SHIFT PASS``), the scan path proofs (``PROVE PASS``),
+the four-state reset simulation (``XPROP PASS``), the tile's datapath
+cases (``CASES PASS``) and ``make equiv-tile`` (rest and position by
+&cec, dot by the algebraic proof, scale by exhaustive simulation, all
+proven against release 1.0). scripts/check_targets.py failed on the top's
+report, whose ir check did not pass.
+
+The top's release run: not ended when this section was written.

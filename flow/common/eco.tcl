@@ -87,6 +87,12 @@ proc eco_snapshot {block} {
 # ----------------------------------------------------------------------------
 
 remove_fillers
+# A level's own moves before the repairs, such as the top's delay line in
+# its feed channel (flow/top/eco_spread.tcl); every net is routed again
+# below
+if {[env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL]} {
+    source $::env(ECO_PRE_REPAIR_TCL)
+}
 lassign [eco_snapshot $block] insts_before nets_before
 
 # As in the flow's own repairs
