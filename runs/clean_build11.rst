@@ -151,7 +151,8 @@ release 1.1 is not signed off.
 
 ``make signoff-checks`` on step 6's results (717 s, HOME empty) exited
 with status 2. Every check passed but one: the floorplan checks of both
-levels (``FLOORPLAN CHECK PASS`` at the tile, 36 passed at the top), the
+levels (``FLOORPLAN CHECK PASS`` at the tile, 31 passed and none failed at
+the top), the
 hand-off path table in flat timing of both netlists, the scan shift of all
 36 chains (``SCAN SHIFT PASS``), the scan path proofs (``PROVE PASS``),
 the four-state reset simulation (``XPROP PASS``), the tile's datapath
