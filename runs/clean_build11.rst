@@ -161,4 +161,47 @@ cases (``CASES PASS``) and ``make equiv-tile`` (rest and position by
 proven against release 1.0). scripts/check_targets.py failed on the top's
 report, whose ir check did not pass.
 
-The top's release run: not ended when this section was written.
+The top's release run (``--release -j 3``, 5,033 s, beside the other
+runs) ended ``SIGNOFF FAIL pse_top (not signed off): 28 passed; failed:
+ir``, the same miss.
+
+6. The IR miss: delay line spread before the ECO
+================================================
+
+The cause was read from the drop map: the worst 14 instances of VSS are the
+clumped delay buffers and the row-end cells beside them. A first try moved
+them in a copy of the final database without routing again; sign-off's
+extraction of that copy stopped (STA-1670, a SPEF syntax error), so it
+gave no figure. The second puts the move into the ECO, which routes every
+net again: a second clone (commit e47b3a7) with step 6's top results
+copied in ran ``make top-eco top-do-finish`` and ``make top-do-gds`` (six
+threads) with the move sourced after the ECO removes its fill cells. The
+19 delay buffers of the south feed channel went into one line down the
+channel's middle, one every 2.16 um, centred where they stood, in their
+chain's order, and were legalized; the ECO then ran as in step 3 (1,121
+slew and wire buffers in 1,025 nets, detailed route clean), the SLVT step
+swapped 13 cells and the last ECO stage found nothing. Commit 3ba4775 adds
+the move to the flow as flow/top/eco_spread.tcl, the same code with a
+guard for a channel without delay buffers, sourced through
+ECO_PRE_REPAIR_TCL.
+
+The whole sign-off run of that top (``--record`` in the second clone, the
+tile's report of step 5 beside it) ended ``SIGNOFF PASS pse_top: 28
+passed`` (not applicable: lock, frozen, antenna, rebuilt, faults, record).
+
+============================  ===================  ===================
+Figure                        Step 6               Delay line spread
+============================  ===================  ===================
+IR drop VDD / VSS             1.32% / 1.62%        0.70% / 1.11%
+Worst VSS drop                11.3 mV at           7.8 mV at
+                              ``delaybuf_42``      ``u_reset.tile_rst_n[9]``
+Setup at SS                   +22.4 ps             +19.9 ps
+Hold at FF                    +7.9 ps              +5.6 ps
+Port skew, clk_core           35.5 ps              39.1 ps (limit 47.15)
+Clock latency at SS           651.1 ps             653.6 ps
+Cells, sign-off's count       22,047               22,047
+Power, workload at TT         37.04 mW             37.04 mW
+============================  ===================  ===================
+
+This top is not the product of one ``make signoff`` either: it is step 6's
+database taken through the ECO stages again with the move.

@@ -74,6 +74,7 @@ top trial x          global routing      --          --          --          >0 
 top trial y          global routing      -25.5       -200.6      --          0         --     603,514 um wire
 build 1.1            top global routing  +7.6        0           --          0         --     flow's SDC
 build 1.1            both GDS, last ECO  +22.4       0           +7.9        0         0      22,063 cells
+build 1.1, spread    both GDS, last ECO  +19.9       0           +5.6        0         0      22,047 (sign-off)
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
@@ -111,7 +112,9 @@ and y are that build's top again with the fence fix alone and with the
 fence fix and the moved feed channel (runs/top_outline11.rst, section 4).
 "Build 1.1" is release 1.1's build, made in the same checkout in stages as
 the flow was fixed (runs/clean_build11.rst); its GDS row gives the top's
-sign-off figures.
+sign-off figures, and "build 1.1, spread" its top taken through the ECO
+stages again with the feed channel's delay buffers set in a line (section
+6 of that record).
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
@@ -223,6 +226,9 @@ whole, build 1.1, tile (step 5)              pse_tile    SIGNOFF PASS, 26 checks
 ``--release``, build 1.1, tile               pse_tile    SIGNOFF PASS, 27 checks
 whole, build 1.1, top                        pse_top     FAIL: ir (VSS 1.62%, limit 1.5%), 27
                                                          passed; recorded in its clone only
+``--release``, build 1.1, top                pse_top     FAIL: ir, 28 passed
+whole, build 1.1's top with the delay line   pse_top     SIGNOFF PASS, 28 checks (IR 1.11%);
+spread in its ECO                                        recorded in its clone only
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

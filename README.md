@@ -36,9 +36,12 @@ not signed off. In its build (runs/clean_build11.rst) the tile ended
 top ended `SIGNOFF FAIL pse_top: 27 passed; failed: ir`: the static drop
 of VSS read 1.62% against the top's share of 1.5%, at a clump of clock
 delay buffers in the south feed channel. Every other check of the top
-passed, setup +22.4 ps and hold +7.9 ps among them. That build was made in
-one checkout in stages, not by one `make signoff` of a fresh clone. Its
-state is given under "Release 1.1" below.
+passed, setup +22.4 ps and hold +7.9 ps among them. The same top taken
+through its ECO stages again with those buffers set in a line (commit
+3ba4775, flow/top/eco_spread.tcl) read 1.11% and passed every sign-off check (`SIGNOFF PASS pse_top: 28
+passed`, setup +19.9 ps, hold +5.6 ps). The build was
+made in one checkout in stages as the flow was fixed, not by one `make
+signoff` of a fresh clone. Its state is given under "Release 1.1" below.
 
 Release 1.0 was signed off from one clean build: `make signoff` of commit
 a11a709 in a fresh clone, with an empty build folder and an empty HOME,
@@ -128,9 +131,9 @@ its whole sign-off run at each level with `--record`.
 | Top setup, SS / hold, FF       | +0.96 ps / +4.2 ps                   | +22.4 ps / +7.9 ps                   |
 | Top port skew, clk_core        | 39.8 ps                              | 35.5 ps                              |
 | Top power, workload at TT      | 46.65 mW                             | 37.04 mW                             |
-| Top IR drop, VDD / VSS         | 0.87% / 1.07%                        | 1.32% / 1.62% (miss, limit 1.5%)     |
+| Top IR drop, VDD / VSS         | 0.87% / 1.07%                        | 1.32% / 1.62% (miss, limit 1.5%); 0.70% / 1.11% with the delay line in a line (setup +19.9 ps, hold +5.6 ps) |
 | Top SLVT share                 | 4.1%                                 | 3.3% (flow's final report)           |
-| Sign-off                       | PASS, PASS                           | tile PASS (26; release run 27), top FAIL (27 passed; ir) |
+| Sign-off                       | PASS, PASS                           | tile PASS (26; release run 27), top FAIL (27 passed; ir); top with the delay line in a line PASS (28) |
 
 Done for release 1.1:
 
@@ -158,8 +161,12 @@ Open for release 1.1:
 - The top's static IR drop of VSS, 1.62% against 1.5%, at 19 clock delay
   buffers that the tree left within 4 um in the south feed channel
   (runs/clean_build11.rst, section 3). In release 1.0 the same buffers
-  stood in a line. A trial that spreads them along the channel before the
-  ECO is recorded in the same section.
+  stood in a line. The ECO stage now sets them in a line before its
+  repairs (commit 3ba4775); on a copy of the build's top that took VSS to
+  1.11% and VDD to 0.70%, and its whole sign-off run ended
+  `SIGNOFF PASS pse_top: 28 passed`
+  (section 6 of the same record). The tree itself still clumps them; the
+  fix at the cause belongs in the clock tree stage.
 - One `make signoff` of a fresh clone of the fixed commit, with SIGNOFF PASS
   at both levels, the release runs and `make handoff` on its results; the
   build above was made in stages as the flow was fixed, and `make handoff`
