@@ -172,11 +172,11 @@ Open for release 1.1:
   build above was made in stages as the flow was fixed, and `make handoff`
   has not been run on release 1.1.
 - Weakness: the flow's list of port registers (flow/common/port_regs.tcl)
-  counts the three registers behind `rst_fab_n`'s core synchronizer, which
-  sign-off's port skew check leaves out; in the build one of them read 59
-  ps after the mean in the flow, so the Vt step's port walk worked on a
-  register that sign-off does not judge (runs/clean_build11.rst, section 3
-  gives the sign-off figures).
+  held 1,330 clk_core registers in the build where sign-off's port skew
+  check counted 1,327. The flow's latest, 59 ps after the mean,
+  `u_reset.u_fab_core_sync.first_stage`, which samples `rst_fab_n`, is not
+  among sign-off's, so the Vt step's port walk worked on a register that
+  sign-off does not judge (runs/clean_build11.rst, section 3).
 
 ## Targets and measured results, release 1.0
 
