@@ -22,7 +22,7 @@ Step   Commit          What ran                                              Tim
 1      0ea24d3         ``make signoff`` (fresh clone): the tile from RTL to  tile-final 10,447,
                        GDS, its sign-off run (failed: setup -11.0 ps, port   tile-views 70
                        skew 60.0 ps), the top up to global routing, which
-                       had not converged when the previous session ended
+                       had not converged when the build was stopped
 2      694aa9f         ``make layout-tile``: the ECO input key now covers    tile-final 4,778,
                        the ECO scripts, so the tile's ECO ran again, then    tile-views 69
                        the Vt step (18 SLVT swaps) and the finish

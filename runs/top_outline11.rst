@@ -55,7 +55,7 @@ against 176 um, and it also holds the delay line and the result logic.
 
 The clean build's top went on to global routing, which ran its 30 extra
 iterations and a second round with the clock trunk's non-default rule
-dropped, and had not ended when the session stopped (over an hour). The
+dropped, and had not ended when the build was stopped (over an hour). The
 same database (4_cts.odb) was routed again in a session of its own with 10
 iterations and congestion allowed, to see where: 451 gcells overflowed (M2
 114, M3 46, M4 134, M5 18, M6 128, M7 11), every one of them at x = 160 to
