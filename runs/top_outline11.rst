@@ -92,9 +92,9 @@ Figure                            Trial x: fence fix      Trial y: both fixes,
 C1 to C2, placement               +135.9 ps               +300.3 ps
 ``c0_at_least``, placement        +70.1 ps                +57.1 ps
 ``remaining_budget``, placement   +61.0 ps                +119.4 ps
-Global routing                    still overflowing after  no overflow after 9
-                                  30 extra iterations and  extra iterations
-                                  13 of the second round;
+Global routing                    overflow after 30       no overflow after 9
+                                  extra iterations and    extra iterations
+                                  13 of a second round;
                                   stopped
 Wire length, global routing       --                      603,514 um (759,620 in
                                                           the clean build)
