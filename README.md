@@ -233,7 +233,9 @@ detailed placement with its floorplan check, a scan shift simulation of
 both tile chains and the proof that shift paths are no functional paths
 (also run on a bad scan cell, which it must reject), the tile's abstract views, the top's synthesis, and
 `signoff run --early` at both levels (the tile on its placed database, the
-top on its synthesized netlist). The CI run of commit 1756926, `bash
+top on its synthesized netlist). `bash .ci/run` on a clean clone of
+commit 45e18a7 with an empty HOME exited with status 0 in about 21 minutes
+(20:39 to 20:59 by the clock, alone on the machine). The CI run of commit 1756926, `bash
 .ci/run` on a clean clone with an empty HOME, passed in 21 min 16 s (1,276
 s) beside a clean `make signoff` and a sign-off run. That of commit
 a11a709 passed in 15 min 48 s (948 s).
