@@ -11,16 +11,19 @@ Biobio-PSE integration notes
 
 Biobio-PSE is delivered as one hard block, ``pse_top``, with sixteen copies
 of the hardened tile ``pse_tile`` inside. The SoC carries two blocks, one for
-each sensor port. The outline is a square of 418.5 um on a side, fixed at RTL
-freeze, and each tile measures 46.656 x 173.340 um. The ports and registers
+each sensor port. The outline is a square of 352.62 um on a side, fixed at RTL
+freeze, and each tile measures 38.448 x 142.020 um. The ports and registers
 are given in the Biobio-PSE interface specification, and the floorplan and
 clocking in the Biobio-PSE implementation specification.
 
-Every figure below names the run that produced it. "The clean build" is
-``make signoff`` of commit a11a709 from a fresh clone with an empty build
-folder, recorded in the run records. Both of its levels passed their whole
-sign-off runs as built. The views are from ``make handoff`` on the clean
-build's final databases.
+This edition describes release 1.1. Every figure below names the run that
+produced it. "The clean build" is ``make signoff`` of commit fc612e3 from a
+fresh clone with an empty build folder and an empty HOME, recorded in the
+run release11. Both of its levels passed their whole sign-off runs as
+built. The views are from ``make handoff`` on the clean build's final
+databases. Release 1.0 (commit a11a709) had a die of 418.5 um on a side and
+tiles of 46.656 x 173.340 um; its figures are those of run clean_build,
+section 1, and of this document at that commit.
 
 2. Pins and abutment
 ====================
@@ -32,12 +35,12 @@ handoff``, with the spans measured from the block's south-west corner.
 =====  ====  ==============  ===========  ==============================================  =========================
 Side   Pins  Layers          Span (um)    Pins                                            Neighbour
 =====  ====  ==============  ===========  ==============================================  =========================
-west   1102  M4 630, M6 472  y 177.68 to  ``cand_*``                                      binner, abutted
-                             240.88
-east   273   M4 156, M6 117  y 177.68 to  ``tok_*``                                       route to the token buffer
-                             240.88
-south  175   M5 103, M7 72   x 201.42 to  AHB-Lite, ``clk_core``, ``clk_fab``, resets,    SoC fabric, clock and test
-                             216.78       ``scan_en``, ``test_mode``, ``scan_in``,
+west   1102  M4 628, M6 474  y 145.26 to  ``cand_*``                                      binner, abutted
+                             207.38
+east   273   M4 157, M6 116  y 145.26 to  ``tok_*``                                       route to the token buffer
+                             207.38
+south  175   M5 96, M7 79    x 211.34 to  AHB-Lite, ``clk_core``, ``clk_fab``, resets,    SoC fabric, clock and test
+                             226.70       ``scan_en``, ``test_mode``, ``scan_in``,
                                           ``scan_out``
 north  0     none            none         none                                            none
 =====  ====  ==============  ===========  ==============================================  =========================
@@ -64,14 +67,14 @@ balanced to the tiles' own registers.
 =====  =====================  =====================  ==================  =====================
 PVT    ``clk_core``, top      ``clk_core``, tile     Trunk to the tiles  ``clk_fab``, top
 =====  =====================  =====================  ==================  =====================
-SS     730.9 ps               362.5 ps               368.4 ps            66.6 ps
-TT     546.3 ps               266.0 ps               280.3 ps            49.3 ps
-FF     442.7 ps               212.4 ps               230.3 ps            39.3 ps
+SS     653.6 ps               304.3 ps               349.3 ps            62.9 ps
+TT     487.7 ps               226.2 ps               261.5 ps            46.5 ps
+FF     394.8 ps               182.6 ps               212.2 ps            37.1 ps
 =====  =====================  =====================  ==================  =====================
 
 The Liberty views count from an ideal edge at the clock pin. Measured that
-way in the views' sessions, the top's ``clk_core`` arrives 14.9 ps earlier at
-SS (716.0 ps, ``make handoff`` on the clean build). The SoC clocks the binner and
+way in the views' sessions, the top's ``clk_core`` arrives 20.8 ps earlier at
+SS (632.8 ps, ``make handoff`` on the clean build). The SoC clocks the binner and
 the token buffer at the mean arrival of the block's port registers (section
 4).
 
@@ -124,21 +127,21 @@ budgets in the table below, from build/handoff/summary.txt. The allowed setup
 constraint is the period less the mean arrival less the budget, the allowed
 hold constraint is the mean arrival, and the allowed clock-to-output delay
 at 5 fF is the period plus the mean arrival less the budget. The mean
-arrivals of the view are 716.0 ps for ``clk_core`` and 49.7 ps for
+arrivals of the view are 632.8 ps for ``clk_core`` and 47.5 ps for
 ``clk_fab``.
 
 ==========  ===  =====  ========  =========  ==========  ===========================
 Ports       Dir  Check  Liberty   Allowed    Margin      Worst pin
 ==========  ===  =====  ========  =========  ==========  ===========================
-``cand_*``  in   setup  -334.6    -198.0     +136.7      ``cand_count[5]``
-``cand_*``  in   hold   595.7     716.0      +120.3      ``cand_count[37]``
-``cand_*``  out  c2q    1020.7    1234.0     +213.3      ``cand_ready``
-``tok_*``   in   setup  -514.7    -243.0     +271.7      ``tok_credit``
-``tok_*``   in   hold   584.7     716.0      +131.3      ``tok_credit``
-``tok_*``   out  c2q    1095.4    1189.0     +93.6       ``tok_data[162]``
-AHB-Lite    in   setup  607.2     1200.3     +593.1      ``htrans[1]``
-AHB-Lite    in   hold   2.6       49.7       +47.0       ``haddr[3]``
-AHB-Lite    out  c2q    236.4     1299.7     +1063.3     ``hreadyout``
+``cand_*``  in   setup  -270.9    -114.8     +156.1      ``cand_count[56]``
+``cand_*``  in   hold   509.8     632.8      +123.1      ``cand_count[55]``
+``cand_*``  out  c2q    911.4     1150.8     +239.4      ``cand_ready``
+``tok_*``   in   setup  -432.3    -159.8     +272.4      ``tok_credit``
+``tok_*``   in   hold   505.6     632.8      +127.2      ``tok_credit``
+``tok_*``   out  c2q    943.3     1105.8     +162.5      ``tok_data[32]``
+AHB-Lite    in   setup  359.4     1202.5     +843.1      ``hready``
+AHB-Lite    in   hold   2.0       47.5       +45.5       ``hwdata[19]``
+AHB-Lite    out  c2q    491.5     1297.5     +806.0      ``hrdata[17]``
 ==========  ===  =====  ========  =========  ==========  ===========================
 
 All values are in ps. The Liberty views hold nominal delays of each corner,
@@ -211,22 +214,23 @@ straps run north to south and the M8 straps west to east, as listed below
 =====  ===========  ======  ===========================  ======
 Layer  Direction    Net     Centre lines (um)            Straps
 =====  ===========  ======  ===========================  ======
-M9     north-south  VDD     x = 8.75 + 10.8 n            38
-M9     north-south  VSS     x = 3.35 + 10.8 n            39
-M8     west-east    VDD     y = 3.25 + 10.8 n            39
-M8     west-east    VSS     y = 8.65 + 10.8 n            38
+M9     north-south  VDD     x = 8.75 + 10.8 n            32
+M9     north-south  VSS     x = 3.35 + 10.8 n            33
+M8     west-east    VDD     y = 8.11 + 10.8 n            32
+M8     west-east    VSS     y = 2.71 + 10.8 n            33
 =====  ===========  ======  ===========================  ======
 
 The block is fed through the M9 straps from the SoC's bumps. The IR-drop
 analysis places its supply sources at a square bump array of 54 um pitch
-(``BUMP_PITCH`` of the top's flow configuration), seven columns by seven
+(``BUMP_PITCH`` of the top's flow configuration), six columns by six
 rows, with VDD and VSS alternating like a checkerboard and VDD at the
-corners. The rows lie at y = 47.25 + 54 j um (j = 0 to 6). Each bump is taken
-on the nearest M9 strap of its net, which puts the VDD bumps at x = 51.95 +
-54 i um and the VSS bumps at x = 46.55 + 54 i um (i = 0 to 6). The 25 VDD and
-24 VSS points are generated by the grid step of the top's flow and are listed
-in the top's sign-off configuration. The SoC must connect its bumps at these
-points, and a different pattern needs the analysis repeated.
+south-west and north-east corners. The rows lie at y = 41.31 + 54 j um
+(j = 0 to 5). Each bump is taken on the nearest M9 strap of its net, which
+puts the VDD bumps at x = 41.15 + 54 i um and the VSS bumps at x = 46.55 +
+54 i um (i = 0 to 5). The 18 VDD and 18 VSS points are generated by the grid
+step of the top's flow and are listed in the top's sign-off configuration.
+The SoC must connect its bumps at these points, and a different pattern
+needs the analysis repeated.
 
 The specification's static drop of 2% per rail is shared between the levels,
 whose drops add, and the rest is left to the SoC. The figures at 0.7 V are
@@ -235,14 +239,17 @@ listed below.
 ========  ============================  ============================  ========================
 Rail      Tile (clean build)            Top (clean build)             Left to the SoC
 ========  ============================  ============================  ========================
-VDD       0.46% (3.22 mV)               0.87% (6.06 mV)               0.67% (4.7 mV)
-VSS       0.32% (2.27 mV)               1.07% (7.46 mV)               0.61% (4.3 mV)
+VDD       0.27% (1.86 mV)               0.70% (4.87 mV)               1.04% (7.3 mV)
+VSS       0.27% (1.91 mV)               1.11% (7.77 mV)               0.62% (4.3 mV)
 ========  ============================  ============================  ========================
 
 The figures are from the whole sign-off runs of the clean build's tile and
-top, and the sums (1.33% and 1.39%) from scripts/check_targets.py on them.
+top, and the sums (0.961% and 1.383%) from scripts/check_targets.py on them.
 The top's analysis gives each tile instance its own sign-off run's power
-(2.66 mW) besides the top's cells, 46.65 mW in all.
+(2.08 mW) besides the top's cells, 37.04 mW in all. The top's worst drop of
+VSS lies at x = 214.0 um, y = 214.65 um, in the feed channel just north of
+the spine, and of VDD at x = 213.5 um, y = 110.16 um, in the same channel
+south of it.
 The block uses all layers up to M9, and no SoC signal is routed over it.
 
 9. Views
@@ -251,10 +258,9 @@ The block uses all layers up to M9, and no SoC signal is routed over it.
 ``make handoff`` builds the views of both levels from the final databases
 into build/handoff/pse_tile/ and build/handoff/pse_top/, reads each of them
 back with the tool that uses it and writes build/handoff/summary.txt. The
-figures of this section are from ``make handoff`` of the release 1.0
-results, with the fixes of this branch, which took 1 min 54 s on 3 cores
-(views 74 s, read-back 40 s, summary under 1 s). All 32 of its read-back
-checks passed, and its summary equals that of the release. The views of
+figures of this section are from ``make handoff`` of the clean build's
+results, which took 1 min 55 s on 3 cores (views 71 s, read-back 44 s,
+summary under 1 s). All 32 of its read-back checks passed. The views of
 each level are listed below.
 
 =========  ===============================  ===========================================  ===========================
@@ -303,19 +309,17 @@ listed below in ps.
 Corner  ``clk_core``, top      ``clk_fab``, top       ``clk_core``, tile
         (rise, fall)           (rise, fall)           (rise, fall)
 ======  =====================  =====================  =====================
-SS      716.0, 756.0           49.7, 51.3             337.6, 349.1
-TT      536.5, 553.9           37.8, 38.3             249.7, 255.5
-FF      436.1, 445.6           31.3, 31.6             200.8, 204.8
+SS      632.8, 665.6           47.5, 49.1             295.4, 307.4
+TT      474.4, 489.0           36.0, 36.5             220.2, 226.5
+FF      385.6, 394.1           29.7, 29.9             178.3, 182.9
 ======  =====================  =====================  =====================
 
-Sign-off's insertion delays in section 3 are higher, at SS by 14.9 ps for
-the top's ``clk_core`` and by 24.9 ps for the tile's, mainly for the BUFx2
-that drives the clock port in sign-off's SDC. With propagated clocks
-the clock tree paths do not change the timing through a view. With ideal
-clocks OpenSTA takes them as the block's internal latency, so the block's
-registers are seen at the clock edge on average. In the top's SS view with
-no delay outside the block, for example, the hold margin of
-``cand_count[37]`` then reads +120.3 ps, as in section 4.
+Sign-off's insertion delays in section 3 are higher, at SS by 20.8 ps for
+the top's ``clk_core`` and by 8.9 ps for the tile's. Sign-off's SDC drives
+each clock port by a BUFx2, which the views' sessions leave out. With
+propagated clocks the clock tree paths do not change the timing through a
+view. With ideal clocks OpenSTA takes them as the block's internal latency,
+so the block's registers are seen at the clock edge on average.
 
 The SDC files state times in ns and capacitances in fF. Where the port
 budgets of ``clk_core`` are numbers, they hold that corner's mean arrival.
@@ -328,10 +332,10 @@ clock, and the mean arrivals that the SDC measures as it is read must count
 the registers behind them, as sign-off's do. The session writes no file if
 a clock's mean would leave out a register, or if a case value moves a
 register's clock arrival or stops it anywhere but at a gate with SE at 1.
-With an empty build/signoff, ``make handoff`` of the release 1.0 results,
-with the fixes of this branch, wrote all 12 SDC files of both levels in such
-sessions in 3 min 49 s on 3 cores, and each equals sign-off's copy line for
-line.
+With an empty build/signoff, ``make handoff`` of the clean build's results
+wrote all 12 SDC files of both levels in such sessions in 3 min 24 s on 3
+cores, and each equals sign-off's copy line for line below its two
+comment lines, which say where it came from.
 
 The read-back fails a Liberty view whose pins differ from the netlist's
 ports, that lacks the pg pins or the voltage map of its corner, that leaves
@@ -376,53 +380,62 @@ Liberty view, are listed below.
 ======================================  =========  ============  ==================================================
 Group                                   Flat (ps)  Liberty (ps)  Worst path (flat)
 ======================================  =========  ============  ==================================================
-candidate, port to C0                   +69.0      +42.8         ``cand_count[12]`` to ``u_cand_in.c0_at_least[4]``
-candidate, port, C0 and C1 to C1, C2    +101.4     +101.4        ``u_select.c1_slot[23]`` to ``u_compact.c2_patch[104]``
-broadcast                               +176.6     +207.3        ``u_drain.bc_data[107]`` to ``u_tile[8]/patch_0[107]``
-result                                  +255.7     +268.5        ``u_tile[0]/res_data[14]`` to ``u_result.tok_data[14]``
+candidate, port to C0                   +98.0      +70.2         ``cand_count[17]`` to ``u_cand_in.c0_at_least[3]``
+candidate, port, C0 and C1 to C1, C2    +139.4     +139.4        ``u_cand_in.c0_pass[1]`` to ``u_select.c1_keep[7]``
+broadcast                               +17.1      +70.8         ``u_drain.bc_data[15]`` to ``u_tile[9]/patch_0[15]``
+result                                  +350.7     +365.5        ``u_tile[8]/res_data[5]`` to ``u_result.tok_data[133]``
 ======================================  =========  ============  ==================================================
 
 The Liberty column is from the clean build's own checks, with the tile's
-slow view that its flow wrote for the top. The tile's views with pg pins,
-written by flow/tile/views.tcl of this branch from the same tile, give the
-same four figures, and the top's flow reads them with its paths through the
-tiles unchanged. With the hand-off view ``pse_tile_SS.lib`` in its place,
-from ``make handoff`` of the release 1.0 results with the fixes of this
-branch, the first three groups read the same and the result group +252.1 ps,
-as with the release's own hand-off view.
+slow view that its flow wrote for the top (flow/tile/views.tcl). In that
+session a path into a tile ends at the tile's pin, against the view's
+setup constraint, and flat timing follows it to the tile's input register.
+The differences between the two columns (53.7 ps on the broadcast group,
+27.8 ps on the port to C0) were not traced to their causes.
 
 12. Limits and open items
 =========================
 
 Both levels are signed off: the clean build's tile and top passed their
 whole sign-off runs, and the release runs of the sign-off command on the
-same results (``SIGNOFF PASS pse_tile: 27 passed``, ``SIGNOFF PASS pse_top:
-29 passed``). This is release 1.0. The known limits and open items are
-listed below.
+same results (``SIGNOFF PASS pse_tile: 27 passed``, ``SIGNOFF PASS
+pse_top: 29 passed``). This is release 1.1. The
+known limits and open items are listed below.
 
 ====================================  ==================================================================
 Item                                  State
 ====================================  ==================================================================
-Thin margins                          Setup +0.96 ps at SS, ``u_cand_in.c0_sow`` to
-                                      ``u_ready.cand_ready``; hold +4.2 ps at FF in shift mode and
-                                      +6.6 ps in functional mode; output hold +6.7 ps at FF; clk_core
-                                      port skew 39.8 ps of 47.15 ps (clean build's top).
+Thin margins                          Setup +19.9 ps at SS, ``u_cand_in.c0_valid`` to
+                                      ``u_ready.cand_ready``; hold +5.6 ps at FF in functional and
+                                      shift mode, ``u_cand_in.c0_sow`` to
+                                      ``u_select.remaining_budget[12]``; clk_core port skew 38.2 ps of
+                                      47.15 ps at SS in functional mode (clean build's top). The
+                                      broadcast group of section 11 reads +17.1 ps in flat timing
+                                      (release 1.0: +176.6 ps): in its worst path the drain register
+                                      is clocked 106 ps after the tile register that captures, and
+                                      279 ps of the path lie in hold and input buffers inside the
+                                      tile.
 IR drop                               The figures of section 8 hold at the 54 um bump pattern that
-                                      stands in for the SoC's.
+                                      stands in for the SoC's. The top's VSS drop (1.11% of its 1.5%)
+                                      depends on the clock tree's delay buffers in the south feed
+                                      channel standing in a line: the tree left them within 4 um, where
+                                      the drop read 1.62%, and the top's ECO stage moves them (run
+                                      clean_build11, section 6).
 Liberty views                         Nominal delays without the 5% derates and clock uncertainty.
                                       Constraints are scalars, taken with an ideal input transition.
 Liberty clock tree paths              The views' clock tree paths hold the mean arrival at the block's
                                       registers from an ideal edge at the clock pin (section 9). They
                                       leave out the SoC's clock driver, which sign-off's insertion
-                                      delays of section 3 include (14.9 ps for the top's ``clk_core``
+                                      delays of section 3 include (20.8 ps for the top's ``clk_core``
                                       at SS).
 Liberty supply pins                   VDD and VSS are pg pins of both levels' views (section 9). The
                                       views carry no power figures, and section 8 gives the power.
 Hand-off SDC written without a        Where no sign-off run timed the same database with the same SDC,
 sign-off run                          ``make handoff`` writes each SDC in a session of its own, which
                                       sets the case values after the SDC has been read (section 9). On
-                                      the release 1.0 results so written, all 12 files equal sign-off's
-                                      copies. The session stops without a file where a case value
-                                      changes the clock network other than at an ICGx1 gate whose SE
-                                      is held at 1. The release's SDC files are sign-off's own copies.
+                                      the clean build's results so written, all 12 files equal
+                                      sign-off's copies below their comment lines. The session stops
+                                      without a file where a case value changes the clock network
+                                      other than at an ICGx1 gate whose SE is held at 1. The
+                                      release's SDC files are sign-off's own copies.
 ====================================  ==================================================================

@@ -543,9 +543,11 @@ Level         Synthesized  Placed       Final        Main contents
                                                      result buses
 ============  ===========  ===========  ===========  ==================================
 
-Release 1.1 rebuilt the tile's datapath (section 4). Its build (run
-clean_build11, from one checkout in stages; commit 357101e's flow) gave the
-counts below. The top's placed count is the flow's detailed placement's.
+Release 1.1 rebuilt the tile's datapath (section 4). Its clean build (run
+release11: ``make signoff`` of commit fc612e3 from a fresh clone) gave the
+counts below, as did the earlier build of run clean_build11, whose
+databases up to the top's ECO are the same files. The placed counts are
+the flow's detailed placement's.
 
 ============  ===========  ===========  ===========  ==================================
 Level         Synthesized  Placed       Final        Main contents

@@ -75,6 +75,7 @@ top trial y          global routing      -25.5       -200.6      --          0  
 build 1.1            top global routing  +7.6        0           --          0         --     flow's SDC
 build 1.1            both GDS, last ECO  +22.4       0           +7.9        0         0      22,063 cells
 build 1.1, spread    both GDS, last ECO  +19.9       0           +5.6        0         0      22,047 (sign-off)
+release 1.1          both GDS, last ECO  +19.9       0           +5.6        0         0      22,047 (sign-off)
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
@@ -114,7 +115,10 @@ fence fix and the moved feed channel (runs/top_outline11.rst, section 4).
 the flow was fixed (runs/clean_build11.rst); its GDS row gives the top's
 sign-off figures, and "build 1.1, spread" its top taken through the ECO
 stages again with the feed channel's delay buffers set in a line (section
-6 of that record).
+6 of that record). "Release 1.1" is ``make signoff`` of commit fc612e3 from a
+fresh clone (runs/release11.rst), the build from which release 1.1 is
+declared; its databases are the same files as those of build 1.1 up to the
+top's ECO, and as those of "build 1.1, spread" after it.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs
@@ -229,6 +233,10 @@ whole, build 1.1, top                        pse_top     FAIL: ir (VSS 1.62%, li
 ``--release``, build 1.1, top                pse_top     FAIL: ir, 28 passed
 whole, build 1.1's top with the delay line   pse_top     SIGNOFF PASS, 28 checks (IR 1.11%);
 spread in its ECO                                        recorded in its clone only
+whole, release 1.1, tile                     pse_tile    SIGNOFF PASS, 26 checks; recorded
+``--release``, release 1.1, tile             pse_tile    SIGNOFF PASS, 27 checks
+whole, release 1.1, top                      pse_top     SIGNOFF PASS, 28 checks; recorded
+``--release``, release 1.1, top              pse_top     SIGNOFF PASS, 29 checks
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that
