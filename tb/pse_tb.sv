@@ -813,6 +813,23 @@ module pse_tb;
     end
   endfunction
 
+  // Through a core reset the token buses keep the last token shown
+  function automatic void check_hold_in_reset();
+    if (!outputs_trusted) begin
+      return;
+    end
+    if (tok_valid === 1'b1) begin
+      hold_known = 1'b1;
+      hold_x     = tok_x;
+      hold_y     = tok_y;
+      hold_data  = tok_data;
+    end else if (hold_known) begin
+      if (tok_x !== hold_x || tok_y !== hold_y || tok_data !== hold_data) begin
+        fail("tok_x, tok_y or tok_data changed between tokens in a core reset");
+      end
+    end
+  endfunction
+
   function automatic void check_reset_outputs(string when);
     if (cand_ready !== 1'b0 || tok_valid !== 1'b0 || tok_eow !== 1'b0 || tok_active !== 1'b0) begin
       fail($sformatf("%s: cand_ready %b, tok_valid %b, tok_eow %b, tok_active %b, expected all low", when,
@@ -946,7 +963,7 @@ module pse_tb;
         if (!pin) begin
           core_phase    = CORE_RESET;
           pin_low_edges = 1;
-          hold_known    = 1'b0;
+          check_hold_in_reset();
           clear_pipeline();
           reset_registers();
         end else begin
@@ -955,6 +972,7 @@ module pse_tb;
         end
       end
       CORE_RESET: begin
+        check_hold_in_reset();
         if (pin) begin
           core_phase     = CORE_WAKE;
           pin_high_edges = 1;
@@ -967,6 +985,7 @@ module pse_tb;
         ready_q = (cand_ready === 1'b1);
       end
       default: begin
+        check_hold_in_reset();
         if (!pin) begin
           core_phase    = CORE_RESET;
           pin_low_edges = 1;

@@ -63,9 +63,12 @@ module pse_result (
     end
   end
 
+  // The token register loads only with a token that leaves: a token that a
+  // core reset cuts does not load, so tok_data, tok_x and tok_y keep the
+  // last token sent
   pse_clock_gate u_token_gate (
     .clk         (clk_core),
-    .enable      (line_valid[7]),
+    .enable      (line_valid[7] && !core_reset),
     .test_enable (scan_en),
     .gated_clk   (token_clk)
   );
