@@ -124,7 +124,9 @@ They are asynchronous to each other. In scan shift both run at 100 MHz.
 in the core domain by two flip-flops, so the core logic enters and leaves
 reset two to three ``clk_core`` edges after the pin changes. It is also
 synchronized into the fabric domain by two flip-flops, and that copy tells
-the AHB slave that the core is in reset.
+the AHB slave that the core is in reset. A transfer sampled at the first two
+or three ``clk_fab`` edges after ``rst_core_n`` rises still receives ERROR,
+and later ones are performed.
 
 ``rst_fab_n`` is asserted at any time and released on a rising edge of
 ``clk_fab``, as the AHB reset is. The fabric domain uses it directly as a
@@ -262,8 +264,9 @@ first token after power-up). ``tok_eow`` is low in every other cycle.
 Every token and every marker spends one credit, so each occupies one entry
 of the token buffer. The credit count is cleared by a core reset, holds at
 most 127 and saturates there. ``tok_credit`` is a one-cycle pulse for each
-freed entry and is counted two cycles after it is sampled. The drain sends a
-token or marker only while the credit count is at least 1.
+freed entry and is counted two cycles after it is sampled, so a pulse
+sampled at edge e lets the drain send at edge e + 3 at the earliest. The
+drain sends a token or marker only while the credit count is at least 1.
 
 ``tok_active`` is low while the core domain is in reset and rises one cycle
 after the core logic leaves reset. The token buffer sends credit pulses only
@@ -333,7 +336,8 @@ Every other transfer crosses into the core domain, so the data phase has
 wait states (``hreadyout`` low) until the core side has answered. An OKAY
 ends with one cycle of ``hreadyout`` high and ``hresp`` low. An ERROR takes
 two cycles with ``hresp`` high, the first with ``hreadyout`` low and the
-second with it high. ``hrdata`` is zero except in the last cycle of an OKAY
+second with it high. ``hresp`` is low in every other cycle, also while the
+slave is not selected. ``hrdata`` is zero except in the last cycle of an OKAY
 read. ``hburst`` and ``hprot`` are ignored, and each beat of a burst is a
 transfer of its own.
 
@@ -369,9 +373,10 @@ Bit    Name          Meaning
 =====  ============  ========================================================
 
 The block is idle when ENABLE is 0 and no beat is in C0 to C2 and no token or
-marker is between C3 and the token register. A failed transfer receives
-ERROR, sets exactly one error bit (SIZE_ERROR ahead of DECODE_ERROR ahead of
-BUSY_ERROR) and changes nothing else. Tile words 88 to 127 and every address
+marker is in C3 or in the delay line beside T0 to T7 (one in the token
+register does not count). A failed transfer receives ERROR, sets exactly one
+error bit (SIZE_ERROR ahead of DECODE_ERROR ahead of BUSY_ERROR) and changes
+nothing else. Tile words 88 to 127 and every address
 that the table does not list are unmapped.
 
 6.3 Where requests meet
@@ -396,8 +401,10 @@ Budget spent mid-beat                           the first passing patches up to 
 Transfer while the core is in reset             ERROR, no register changes and no error
                                                 bit set
 Transfer in flight when a core reset begins     ERROR unless the answer has already reached
-                                                the fabric side, a write may or may not have
-                                                been performed
+                                                the fabric side. The transfer may or may not
+                                                have been performed, so a write may have
+                                                taken effect and a failing transfer may have
+                                                set its error bit.
 Fabric reset while a transfer is in flight      transfer abandoned, a write is performed whole
                                                 or not at all
 First address phase after ``rst_fab_n`` rises   accepted and performed
