@@ -12,6 +12,7 @@ include flow/handoff.mk
 include flow/cases.mk
 include flow/equiv.mk
 include flow/equiv_dot.mk
+include flow/flat.mk
 
 SIGNOFF_CORES ?= 6
 

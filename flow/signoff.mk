@@ -39,6 +39,7 @@ signoff-checks:
 	HANDOFF_ODB=$(TOP_FINAL) HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
 	HANDOFF_TILE_LIB=$(TILE_VIEWS)/pse_tile_slow.lib \
 	    openroad -exit -no_splash scripts/handoff_table.tcl || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(TOP_FINAL) SCAN_TILE_ODB=$(TILE_FINAL) || status=1; \
 	$(MAKE) --no-print-directory scan-paths PROVE_ODB=$(TILE_FINAL) || status=1; \
 	$(MAKE) --no-print-directory scan-paths PROVE_ODB=$(TOP_FINAL) || status=1; \

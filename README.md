@@ -323,6 +323,8 @@ Other targets:
 | `make handoff`      | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and sign-off SDCs of both levels, read back |
 | `make top-check`    | floorplan check of the placed top                          |
 | `make top-handoff`  | hand-off table of the three path groups                    |
+| `make flat-timing`  | flat timing of the routed top with its tiles' netlists: setup and hold of every path into or out of a tile, in both modes at SS and FF; fails on any negative slack |
+| `make flat-timing-bad` | the same check on a bad input (600 ps of setup and 400 ps of hold uncertainty), which it must fail |
 | `make scan-shift`   | scan shift simulation of every chain (`SCAN_ODB`, `SCAN_TILE_ODB`) |
 | `make scan-paths`   | proof that SI and tile `scan_in` pins are never captured with scan_en at 0 (`PROVE_ODB`) |
 | `make xprop`        | four-state reset simulation in Icarus                      |
@@ -331,7 +333,8 @@ Other targets:
 
 `make signoff` is not run in CI. It records each stage's wall time in
 build/signoff_times.txt and each level's figures in runs/signoff.csv. Its own checks are the floorplan checks,
-flat timing of the routed top in `sta` with the hand-off table, the scan
+the hand-off table, the flat timing check across the tile boundary
+(`make flat-timing`), the scan
 shift simulation of the top with its tiles, the reset simulation and
 `scripts/check_targets.py` (the rail drop summed over both levels and the
 SLVT share). Tile utilization and the channel widths are in the floorplan
