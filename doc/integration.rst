@@ -25,6 +25,13 @@ databases. Release 1.0 (commit a11a709) had a die of 418.5 um on a side and
 tiles of 46.656 x 173.340 um; its figures are those of run clean_build,
 section 1, and of this document at that commit.
 
+The RTL after release 1.1 differs in one place: the top's token register
+loads only with a token that leaves, so that ``tok_data``, ``tok_x`` and
+``tok_y`` keep the last token sent through a core reset, as the interface
+specification, section 4.1, states. In release 1.1 they take the values
+of the token that the reset cut, with ``tok_valid`` low. That RTL has not
+yet been laid out and signed off (README, Status).
+
 2. Pins and abutment
 ====================
 
@@ -373,6 +380,11 @@ result      tile result registers                       token register and ``tok
 ==========  ==========================================  ================================
 
 scripts/handoff_table.tcl writes the table and fails on a group with no path.
+``make flat-timing`` (scripts/flat_timing.tcl), among the own checks of
+``make signoff`` since release 1.1, times every path into or out of a tile
+in the same flat design, for setup and hold at SS and at FF in both modes
+with the sign-off SDCs, and fails on any negative slack. It has not yet
+run on a routed top (README, Status).
 The figures of the clean build's top at SS, setup, in flat timing of both
 netlists with each tile copy's SPEF and in a session with the tile's
 Liberty view, are listed below.
@@ -390,8 +402,12 @@ The Liberty column is from the clean build's own checks, with the tile's
 slow view that its flow wrote for the top (flow/tile/views.tcl). In that
 session a path into a tile ends at the tile's pin, against the view's
 setup constraint, and flat timing follows it to the tile's input register.
-The differences between the two columns (53.7 ps on the broadcast group,
-27.8 ps on the port to C0) were not traced to their causes.
+The differences between the two columns are 53.7 ps on the broadcast group
+and 27.8 ps on the port to C0. One cause is known from a test of the timer
+on a small Liberty model (run clean_build12, section 3.3): the top's 5%
+derates scale a view's delay arcs but not its setup and hold constraints,
+which hold the tile's own clock tree and input paths at nominal delay. How
+much of each difference it explains was not measured.
 
 12. Limits and open items
 =========================

@@ -76,6 +76,7 @@ build 1.1            top global routing  +7.6        0           --          0  
 build 1.1            both GDS, last ECO  +22.4       0           +7.9        0         0      22,063 cells
 build 1.1, spread    both GDS, last ECO  +19.9       0           +5.6        0         0      22,047 (sign-off)
 release 1.1          both GDS, last ECO  +19.9       0           +5.6        0         0      22,047 (sign-off)
+clean build 12       tile ECO's route    --          --          --          --        --     not ended
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
@@ -118,7 +119,11 @@ stages again with the feed channel's delay buffers set in a line (section
 6 of that record). "Release 1.1" is ``make signoff`` of commit fc612e3 from a
 fresh clone (runs/release11.rst), the build from which release 1.1 is
 declared; its databases are the same files as those of build 1.1 up to the
-top's ECO, and as those of "build 1.1, spread" after it.
+top's ECO, and as those of "build 1.1, spread" after it. Clean build 12 is
+``make signoff`` of commit 2365ced, the token register mend, from a fresh
+clone (runs/clean_build12.rst, section 1); when its record was written
+its tile was in the ECO stage's detailed route, and the top had not
+started.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs

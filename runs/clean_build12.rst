@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. clean_build12.rst  The token register mend, its clean build and the flat check
+.. ===========================================================================
+
+======================================================
+Token register mend, clean build and flat timing check
+======================================================
+
+1. Clean build of commit 2365ced
+================================
+
+``make signoff`` of commit 2365ced (the token register mend of
+rtl/top/pse_result.sv and the testbench's hold check through a core reset)
+started at 11:01 on 2026-12-27 in a fresh clone of the repository
+(/var/cache/pse-clean10), with an empty build folder and an empty HOME, at
+the flow's 8 threads and the sign-off command's 8, on a machine with
+nothing of an earlier build. Beside it ran the function runs of section 2,
+the trial of section 3 and the CI run of commit 707cbc6 (``bash .ci/run``
+on a clean clone with an empty HOME, at nice 10, 15:09 to 15:49, exit
+status 0).
+
+The tile's stages ended at these times (their databases' dates):
+synthesis 11:04:40, floorplan 11:07:24, placement 11:15:47, clock tree
+11:18:48, global route 11:25:16, detailed route 14:11:23 (2 h 46 min,
+seven iterations, the last on stubborn tiles), fill 14:12:05. The tile's
+ECO stage (flow/common/eco.tcl) then moved or added 22 instances, changed
+52 nets and destroyed the wires of 21,679 (its log), and routed
+again: 7,947 violations after its first iteration, 1,482 after its second.
+When this record was written (16:12) that route was in its third
+iteration, and the top had not started.
+
+Release 1.1's clean build took 10,035 s for the whole of the tile's flow
+(runs/release11.rst, section 1); here the tile's first detailed route
+alone took 9,967 s, on the same flow and tile inputs. The machine is not
+the one of release 1.1's build (its build folders were gone), and its
+routing ran at half that speed or less, by these two figures.
+
+2. Function on the mended RTL
+=============================
+
+In the working checkout at commit 2365ced, through the sign-off command:
+
+=====================================================  ==================================================
+Run                                                    Printed
+=====================================================  ==================================================
+``make bench-top`` (``--only lock,design,bench``)      ``PASS bench``, 15 items; token rate 100 per 100
+                                                       cycles, latency 16 cycles; the runs took 68 s
+``make mutants`` (``--only mutants -j 4``)             ``PASS mutants`` in 1,024 s: 29 of 30 caught
+                                                       (96.667%, at least 85), 20 of 20 in control;
+                                                       survivor 20: ``rtl/top/pse_top.sv:317:
+                                                       'c0_valid || c1_valid' stuck at 0, in the logic
+                                                       of u_cfg_core.pipeline_empty``; 3 set aside by
+                                                       rule and redrawn
+``make coverage``                                      lines 99.455%, branches 99.281% at the top
+=====================================================  ==================================================
+
+The same bench on release 1.1's token register (a clone of commit 2365ced
+with rtl/top/pse_result.sv of its parent, ``--only design,bench -j 4``)
+ended ``FAIL bench 13 of 15 items passed``:
+
+- ``run/test=reset_traffic``: ``BENCH FAIL 247.666 ns, core edge 263, fab
+  edge 98: tok_x, tok_y or tok_data changed between tokens in a core
+  reset``
+- ``run/test=reset_minimum,seed=3``: ``BENCH FAIL 180.713 ns, core edge
+  192, fab edge 72``, the same message.
+
+So the hold check fails before the mend and passes after it.
+
+3. Flat timing check
+====================
+
+3.1 Clock gates in shift mode
+-----------------------------
+
+In ``sta`` (OpenSTA 3.1.0), a DFFHQNx1 behind an ICGx1 whose SE input is
+held at 1 by case analysis had no path to its D pin ("No paths found");
+with 0 held on the gate's SE pin alone, while the port that feeds it stays
+at 1, the path was timed (slack 875.32 ps at a 1 ns clock), with warning
+STA-1521 on the pin. On the tile's placed database
+(build/pse_tile/results/base/3_place.odb of the clean build's clone), with
+the tile's shift-mode SDC, ``check_setup -unconstrained_endpoints`` listed
+the D and SI pins of registers behind the table's clock gates (90 gates);
+with SE held at 0 on the gates it listed none, and with the functional SDC
+none either way. scripts/flat_timing.tcl therefore holds SE at 0 on every
+ICG in shift mode.
+
+3.2 Trial on a placed top
+-------------------------
+
+No routed top of the mended RTL existed in this session. To run the check
+end to end, a trial top (``make top-place TOP_NAME=pse_top_dev
+ORFS_CORES=4`` in the working checkout) was synthesized and placed against
+the tile's black box of 40 x 148 um, which stands in while the tile has no
+view; it stopped in detailed placement (DPL-0017, an instance that could
+not be placed), a consequence of the black box's outline, and its
+globally placed and resized database (3_4_place_resized.odb, scan chains
+stitched) was written as a netlist. With the clean build's placed tile
+netlist, and SPEF files that hold one net only, the four sessions ran in
+191, 193, 154 and 157 s at about 3.3 GB each, and each ended ``FLAT
+TIMING FAIL``: every driver without parasitics (337,125), and negative
+slack in every group with the clocks unbuffered (for example into the
+tiles, setup at SS in functional mode, -10,326.4 ps, 3,024 endpoints).
+These figures describe no layout; they show that the sessions load both
+netlists, read sixteen tile copies and 2,992 input and 288 output pins,
+find paths in all four groups, report them and exit 1.
+
+Found on the way and mended in the script:
+
+- ``check_setup -unconstrained_endpoints`` lists the D pins of the two
+  first stages of ``rst_core_n``'s synchronizers
+  (``u_reset.u_core_sync.first_stage``,
+  ``u_reset.u_core_fab_sync.first_stage``) in both modes: the input is
+  asynchronous and has no input delay, so its ``set_max_delay`` bound gets
+  no arrival in OpenSTA. The script allows these two by name and fails on
+  any other.
+- The first version kept path objects across searches and crashed
+  (signal 11) when it reported them at the end; the script now reads each
+  path's slack and end points at once.
+- ``make flat-timing`` first wrote its logs under the corner's name only
+  (a shell variable followed by an underscore); mended with braces.
+
+``make flat-timing-bad`` on the same netlists exited 0: both of its
+sessions failed and printed negative slack.
+
+3.3 Derates on a Liberty view
+-----------------------------
+
+A small Liberty model of one cell (``delay_model : table_lookup``; a
+clock-to-output arc of 200 ps, a setup constraint of 50 ps and a hold
+constraint of 100 ps at ``d``) was timed in ``sta`` with the top's derates
+(``set_timing_derate -early 0.95`` and ``-late 1.05`` on cell delays). The
+delay arc read 190 ps for hold and 210 ps for setup; the hold constraint
+read 100 ps, as written. The top's sign-off times each tile through its
+view in the same way: the view's delay arcs take the derates, and its
+setup and hold constraints, which hold the tile's own clock tree and input
+paths, do not. That is one cause of the difference between the flat and
+Liberty columns of the hand-off table (integration notes, section 11); how
+much of it, was not measured.

@@ -33,8 +33,44 @@ tile runs/pse_tile_place.png.
 
 ## Status
 
-Release 1.1 (commit fc612e3) is the signed-off release. It was signed off
-from one clean build: `make signoff` of commit fc612e3 in a fresh clone,
+The design at this commit is not signed off. Release 1.1 (commit fc612e3)
+is the last signed-off release. Since it:
+
+- The token register loads only with a token that leaves
+  (rtl/top/pse_result.sv): the enable of its clock gate is `line_valid[7]`
+  and not `core_reset`, so `tok_data`, `tok_x` and `tok_y` keep the last
+  token sent through a core reset, as the interface specification,
+  section 4.1, states. Release 1.1's RTL loaded the token that the reset
+  cut: on it the testbench's hold check through a core reset fails
+  `test=reset_traffic` and `test=reset_minimum,seed=3` ("tok_x, tok_y or
+  tok_data changed between tokens in a core reset"). On the mended RTL the
+  bench passes all 15 items, coverage reads 99.455% of lines and 99.281%
+  of branches, and the mutants 96.7% of 30 and 100% of 20 in control
+  (runs/clean_build12.rst, section 2).
+- The project's own checks hold a flat timing check across the tile
+  boundary (`make flat-timing`, scripts/flat_timing.tcl): both levels'
+  netlists with each tile copy's SPEF and the sign-off SDC of each mode,
+  setup and hold of every path into or out of a tile at SS and at FF. It
+  fails on any negative slack, and `make flat-timing-bad` runs it with
+  600 ps of setup and 400 ps of hold uncertainty and passes only if it
+  fails. Both have run only on a trial's placed top, without a clock tree
+  or wires, where the check failed in all four sessions as it must
+  (runs/clean_build12.rst, section 3); neither has yet run on a routed
+  top.
+- The mended top has not been laid out. A clean build of commit 2365ced
+  (the mend) was started in a fresh clone at 11:01 on 2026-12-27; after
+  5 h 11 min its tile was still in the ECO stage's detailed route and the
+  top had not started (runs/clean_build12.rst, section 1). The tile's
+  first detailed route alone took 9,967 s on this machine, where release
+  1.1's whole tile flow took 10,035 s.
+- signoff/pending holds two rows, `pse_top:gatesim` and `flat_timing`:
+  neither check has yet run on a layout of the mended RTL.
+- The interface specification now states five choices that the ports
+  show: the first transfer after a core reset, the first send on a
+  credit, what IDLE counts, the error bit of a transfer that a core reset
+  cuts, and `hresp` outside an ERROR.
+
+Release 1.1 was signed off from one clean build: `make signoff` of commit fc612e3 in a fresh clone,
 with an empty build folder and an empty HOME, took both levels from RTL to
 GDS with their ECO stages, ran the whole `signoff run ... --record` at each
 level and the project's own checks, and every one of them passed, in
@@ -57,7 +93,7 @@ level and the project's own checks, and every one of them passed, in
   `SIGNOFF PASS pse_top: 29 passed`.
 - `make handoff` built and read back all 28 views of both levels
   (doc/integration.rst, section 9).
-- signoff/pending is empty.
+- signoff/pending was empty.
 
 Release 1.0 (commit a11a709) was the first signed-off release, with a
 larger tile (38,692 cells) and die (418.5 um); its section below says how
@@ -66,7 +102,9 @@ it is rebuilt.
 ## Release 1.1
 
 Release 1.1 is declared at commit fc612e3, the commit of the clean build
-under Status; the commits after it change only records and documents.
+under Status; the commits after it up to 6720b16 change only records and
+documents, and the later ones the top's RTL, the checks and the
+interface specification's text (Status).
 
 Release 1.1 rebuilds the tile's datapath for area: each channel's 32
 products are Baugh-Wooley partial-product rows reduced by carry-save
@@ -169,6 +207,12 @@ Open after release 1.1, with their reasons:
   `u_select.c1_slot[11]`, on 20,000 random cycles rather than a proof. The
   check passes, and it noted the same point in release 1.0's clean build
   (1 of 15,453).
+- Weakness: the top's mutants leave one survivor, `c0_valid || c1_valid`
+  stuck at 0 in `pipeline_empty` (rtl/top/pse_top.sv), which would report
+  the block idle while a beat is only in C0 or C1; no bench run catches
+  it. The testbench is the specification's own and was not changed, and
+  no other test was added. The records of both releases give the same
+  share, 96.7% of 30, without naming the survivor.
 - The build records of release 1.1 before this one (run clean_build11, top
   trials x and y, and the delay-line trial) were made in stages and are
   not clean builds; release 1.1 stands on the clean build alone.
@@ -289,8 +333,10 @@ both tile chains and the proof that shift paths are no functional paths
 (also run on a bad scan cell, which it must reject), the tile's abstract views, the top's synthesis, and
 `signoff run --early` at both levels (the tile on its placed database, the
 top on its synthesized netlist). `bash .ci/run` on a clean clone of
-commit 45e18a7 with an empty HOME exited with status 0 in about 21 minutes
-(20:39 to 20:59 by the clock, alone on the machine). The CI run of commit 1756926, `bash
+commit 707cbc6 with an empty HOME exited with status 0 in about 41 minutes
+(15:09 to 15:49 by the clock, at nice 10 beside the clean build of
+runs/clean_build12.rst). That of commit 45e18a7 took about 21 minutes
+alone on the machine. The CI run of commit 1756926, `bash
 .ci/run` on a clean clone with an empty HOME, passed in 21 min 16 s (1,276
 s) beside a clean `make signoff` and a sign-off run. That of commit
 a11a709 passed in 15 min 48 s (948 s).
