@@ -25,9 +25,10 @@ synthesis 11:04:40, floorplan 11:07:24, placement 11:15:47, clock tree
 seven iterations, the last on stubborn tiles), fill 14:12:05. The tile's
 ECO stage (flow/common/eco.tcl) then moved or added 22 instances, changed
 52 nets and destroyed the wires of 21,679 (its log), and routed
-again: 7,947 violations after its first iteration, 1,482 after its second.
-When this record was written (16:12) that route was in its third
-iteration, and the top had not started.
+again: 7,947 violations after its first iteration, 1,482 after its
+second and 1,065 after its third. When this record was last written
+(16:30) that route was in its fourth iteration, and the top had not
+started.
 
 Release 1.1's clean build took 10,035 s for the whole of the tile's flow
 (runs/release11.rst, section 1); here the tile's first detailed route

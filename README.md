@@ -59,7 +59,7 @@ is the last signed-off release. Since it:
   top.
 - The mended top has not been laid out. A clean build of commit 2365ced
   (the mend) was started in a fresh clone at 11:01 on 2026-12-27; after
-  5 h 11 min its tile was still in the ECO stage's detailed route and the
+  5 h 29 min its tile was still in the ECO stage's detailed route and the
   top had not started (runs/clean_build12.rst, section 1). The tile's
   first detailed route alone took 9,967 s on this machine, where release
   1.1's whole tile flow took 10,035 s.
