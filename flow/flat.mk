@@ -13,10 +13,11 @@ FLAT_TILE_V    ?= $(TILE_RESULTS)/6_final.v
 FLAT_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 FLAT_DIR       ?= build/flat_timing
 
-flat_session = FLAT_TOP_V=$(FLAT_TOP_V) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+# $(call flat_session,MODE,CORNER,SDC,DIR[,LOG PREFIX,TOP SPEF])
+flat_session = FLAT_TOP_V=$(FLAT_TOP_V) FLAT_TOP_SPEF=$(if $(6),$(6),$(FLAT_TOP_SPEF)) \
 	FLAT_TILE_V=$(FLAT_TILE_V) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) \
-	sta -exit scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
+	sta -exit scripts/flat_timing.tcl > $(4)/$(if $(5),$(5)_)$(1)_$(2).log 2>&1
 
 .PHONY: flat-timing flat-timing-bad
 
@@ -36,18 +37,23 @@ flat-timing:
 	done; \
 	exit $$status
 
-# The bad input: the functional constraints with 600 ps of setup and 400 ps
-# of hold uncertainty, which no path across the tile boundary can meet.
-# The target passes only when both sessions fail on negative slack.
+# The bad inputs: the functional constraints with 600 ps of setup and 400
+# ps of hold uncertainty, which no path across the tile boundary can meet,
+# at both corners; and the top's SPEF without the wires of its 500th net
+# (scripts/cut_spef.awk), at the fast corner. The target passes only when
+# the first two sessions fail on negative slack and the third on a driver
+# with a load and without parasitics.
 FLAT_BAD_DIR = build/flat_timing_bad
 
 flat-timing-bad:
 	rm -rf $(FLAT_BAD_DIR)
 	mkdir -p $(FLAT_BAD_DIR)
+	awk -v cut=500 -f scripts/cut_spef.awk $(FLAT_TOP_SPEF) > $(FLAT_BAD_DIR)/top_cut.spef
 	status=0; pids=""; \
 	for corner in slow fast; do \
 	    ( $(call flat_session,func,$$corner,tests/flat_timing/bad_func.sdc,$(FLAT_BAD_DIR)) ) & pids="$$pids $$!"; \
 	done; \
+	( $(call flat_session,func,fast,,$(FLAT_BAD_DIR),cut,$(FLAT_BAD_DIR)/top_cut.spef) ) & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid && status=1; done; \
 	for corner in slow fast; do \
 	    log=$(FLAT_BAD_DIR)/func_$$corner.log; \
@@ -55,4 +61,8 @@ flat-timing-bad:
 	    grep -q '^FLAT TIMING FAIL' $$log || { echo "$$log: the bad input did not fail"; status=1; }; \
 	    grep -qE '^(into|out of) the tiles +(setup|hold) +-[0-9]' $$log || { echo "$$log: no negative slack printed"; status=1; }; \
 	done; \
+	log=$(FLAT_BAD_DIR)/cut_func_fast.log; \
+	grep -E '^Unannotated|^FAIL|^FLAT TIMING' $$log; \
+	grep -q '^FLAT TIMING FAIL' $$log || { echo "$$log: the bad input did not fail"; status=1; }; \
+	grep -qE '^FAIL: [1-9][0-9]* drivers with a load have no parasitics' $$log || { echo "$$log: no driver without parasitics found"; status=1; }; \
 	exit $$status

@@ -140,24 +140,75 @@ set failed 0
 # Parasitics and clocks
 # ============================================================================
 
-# Every net with a driver and a load in each copy must be annotated
-with_output_to_variable text { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+# Every driver with a load must be annotated. A driver whose net has no
+# load has no wires to annotate: the clock tree's dummy loads (clkload*),
+# whose outputs are left open, and the top's unread inputs (hburst, hprot,
+# htrans[0]).
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set lines [split [string trim $text] "\n"]
+if {![regexp {^Found (\d+) unannotated drivers\.$} [string trim [lindex $lines 0]] -> unannotated]} {
     puts "FAIL: report_parasitic_annotation printed no count of unannotated drivers"
-    puts $text
+    puts [join [lrange $lines 0 5] "\n"]
     exit 1
 }
 # A driver whose net crosses the tile boundary has its wires in two files,
 # so the count of partly annotated drivers is printed, not judged
-if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+set partial ""
+set names {}
+foreach line [lrange $lines 1 end] {
+    set line [string trim $line]
+    if {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+        break
+    }
+    if {$line ne ""} {
+        lappend names $line
+    }
+}
+if {$partial eq ""} {
     puts "FAIL: report_parasitic_annotation printed no count of partly annotated drivers"
-    puts $text
     exit 1
 }
-puts "Unannotated drivers: $unannotated, partly annotated: $partial"
-if {$unannotated > 0} {
-    puts "FAIL: $unannotated drivers have no parasitics"
-    puts $text
+if {[llength $names] != $unannotated} {
+    puts "FAIL: report_parasitic_annotation counted $unannotated unannotated drivers and listed [llength $names]"
+    exit 1
+}
+# The loads of a driver: the leaf pins and top-level ports that its net
+# reaches across the hierarchy and that read it
+proc loads_of {pin} {
+    set loads 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        set direction [get_property $other direction]
+        if {$other ne $pin && ([$other is_top_level_port] ? $direction ne "input" : $direction ne "output")} {
+            incr loads
+        }
+    }
+    $pins finish
+    return $loads
+}
+set loaded {}
+set open 0
+foreach name $names {
+    set pin [lindex [get_pins -quiet $name] 0]
+    if {$pin eq ""} {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            puts "FAIL: unannotated driver $name is neither a pin nor a port"
+            exit 1
+        }
+        set pin [sta::get_port_pin [lindex $port 0]]
+    }
+    if {[loads_of $pin]} {
+        lappend loaded $name
+    } else {
+        incr open
+    }
+}
+puts "Unannotated drivers: [llength $loaded] with a load, $open without one; partly annotated: $partial"
+if {[llength $loaded]} {
+    puts "FAIL: [llength $loaded] drivers with a load have no parasitics"
+    puts [join [lrange $loaded 0 40] "\n"]
     set failed 1
 }
 
