@@ -201,9 +201,19 @@ top-eco-vt:
 TOP_ECO_LAST_IN  = 5_5_eco_vt.odb
 TOP_ECO_LAST_OUT = 5_route.odb
 
+# Paths out of the tiles are timed here through the tile's Liberty view.
+# On a trial top of the mended RTL, laid out against the tile's views
+# before the tile's ECO, the worst such hold path at FF, from
+# u_tile[14]/res_data[6] to u_result.tok_data[230], read +11.6 ps through
+# the view and +2.0 ps in the flat timing of both netlists (make
+# flat-timing): the view read 9.6 ps more. Their endpoints are repaired
+# to 20 ps through the view (72 register inputs on that trial).
+TOP_ECO_LAST_BLOCK_HOLD_MARGIN = 20
+
 TOP_ECO_LAST_ARGS = ECO_IN=$(TOP_ECO_LAST_IN) ECO_OUT=$(TOP_ECO_LAST_OUT) \
 	ECO_LAST_PLAN=$(CURDIR)/$(TOP_RESULTS)/5_6_eco_last.txt \
 	ECO_LAST_HOLD_MARGIN_PS=3 ECO_LAST_HOLD_STEP_PS=12 ECO_LAST_HOLD_CELL=BUFx2_ASAP7_75t_R \
+	ECO_LAST_BLOCK_HOLD_MARGIN_PS=$(TOP_ECO_LAST_BLOCK_HOLD_MARGIN) \
 	ECO_LAST_SETUP_KEEP_PS=20 ECO_LAST_SLEW_LIMIT_PS=320 ECO_LAST_SLEW_MARGIN=3 \
 	ECO_LAST_SLEW_CELL=BUFx4f_ASAP7_75t_SL
 

@@ -94,6 +94,7 @@ proc setup_through {pin} {
     return $worst
 }
 
+# Each endpoint with its slack and the margin that it is repaired to
 set hold_ends {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $hold_margin] {
@@ -101,8 +102,45 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
     if {[$end is_top_level_port]} continue
     set name [get_full_name $end]
     if {![dict exists $hold_ends $name]} {
-        dict set hold_ends $name [get_property $path slack]
+        dict set hold_ends $name [list [get_property $path slack] $hold_margin]
     }
+}
+
+# Paths that start in a hardened block are timed here through its Liberty
+# view, whose clock-to-output arc holds the block's own tree; where a level
+# sets ECO_LAST_BLOCK_HOLD_MARGIN_PS, their endpoints are repaired to that
+# larger margin (flow/top.mk gives the reason)
+if {[env_var_exists_and_non_empty ECO_LAST_BLOCK_HOLD_MARGIN_PS]} {
+    set block_margin $::env(ECO_LAST_BLOCK_HOLD_MARGIN_PS)
+    set block_masters {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set block_masters [[$inst getMaster] getName] 1
+        }
+    }
+    set block_outputs {}
+    foreach master [dict keys $block_masters] {
+        lappend block_outputs {*}[get_pins -of_objects [get_cells -filter "ref_name == $master" *] \
+                                      -filter "direction == output"]
+    }
+    if {![llength $block_outputs]} {
+        utl::error FLW 10 "ECO last: ECO_LAST_BLOCK_HOLD_MARGIN_PS is set and no block output was found"
+    }
+    set found 0
+    foreach path [find_timing_paths -through $block_outputs -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $block_margin] {
+        set end [get_property $path endpoint]
+        if {[$end is_top_level_port]} continue
+        set name [get_full_name $end]
+        incr found
+        set slack [get_property $path slack]
+        if {[dict exists $hold_ends $name]} {
+            set slack [expr {min($slack, [lindex [dict get $hold_ends $name] 0])}]
+        }
+        dict set hold_ends $name [list $slack $block_margin]
+    }
+    utl::report "ECO last: [llength $block_outputs] block outputs, $found register inputs behind them\
+        under $block_margin ps of hold"
 }
 
 set slew_nets {}
@@ -122,13 +160,14 @@ foreach net [get_nets -hierarchical *] {
     }
 }
 
-utl::report "ECO last: [dict size $hold_ends] register inputs under $hold_margin ps of hold,\
+utl::report "ECO last: [dict size $hold_ends] register inputs under their hold margin,\
     [dict size $slew_nets] nets over [format %.1f $slew_bound] ps of slew"
 
 # Decisions, with setup read before any edit
 set hold_plan {}
-dict for {name slack} $hold_ends {
-    set count [expr {($hold_margin - $slack) > $hold_step ? 2 : 1}]
+dict for {name entry} $hold_ends {
+    lassign $entry slack margin
+    set count [expr {($margin - $slack) > $hold_step ? 2 : 1}]
     set setup [setup_at [get_pins $name]]
     set decision [expr {$setup - 2.5 * $count * $hold_step >= $setup_keep ? "buffer" : "kept for setup"}]
     utl::report [format "  hold %s: %.2f ps, setup %.1f ps, %d buffer(s): %s" $name $slack $setup $count $decision]
