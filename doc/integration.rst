@@ -383,8 +383,16 @@ scripts/handoff_table.tcl writes the table and fails on a group with no path.
 ``make flat-timing`` (scripts/flat_timing.tcl), among the own checks of
 ``make signoff`` since release 1.1, times every path into or out of a tile
 in the same flat design, for setup and hold at SS and at FF in both modes
-with the sign-off SDCs, and fails on any negative slack. It has not yet
-run on a routed top (README, Status).
+with the sign-off SDCs, and fails on any negative slack, on a driver with
+a load and without parasitics, and on an endpoint without a check. It has
+run on a routed trial top of the mended RTL (run clean_build12, section
+5), not yet on a clean build's top (README, Status). On that trial, hold
+out of the tiles at FF read +2.0 ps flat and +11.6 ps through the tile's
+fast view, on the path from ``u_tile[14]/res_data[6]`` to
+``u_result.tok_data[230]``. The top's last ECO stage therefore repairs
+each register input behind a tile output to 20 ps of hold through the
+view, against 3 ps elsewhere (flow/top.mk,
+``TOP_ECO_LAST_BLOCK_HOLD_MARGIN``).
 The figures of the clean build's top at SS, setup, in flat timing of both
 netlists with each tile copy's SPEF and in a session with the tile's
 Liberty view, are listed below.

@@ -137,3 +137,109 @@ setup and hold constraints, which hold the tile's own clock tree and input
 paths, do not. That is one cause of the difference between the flat and
 Liberty columns of the hand-off table (integration notes, section 11); how
 much of it, was not measured.
+
+4. The clean build, resumed
+===========================
+
+The clean build's clone and its build folder were kept when the session
+of sections 1 to 3 ended, and the build was stopped with it, in the
+tile's ECO stage. In the next session (2026-12-27, from 17:11) the clone
+was brought to commit cdff955 (``git pull``; the commits after 2365ced
+change the flat check, the documents and the records, and no file that
+the tile's or the top's flow reads) and the same command was started
+again in it, with the same empty HOME. ORFS kept every finished stage;
+the tile's ECO stage, whose output had not been written, ran again from
+its input, 5_3_fillcell.odb.
+
+The tile's ECO moved or added 22 instances, changed 52 nets and destroyed
+the wires of 21,679, as before; its detailed route went through 7,947,
+1,482, 1,065, 52, 4, 2, 2 and 0 violations and ended at 20:58, and the
+SLVT step swapped 18 cells. ``make`` recorded these wall times for the
+resumed part (build/signoff_times.txt):
+
+======================  ==========  ============================================
+Stage                   Wall time   Inside it
+======================  ==========  ============================================
+tile-final              14,209 s    the ECO stage again from its input (17:11
+                                    to 20:58), the SLVT step, fill, report and
+                                    GDS (21:06)
+tile-views              119 s       three corners, one session each
+signoff-tile            2,055 s     beside the top's layout
+======================  ==========  ============================================
+
+The tile's sign-off run ended ``SIGNOFF PASS pse_tile: 26 passed; not
+applicable: lock, frozen, macros, antenna, rebuilt, levels, faults,
+record``, with setup +28.7 ps at SS and hold +8.0 ps at FF, the figures of
+release 1.1's tile. The top's synthesis started at 21:10; its clock tree
+was written at 22:11 and its global route at about 22:25.
+
+5. Flat timing on a routed trial top
+====================================
+
+5.1 The trial
+-------------
+
+So that the flat check could run on a routed top before the clean build
+had one, a trial top was laid out beside it: a second clone of commit
+cdff955, into which the clean build's tile was copied at 17:13, when the
+tile had its first detailed route and no ECO yet. There the tile was
+finished as it stood (``make tile-do-finish`` and ``make tile-do-gds``
+with the three Vt flavours), its views were written (``make
+tile-views``), and ``make top-final`` laid out the top against them at
+the flow's 8 threads: synthesis from 17:18, detailed route 18:06 to about
+19:00, the ECO stages to 21:49. The trial's tile lacks the tile ECO's 22
+instance changes and 18 SLVT swaps, so its views, and the trial top, are
+close to the clean build's but not the same. Nothing of the trial is
+signed off or recorded as a result of the design.
+
+5.2 Drivers without parasitics
+------------------------------
+
+The trial top's routed database before its ECO stages (5_3_fillcell.odb)
+was extracted in OpenROAD with the flow's RCX rules and written as a
+netlist and a SPEF. On it, with the trial tile's 6_final netlist and
+SPEF, ``make flat-timing`` ended with all four sessions failing on one
+item alone, "FAIL: 4161 drivers have no parasitics"; every slack was
+positive. ``report_parasitic_annotation -report_unannotated`` listed them:
+the open outputs of the clock tree's dummy loads (``clkload*/Y``, 254 in
+each tile copy and 89 in the top) and eight unread inputs of the top
+(``hburst[2:0]``, ``hprot[3:0]``, ``htrans[0]``). None of these nets has a
+load, so none has wires. The check now fails on a driver without
+parasitics only when its net has a load, found by following the net
+across the hierarchy to its leaf pins and ports (commit e3417c5). On the
+same files the functional session at FF then printed "Unannotated
+drivers: 0 with a load, 4161 without one" and passed; with the top's SPEF
+short of one net's wires (its 500th ``*D_NET`` section cut,
+scripts/cut_spef.awk) it printed "1 with a load" and failed on
+``u_result.line_y\[9\]$_DFF_P_/QN``. ``make flat-timing-bad``, which now
+holds that case as a third session, exited 0 on these files in 9 min 28 s:
+the two sessions with 600/400 ps of uncertainty failed on negative slack
+in every group but setup out of the tiles at FF, and the third failed on
+the driver without parasitics.
+
+5.3 The finished trial top
+--------------------------
+
+``make flat-timing`` on the trial top's 6_final netlist and SPEF (after
+all its ECO stages) exited 0 in 9 min 13 s, each session printing "0 with
+a load, 4161 without one" and no unconstrained endpoint but the two
+synchronizer first stages. Worst slack of each group, in ps:
+
+======================  ========  ========  ========  ========
+Group and check         func SS   func FF   shift SS  shift FF
+======================  ========  ========  ========  ========
+into the tiles, setup   +32.1     +412.3    +4,303.6  +4,579.0
+into the tiles, hold    +170.6    +67.2     +157.3    +67.2
+out of the tiles, setup +371.9    +595.5    +4,298.1  +4,575.8
+out of the tiles, hold  +45.1     +2.0      +45.1     +2.0
+======================  ========  ========  ========  ========
+
+Hold out of the tiles at FF is the thin one: from
+``u_tile[14]/res_data[6]`` to ``u_result.tok_data[230]``, +2.0 ps flat.
+The same path through the tile's fast view (OpenROAD, the trial top's
+database, SPEF and functional SDC) read +11.6 ps: clock-to-output 218.6 ps
+from the tile's clock pin, two hold buffers, 25.9 ps of clock
+reconvergence pessimism removed. The view reads 9.6 ps more than the flat
+netlists there. Through the view, 23 register inputs behind a tile output
+had under 15 ps of hold at FF, 72 under 20 ps and 116 under 25 ps; none
+under 10 ps.

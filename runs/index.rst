@@ -76,7 +76,9 @@ build 1.1            top global routing  +7.6        0           --          0  
 build 1.1            both GDS, last ECO  +22.4       0           +7.9        0         0      22,063 cells
 build 1.1, spread    both GDS, last ECO  +19.9       0           +5.6        0         0      22,047 (sign-off)
 release 1.1          both GDS, last ECO  +19.9       0           +5.6        0         0      22,047 (sign-off)
-clean build 12       tile ECO's route    --          --          --          --        --     not ended
+clean build 12       tile GDS after ECO  +28.7       0           +8.0        0         0      SIGNOFF PASS
+clean build 12       top detailed route  --          --          --          --        --     not ended
+trial 12             both GDS, last ECO  --          --          --          0         0      flat: +2.0 hold
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
 Clean build 2 is ``make signoff`` of commit c0b7b7c from a fresh clone
@@ -121,9 +123,13 @@ fresh clone (runs/release11.rst), the build from which release 1.1 is
 declared; its databases are the same files as those of build 1.1 up to the
 top's ECO, and as those of "build 1.1, spread" after it. Clean build 12 is
 ``make signoff`` of commit 2365ced, the token register mend, from a fresh
-clone (runs/clean_build12.rst, section 1); when its record was written
-its tile was in the ECO stage's detailed route, and the top had not
-started.
+clone (runs/clean_build12.rst, sections 1 and 4), resumed in the same
+clone in a second session; its tile row gives the tile's sign-off
+figures, and when its record was last written the top was in its
+detailed route. Trial 12 is the top laid out against that build's tile
+before the tile's ECO (runs/clean_build12.rst, section 5), on which the
+flat check ran; its row gives the flat check's worst hold out of the
+tiles at FF, and no view-based figures were read from it.
 
 Tile run 1 missed only at clock gate enables, which the RTL then took from
 registers. Runs 3 to 5 are the routed tiles judged by whole sign-off runs

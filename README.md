@@ -46,25 +46,34 @@ is the last signed-off release. Since it:
   tok_data changed between tokens in a core reset"). On the mended RTL the
   bench passes all 15 items, coverage reads 99.455% of lines and 99.281%
   of branches, and the mutants 96.7% of 30 and 100% of 20 in control
-  (runs/clean_build12.rst, section 2).
+  (run clean_build12, section 2).
 - The project's own checks hold a flat timing check across the tile
   boundary (`make flat-timing`, scripts/flat_timing.tcl): both levels'
   netlists with each tile copy's SPEF and the sign-off SDC of each mode,
   setup and hold of every path into or out of a tile at SS and at FF. It
-  fails on any negative slack, and `make flat-timing-bad` runs it with
-  600 ps of setup and 400 ps of hold uncertainty and passes only if it
-  fails. Both have run only on a trial's placed top, without a clock tree
-  or wires, where the check failed in all four sessions as it must
-  (runs/clean_build12.rst, section 3); neither has yet run on a routed
-  top.
-- The mended top has not been laid out. A clean build of commit 2365ced
-  (the mend) was started in a fresh clone at 11:01 on 2026-12-27; after
-  5 h 29 min its tile was still in the ECO stage's detailed route and the
-  top had not started (runs/clean_build12.rst, section 1). The tile's
-  first detailed route alone took 9,967 s on this machine, where release
-  1.1's whole tile flow took 10,035 s.
+  fails on any negative slack, on a driver with a load and without
+  parasitics, and on an endpoint without a check. `make flat-timing-bad`
+  runs it on two bad inputs (600 ps of setup and 400 ps of hold
+  uncertainty; the top's SPEF short of one net's wires) and passes only
+  if every session fails. Both have run on a routed trial top of the
+  mended RTL, laid out against the tile before its ECO, not on the clean
+  build's top: there the check passed in all four sessions, with hold out
+  of the tiles at FF at +2.0 ps, where the tile's view read +11.6 ps (run
+  clean_build12, section 5). The top's last ECO stage therefore repairs
+  register inputs behind a tile output to 20 ps of hold through the view.
+- The mended top has not yet been laid out by a clean build. The clean
+  build of commit 2365ced, started at 11:01 on 2026-12-27 in a fresh
+  clone and resumed in that clone after the session that started it
+  ended (brought to commit bd959a3 before the top's ECO stages; no file
+  that an earlier stage reads differs), gave `SIGNOFF PASS pse_tile: 26
+  passed` (setup +28.7 ps at SS, hold +8.0 ps at FF, release 1.1's
+  figures); the top was in its detailed route when this was written (run
+  clean_build12, sections 1 and 4). On this machine the tile's flow took
+  about 2.4 times as long as in release 1.1's build: 9,967 s for its
+  first detailed route and 14,209 s for its ECO stage through the GDS,
+  against 10,035 s for all of it.
 - signoff/pending holds two rows, `pse_top:gatesim` and `flat_timing`:
-  neither check has yet run on a layout of the mended RTL.
+  neither check has yet run on the clean build's top.
 - The interface specification now states five choices that the ports
   show: the first transfer after a core reset, the first send on a
   credit, what IDLE counts, the error bit of a transfer that a core reset
@@ -370,7 +379,7 @@ Other targets:
 | `make top-check`    | floorplan check of the placed top                          |
 | `make top-handoff`  | hand-off table of the three path groups                    |
 | `make flat-timing`  | flat timing of the routed top with its tiles' netlists: setup and hold of every path into or out of a tile, in both modes at SS and FF; fails on any negative slack |
-| `make flat-timing-bad` | the same check on a bad input (600 ps of setup and 400 ps of hold uncertainty), which it must fail |
+| `make flat-timing-bad` | the same check on two bad inputs (600 ps of setup and 400 ps of hold uncertainty; the top's SPEF without one net's wires), which it must fail |
 | `make scan-shift`   | scan shift simulation of every chain (`SCAN_ODB`, `SCAN_TILE_ODB`) |
 | `make scan-paths`   | proof that SI and tile `scan_in` pins are never captured with scan_en at 0 (`PROVE_ODB`) |
 | `make xprop`        | four-state reset simulation in Icarus                      |
