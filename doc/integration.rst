@@ -392,7 +392,8 @@ fast view, on the path from ``u_tile[14]/res_data[6]`` to
 ``u_result.tok_data[230]``. The top's last ECO stage therefore repairs
 each register input behind a tile output to 20 ps of hold through the
 view, against 3 ps elsewhere (flow/top.mk,
-``TOP_ECO_LAST_BLOCK_HOLD_MARGIN``).
+``TOP_ECO_LAST_BLOCK_HOLD_MARGIN``); on the trial, that stage placed 74
+hold buffers at ``tok_data`` registers, and the flat figure read +13.1 ps.
 The figures of the clean build's top at SS, setup, in flat timing of both
 netlists with each tile copy's SPEF and in a session with the tile's
 Liberty view, are listed below.

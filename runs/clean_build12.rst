@@ -243,3 +243,30 @@ reconvergence pessimism removed. The view reads 9.6 ps more than the flat
 netlists there. Through the view, 23 register inputs behind a tile output
 had under 15 ps of hold at FF, 72 under 20 ps and 116 under 25 ps; none
 under 10 ps.
+
+5.4 Hold margin behind the tiles
+--------------------------------
+
+The top's last ECO stage (flow/common/eco_last.tcl) now repairs each
+register input that a path from a tile output reaches to 20 ps of hold
+through the tile's view, against 3 ps elsewhere (commit bd959a3,
+``TOP_ECO_LAST_BLOCK_HOLD_MARGIN`` in flow/top.mk). On the trial top, run
+again from its SLVT step's database (``make top-eco-last``, then ``make
+top-do-finish``), the stage listed 74 such inputs (all ``tok_data``
+registers) and two slew nets, placed 77 buffers, changed 153 nets, and
+its detailed route ended with 0 violations after going through up to 448;
+the flow's own timing after it read setup +13.14 ps and hold +3.00 ps.
+``make flat-timing`` on the result exited 0 in 7 min 55 s:
+
+======================  ========  ========  ========  ========
+Group and check         func SS   func FF   shift SS  shift FF
+======================  ========  ========  ========  ========
+into the tiles, setup   +32.1     +413.2    +4,303.6  +4,579.0
+into the tiles, hold    +170.7    +67.3     +157.3    +67.3
+out of the tiles, setup +371.8    +595.4    +4,298.1  +4,575.8
+out of the tiles, hold  +56.2     +13.1     +56.2     +13.1
+======================  ========  ========  ========  ========
+
+Hold out of the tiles at FF went from +2.0 to +13.1 ps (now from
+``u_tile[14]/res_data[4]`` to ``u_result.tok_data[228]``). The trial's
+top was not run through the sign-off command.

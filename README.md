@@ -60,7 +60,9 @@ is the last signed-off release. Since it:
   build's top: there the check passed in all four sessions, with hold out
   of the tiles at FF at +2.0 ps, where the tile's view read +11.6 ps (run
   clean_build12, section 5). The top's last ECO stage therefore repairs
-  register inputs behind a tile output to 20 ps of hold through the view.
+  register inputs behind a tile output to 20 ps of hold through the view;
+  on the trial that took the flat figure to +13.1 ps, and the check passed
+  again in all four sessions.
 - The mended top has not yet been laid out by a clean build. The clean
   build of commit 2365ced, started at 11:01 on 2026-12-27 in a fresh
   clone and resumed in that clone after the session that started it
