@@ -218,12 +218,17 @@ Open after release 1.1, with their reasons:
   `u_select.c1_slot[11]`, on 20,000 random cycles rather than a proof. The
   check passes, and it noted the same point in release 1.0's clean build
   (1 of 15,453).
-- Weakness: the top's mutants leave one survivor, `c0_valid || c1_valid`
-  stuck at 0 in `pipeline_empty` (rtl/top/pse_top.sv), which would report
-  the block idle while a beat is only in C0 or C1; no bench run catches
-  it. The testbench is the specification's own and was not changed, and
-  no other test was added. The records of both releases give the same
-  share, 96.7% of 30, without naming the survivor.
+- The top's mutants leave one survivor, `c0_valid || c1_valid` stuck at
+  0 in `pipeline_empty` (rtl/top/pse_top.sv), which would report the
+  block idle while a beat is only in C0 or C1 with ENABLE clear. No bench
+  run catches it, and no test can: only a beat accepted at the edge that
+  clears ENABLE can be there, it reaches C2 two edges later, and the next
+  access, the only reader of IDLE (a STATUS read or a write's busy check),
+  reaches the core more than ten core edges after that edge (the run
+  table's notes on mutants). This is an argument from the RTL and the
+  crossing's handshake, not a proof: the sign-off command's own proof
+  left it undecided. The records of both releases give the same share,
+  96.7% of 30, without naming the survivor.
 - The build records of release 1.1 before this one (run clean_build11, top
   trials x and y, and the delay-line trial) were made in stages and are
   not clean builds; release 1.1 stands on the clean build alone.
