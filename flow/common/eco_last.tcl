@@ -317,7 +317,36 @@ utl::report "ECO last: [llength $new_insts] buffers, [dict size $changed_nets] n
 global_route -end_incremental \
     -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_last.rpt]
 
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_6_eco_last_drc.rpt] -verbose 1
+# The route can stop on a pin without an access point (DRT-1231) on a
+# net that kept its wires, as u_compact.c2_patch[855] did in the clean
+# build of commit 2365ced. That net loses its wires too, and the route
+# starts again, at most three times.
+set route_starts 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_6_eco_last_drc.rpt] -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || ![llength $pins] || [incr route_starts] > 3} {
+        utl::error FLW 12 "ECO last: detailed routing stopped ($message)"
+    }
+    foreach {line pin} $pins {
+        set slash [string last / $pin]
+        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 13 "ECO last: no instance for $pin"
+        }
+        set net  [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        utl::report "ECO last: $pin has no access point, wires of [$net getName] destroyed"
+    }
+}
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
     utl::error FLW 8 "ECO last: detailed routing left $violations violations"
