@@ -300,7 +300,16 @@ foreach inst $locked {
 }
 check_placement
 
-# The changed nets lose their wires and are routed again around the others
+# The changed nets lose their wires and are routed again around the others.
+# So do the clock nets with a non-default rule: in the clean build of
+# commit 2365ced, 88 of the 92 violations that this route could not clear
+# in 64 iterations lay on the kept wires of such nets, against the supply
+# rails on M1 and M2, where the route stage had left them clean.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
+        dict set changed_nets [$net getName] 1
+    }
+}
 set destroyed 0
 dict for {name one} $changed_nets {
     set net [$block findNet $name]
@@ -317,40 +326,58 @@ utl::report "ECO last: [llength $new_insts] buffers, [dict size $changed_nets] n
 global_route -end_incremental \
     -congestion_report_file [file join $::env(REPORTS_DIR) congestion_eco_last.rpt]
 
-# The route can stop on a pin without an access point (DRT-1231) on a
-# net that kept its wires, as u_compact.c2_patch[855] did in the clean
-# build of commit 2365ced. That net loses its wires too, and the route
-# starts again, at most three times.
+# The route can stop on a pin without an access point (DRT-1231) on a net
+# that kept its wires, as at u_compact.c2_patch[855] in the same build, or
+# end with violations that it cannot clear. The nets named in either lose
+# their wires, and the route starts again from their global routes, three
+# times at most.
+proc destroy_wire {net reason} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    utl::report "ECO last: wires of [$net getName] destroyed ($reason)"
+}
+
+set drc_report [file join $::env(REPORTS_DIR) 5_6_eco_last_drc.rpt]
 set route_starts 0
 while 1 {
+    incr route_starts
     utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_6_eco_last_drc.rpt] -verbose 1
-    } message]
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
     set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$message ne "DRT-1231" || ![llength $pins] || [incr route_starts] > 3} {
-        utl::error FLW 12 "ECO last: detailed routing stopped ($message)"
+    if {$failed} {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {$message ne "DRT-1231" || ![llength $pins] || $route_starts >= 3} {
+            utl::error FLW 12 "ECO last: detailed routing stopped ($message)"
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 13 "ECO last: no instance for $pin"
+            }
+            destroy_wire [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] \
+                "$pin has no access point"
+        }
+        continue
     }
-    foreach {line pin} $pins {
-        set slash [string last / $pin]
-        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            utl::error FLW 13 "ECO last: no instance for $pin"
+    set violations [detailed_route_num_drvs]
+    if {$violations == 0} break
+    if {$route_starts >= 3} {
+        utl::error FLW 8 "ECO last: detailed routing left $violations violations"
+    }
+    set file [open $drc_report]
+    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    foreach name $nets {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            destroy_wire $net "in a violation"
         }
-        set net  [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        utl::report "ECO last: $pin has no access point, wires of [$net getName] destroyed"
     }
 }
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-    utl::error FLW 8 "ECO last: detailed routing left $violations violations"
-}
+
 
 filler_placement $::env(FILL_CELLS)
 check_placement
