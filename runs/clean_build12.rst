@@ -270,3 +270,57 @@ out of the tiles, hold  +56.2     +13.1     +56.2     +13.1
 Hold out of the tiles at FF went from +2.0 to +13.1 ps (now from
 ``u_tile[14]/res_data[4]`` to ``u_result.tok_data[228]``). The trial's
 top was not run through the sign-off command.
+
+6. The clean build, third session
+=================================
+
+The session of sections 4 and 5 ended with the top in its detailed
+route, and the build stopped with it. In the next session (2026-12-28)
+the clone was at commit 6e1d093 (records only since bd959a3), and the
+same command was started again at 00:27 with the same empty HOME:
+
+- ORFS merged the tile's GDS again (66 s, the same size; the flow's make
+  file reads the date of a pulled file), the views were written again
+  and none was replaced, and the tile's whole sign-off run ran again
+  beside the top: ``SIGNOFF PASS pse_tile: 26 passed`` (1,593 s), with
+  the figures of section 4. ``signoff run signoff/pse_tile.toml --release
+  -j 6`` on the same results then ended ``SIGNOFF PASS pse_tile: 27
+  passed`` (1,850 s).
+- The top's detailed route started again from its global route at 00:32
+  and ended with 0 violations at about 01:30.
+- The top's ECO stage (flow/common/eco.tcl) ran from 01:32 to 03:01 and
+  its route ended with 0 violations; the SLVT step then swapped 25 cells
+  (03:04).
+- The last ECO stage found 59 register inputs behind a tile output under
+  20 ps of hold through the view, 61 inputs under their margin in all,
+  and no slew net, and placed 60 hold buffers. Its detailed route went
+  through 135 and 92 violations and stopped at 03:36 in its third
+  iteration with ``[ERROR DRT-1231] Pin
+  u_compact.c2_patch\[855\]$_DFF_P_/D does not have access point``, on a
+  net (``u_compact.packed_patch[855]``) that the stage had not touched.
+  ``make signoff`` then ran its own checks on the missing top and was
+  stopped.
+
+The stage's route now destroys the wires of a net whose pin has no access
+point and starts again (commit 961daff). ``make top-eco-last`` with that
+script, in the clone at 03:44, listed and placed the same 60 buffers, and
+after the restart on ``u_compact.packed_patch[855]`` its route went
+through 227, 184 and 92 violations and stayed at 92 for 61 more
+iterations (64 in all), ending with ``ECO last: detailed routing left 92
+violations`` after 3,544 s. The violations were 90 of metal spacing (22
+on M1, 68 on M2) and two shorts on M2. Of the 55 signal nets that they
+name, 47 are clock nets with one of the tree's non-default rules
+(``clknet_0_*`` roots, the feed channel's ``delaynet_*_clk_core`` and the
+tree's wire repeaters), mostly against VDD or VSS; 88 of the 92
+violations lie on them. Those wires were kept from the ECO stage's route,
+which had ended clean, and the SLVT step's swaps keep each cell's
+geometry (the LEF macros differ only in their implant layers).
+
+The stage now also destroys the wires of every clock net with a
+non-default rule, and a route that ends with violations starts again
+with the nets named in them unrouted, three starts at most (the commit
+after 961daff). This was not yet understood further: why the kept wires
+of these nets break spacing in this route, when the trial top's same
+stage ended clean (section 5.4), was not traced. ``make top-eco-last``
+with it started in the clone at 04:53; the stage listed the same 60
+buffers and destroyed the wires of 162 nets (42 of them the clock nets).

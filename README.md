@@ -65,15 +65,20 @@ is the last signed-off release. Since it:
   again in all four sessions.
 - The mended top has not yet been laid out by a clean build. The clean
   build of commit 2365ced, started at 11:01 on 2026-12-27 in a fresh
-  clone and resumed in that clone after the session that started it
-  ended (brought to commit bd959a3 before the top's ECO stages; no file
-  that an earlier stage reads differs), gave `SIGNOFF PASS pse_tile: 26
-  passed` (setup +28.7 ps at SS, hold +8.0 ps at FF, release 1.1's
-  figures); the top was in its detailed route when this was written (run
-  clean_build12, sections 1 and 4). On this machine the tile's flow took
-  about 2.4 times as long as in release 1.1's build: 9,967 s for its
-  first detailed route and 14,209 s for its ECO stage through the GDS,
-  against 10,035 s for all of it.
+  clone, ran in three sessions, each resumed in that clone at the latest
+  commit (no input of a stage changed after the stage had run). It gave
+  `SIGNOFF PASS pse_tile: 26 passed` (setup +28.7 ps at SS, hold +8.0 ps
+  at FF, release 1.1's figures), and `signoff run --release` on that
+  tile `SIGNOFF PASS pse_tile: 27 passed`. The top's route and ECO stage
+  ended clean, but the route of its last ECO stage stopped on a pin
+  without an access point, and once the stage restarted on that net, it
+  stuck at 92 violations, 88 of them on the kept wires of the clock
+  tree's nets with a non-default rule (run clean_build12, section 6).
+  The stage now reroutes those nets and restarts a route that ends with
+  violations; when this was written it was running again in the clone.
+  On this machine the tile's flow took about 2.4 times as long as in
+  release 1.1's build: 9,967 s for its first detailed route and 14,209 s
+  for its ECO stage through the GDS, against 10,035 s for all of it.
 - signoff/pending holds two rows, `pse_top:gatesim` and `flat_timing`:
   neither check has yet run on the clean build's top.
 - The interface specification now states five choices that the ports
