@@ -77,7 +77,7 @@ build 1.1            both GDS, last ECO  +22.4       0           +7.9        0  
 build 1.1, spread    both GDS, last ECO  +19.9       0           +5.6        0         0      22,047 (sign-off)
 release 1.1          both GDS, last ECO  +19.9       0           +5.6        0         0      22,047 (sign-off)
 clean build 12       tile GDS after ECO  +28.7       0           +8.0        0         0      SIGNOFF PASS
-clean build 12       top last ECO route  --          --          --          --        92     stopped
+clean build 12       top last ECO        +16.1       0           -1.8        0         0      flow's timing
 trial 12             both GDS, last ECO  --          --          --          0         0      flat: +2.0 hold
 ===================  ==================  ==========  ==========  ==========  ========  =====  ============
 
@@ -125,9 +125,12 @@ top's ECO, and as those of "build 1.1, spread" after it. Clean build 12 is
 ``make signoff`` of commit 2365ced, the token register mend, from a fresh
 clone (runs/clean_build12.rst, sections 1 and 4), resumed in the same
 clone in a second session; its tile row gives the tile's sign-off
-figures. Its top's route and ECO stage ended clean, and the route of its
-last ECO stage stopped with 92 violations, the count in the row
-(runs/clean_build12.rst, section 6). Trial 12 is the top laid out against that build's tile
+figures. Its top's route and ECO stage ended clean; the route of its
+last ECO stage stopped twice (a pin without an access point, then 92
+violations) and ended clean in a third run with the stage's fixes, and
+the top's row gives the flow's own extracted timing after that stage
+(runs/clean_build12.rst, section 6). Its sign-off run had not ended when
+the table was written. Trial 12 is the top laid out against that build's tile
 before the tile's ECO (runs/clean_build12.rst, section 5), on which the
 flat check ran; its row gives the flat check's worst hold out of the
 tiles at FF, and no view-based figures were read from it.

@@ -75,7 +75,11 @@ is the last signed-off release. Since it:
   stuck at 92 violations, 88 of them on the kept wires of the clock
   tree's nets with a non-default rule (run clean_build12, section 6).
   The stage now reroutes those nets and restarts a route that ends with
-  violations; when this was written it was running again in the clone.
+  violations. Run again so, its route ended with 0 violations; the flow's
+  own timing then read hold -1.80 ps at `u_ready.cand_ready`, which the
+  stage leaves for setup (+16.1 ps there). `make signoff` was started
+  again in the clone at 05:27 on 2026-12-28 and was running when this
+  was written; no verdict of the top is on record.
   On this machine the tile's flow took about 2.4 times as long as in
   release 1.1's build: 9,967 s for its first detailed route and 14,209 s
   for its ECO stage through the GDS, against 10,035 s for all of it.
