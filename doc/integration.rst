@@ -384,9 +384,10 @@ scripts/handoff_table.tcl writes the table and fails on a group with no path.
 ``make signoff`` since release 1.1, times every path into or out of a tile
 in the same flat design, for setup and hold at SS and at FF in both modes
 with the sign-off SDCs, and fails on any negative slack, on a driver with
-a load and without parasitics, and on an endpoint without a check. It has
-run on a routed trial top of the mended RTL (run clean_build12, section
-5), not yet on a clean build's top (README, Status). On that trial, hold
+a load and without parasitics, and on an endpoint without a check. On the
+clean build's finished top of the mended RTL it passed in all four
+sessions, with hold out of the tiles at FF at +11.0 ps (run clean_build12,
+section 6.2). On a routed trial top before that (section 5), hold
 out of the tiles at FF read +2.0 ps flat and +11.6 ps through the tile's
 fast view, on the path from ``u_tile[14]/res_data[6]`` to
 ``u_result.tok_data[230]``. The top's last ECO stage therefore repairs

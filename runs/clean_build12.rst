@@ -225,14 +225,14 @@ all its ECO stages) exited 0 in 9 min 13 s, each session printing "0 with
 a load, 4161 without one" and no unconstrained endpoint but the two
 synchronizer first stages. Worst slack of each group, in ps:
 
-======================  ========  ========  ========  ========
-Group and check         func SS   func FF   shift SS  shift FF
-======================  ========  ========  ========  ========
-into the tiles, setup   +32.1     +412.3    +4,303.6  +4,579.0
-into the tiles, hold    +170.6    +67.2     +157.3    +67.2
-out of the tiles, setup +371.9    +595.5    +4,298.1  +4,575.8
-out of the tiles, hold  +45.1     +2.0      +45.1     +2.0
-======================  ========  ========  ========  ========
+==========================  ========  ========  ========  ========
+Group and check             func SS   func FF   shift SS  shift FF
+==========================  ========  ========  ========  ========
+into the tiles, setup       +32.1     +412.3    +4,303.6  +4,579.0
+into the tiles, hold        +170.6    +67.2     +157.3    +67.2
+out of the tiles, setup     +371.9    +595.5    +4,298.1  +4,575.8
+out of the tiles, hold      +45.1     +2.0      +45.1     +2.0
+==========================  ========  ========  ========  ========
 
 Hold out of the tiles at FF is the thin one: from
 ``u_tile[14]/res_data[6]`` to ``u_result.tok_data[230]``, +2.0 ps flat.
@@ -258,14 +258,14 @@ its detailed route ended with 0 violations after going through up to 448;
 the flow's own timing after it read setup +13.14 ps and hold +3.00 ps.
 ``make flat-timing`` on the result exited 0 in 7 min 55 s:
 
-======================  ========  ========  ========  ========
-Group and check         func SS   func FF   shift SS  shift FF
-======================  ========  ========  ========  ========
-into the tiles, setup   +32.1     +413.2    +4,303.6  +4,579.0
-into the tiles, hold    +170.7    +67.3     +157.3    +67.3
-out of the tiles, setup +371.8    +595.4    +4,298.1  +4,575.8
-out of the tiles, hold  +56.2     +13.1     +56.2     +13.1
-======================  ========  ========  ========  ========
+==========================  ========  ========  ========  ========
+Group and check             func SS   func FF   shift SS  shift FF
+==========================  ========  ========  ========  ========
+into the tiles, setup       +32.1     +413.2    +4,303.6  +4,579.0
+into the tiles, hold        +170.7    +67.3     +157.3    +67.3
+out of the tiles, setup     +371.8    +595.4    +4,298.1  +4,575.8
+out of the tiles, hold      +56.2     +13.1     +56.2     +13.1
+==========================  ========  ========  ========  ========
 
 Hold out of the tiles at FF went from +2.0 to +13.1 ps (now from
 ``u_tile[14]/res_data[4]`` to ``u_result.tok_data[228]``). The trial's
@@ -341,3 +341,60 @@ own expression, so that ``make signoff``, started again at 05:27, went on
 to the finish without running the ECO's first two stages again. Their
 scripts, flow/common/eco.tcl and eco_vt.tcl, did not change; a fresh
 build of this commit runs them again from the same input.
+
+6.1 The finish and the sign-off runs
+------------------------------------
+
+``make signoff`` merged the tile's GDS again (58 s), wrote the same
+views (116 s), finished the top (``top-final`` 492 s: fill, report and
+GDS) and ran the tile's whole sign-off run a third time beside it:
+``SIGNOFF PASS pse_tile: 26 passed`` (1,452 s). The top's whole run
+(``--record``) started at about 05:56 and was running when this record
+was last written, with the project's own checks to follow.
+
+``signoff run signoff/pse_top.toml --release -j 7 --out
+build/signoff/pse_top.release`` started on the finished top at 05:36,
+beside the tile's and then the top's whole runs. Its timing read, in ps:
+
+======  ===========  ======  ======  ================================================
+Mode    Corner       Setup   Hold    Worst path
+======  ===========  ======  ======  ================================================
+func    SS           +18.0   +20.6   setup: ``u_cand_in.c0_at_least[7]`` to
+                                     ``u_ready.cand_ready``
+func    FF           +253.2  +7.3    hold: ``u_cand_in.c0_patch[780]`` to
+                                     ``u_select.c1_patch[780]``
+shift   SS           +235.4  +20.6
+shift   FF           +573.1  +7.3
+======  ===========  ======  ======  ================================================
+
+Its gatesim check ran all its runs on the synthesized and the final
+netlists, and failed on one item only: "nothing fails under the pending
+row pse_top:gatesim: remove the row". The row had stood for want of a
+final netlist of the mended top. It was removed at 06:05, with the
+flat_timing row, and the clone brought to that commit; whether the top's
+whole run, then about ten minutes old, read the file again was not known
+when this was written. The flow's own timing had read hold -1.80 ps at
+``u_ready.cand_ready`` after the last ECO stage; sign-off's slack check
+passed there and everywhere.
+
+6.2 Flat timing of the clean build's top
+----------------------------------------
+
+``make flat-timing`` ran by hand in the clone on the finished top (its
+6_final netlist and SPEF, with the tile's), at nice 5 beside the two
+sign-off runs, and exited 0 after 413 s; each of the four sessions ended
+``FLAT TIMING PASS``. Worst slack of each group, in ps:
+
+==========================  ========  ========  ========  ========
+Group and check             func SS   func FF   shift SS  shift FF
+==========================  ========  ========  ========  ========
+into the tiles, setup       +78.4     +437.5    +4,340.6  +4,598.4
+into the tiles, hold        +156.8    +61.5     +149.1    +61.5
+out of the tiles, setup     +366.6    +619.5    +4,336.1  +4,597.5
+out of the tiles, hold      +63.9     +11.0     +63.9     +11.0
+==========================  ========  ========  ========  ========
+
+Hold out of the tiles at FF, the group that read +2.0 ps on the trial top
+before the last ECO stage's margin behind the tiles, reads +11.0 ps
+(``u_tile[14]/res_data[15]`` to ``u_result.tok_data[239]``). The same
+check runs again among the own checks of ``make signoff``.

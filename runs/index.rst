@@ -252,6 +252,12 @@ whole, release 1.1, tile                     pse_tile    SIGNOFF PASS, 26 checks
 ``--release``, release 1.1, tile             pse_tile    SIGNOFF PASS, 27 checks
 whole, release 1.1, top                      pse_top     SIGNOFF PASS, 28 checks; recorded
 ``--release``, release 1.1, top              pse_top     SIGNOFF PASS, 29 checks
+whole, clean build 12, tile (three times)    pse_tile    SIGNOFF PASS, 26 checks; recorded in its
+                                                         clone only
+``--release``, clean build 12, tile          pse_tile    SIGNOFF PASS, 27 checks
+``--release``, clean build 12, top           pse_top     FAIL: gatesim, on the stale pending row
+                                                         alone; slack passed (setup +18.0 ps, hold
+                                                         +7.3 ps)
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

@@ -55,14 +55,17 @@ is the last signed-off release. Since it:
   parasitics, and on an endpoint without a check. `make flat-timing-bad`
   runs it on two bad inputs (600 ps of setup and 400 ps of hold
   uncertainty; the top's SPEF short of one net's wires) and passes only
-  if every session fails. Both have run on a routed trial top of the
-  mended RTL, laid out against the tile before its ECO, not on the clean
-  build's top: there the check passed in all four sessions, with hold out
-  of the tiles at FF at +2.0 ps, where the tile's view read +11.6 ps (run
-  clean_build12, section 5). The top's last ECO stage therefore repairs
-  register inputs behind a tile output to 20 ps of hold through the view;
-  on the trial that took the flat figure to +13.1 ps, and the check passed
-  again in all four sessions.
+  if every session fails. On a routed trial top of the mended RTL, laid
+  out against the tile before its ECO, the check passed in all four
+  sessions, with hold out of the tiles at FF at +2.0 ps, where the tile's
+  view read +11.6 ps (run clean_build12, section 5). The top's last ECO
+  stage therefore repairs register inputs behind a tile output to 20 ps
+  of hold through the view; on the trial that took the flat figure to
+  +13.1 ps. On the clean build's finished top, `make flat-timing` (run by
+  hand in its clone) passed in all four sessions, with hold out of the
+  tiles at FF at +11.0 ps and setup into the tiles at SS at +78.4 ps (run
+  clean_build12, section 6.2). `make flat-timing-bad` has run on the
+  trial top only.
 - The mended top has not yet been laid out by a clean build. The clean
   build of commit 2365ced, started at 11:01 on 2026-12-27 in a fresh
   clone, ran in three sessions, each resumed in that clone at the latest
@@ -78,13 +81,19 @@ is the last signed-off release. Since it:
   violations. Run again so, its route ended with 0 violations; the flow's
   own timing then read hold -1.80 ps at `u_ready.cand_ready`, which the
   stage leaves for setup (+16.1 ps there). `make signoff` was started
-  again in the clone at 05:27 on 2026-12-28 and was running when this
-  was written; no verdict of the top is on record.
+  again in the clone at 05:27 on 2026-12-28 and finished the top. A
+  release run of the sign-off command on that top read setup +18.0 ps
+  at SS and hold +7.3 ps at FF, and its gatesim check passed every run
+  but failed on the then stale `pse_top:gatesim` pending row, since
+  removed (run clean_build12, section 6.1). The top's whole run and the
+  own checks of `make signoff` were running when this was written: no
+  verdict of the top is on record, and the design is not signed off.
   On this machine the tile's flow took about 2.4 times as long as in
   release 1.1's build: 9,967 s for its first detailed route and 14,209 s
   for its ECO stage through the GDS, against 10,035 s for all of it.
-- signoff/pending holds two rows, `pse_top:gatesim` and `flat_timing`:
-  neither check has yet run on the clean build's top.
+- signoff/pending is empty. Its two rows, `pse_top:gatesim` and
+  `flat_timing`, were removed once both checks had passed on the clean
+  build's finished top.
 - The interface specification now states five choices that the ports
   show: the first transfer after a core reset, the first send on a
   credit, what IDLE counts, the error bit of a transfer that a core reset
