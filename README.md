@@ -66,10 +66,13 @@ is the last signed-off release. Since it:
   tiles at FF at +11.0 ps and setup into the tiles at SS at +78.4 ps (run
   clean_build12, section 6.2). `make flat-timing-bad` has run on the
   trial top only.
-- The mended top has not yet been laid out by a clean build. The clean
-  build of commit 2365ced, started at 11:01 on 2026-12-27 in a fresh
-  clone, ran in three sessions, each resumed in that clone at the latest
-  commit (no input of a stage changed after the stage had run). It gave
+- The mended top has been laid out by a clean build, which has no
+  verdict of the top yet. The clean build of commit 2365ced, started at
+  11:01 on 2026-12-27 in a fresh clone, ran in three sessions, each
+  resumed in that clone at the latest commit (no input of a finished
+  stage changed; the last ECO stage ran again after its script changed,
+  and the ECO's input key, which covers that script too, was written by
+  hand so that its first two stages did not run again). It gave
   `SIGNOFF PASS pse_tile: 26 passed` (setup +28.7 ps at SS, hold +8.0 ps
   at FF, release 1.1's figures), and `signoff run --release` on that
   tile `SIGNOFF PASS pse_tile: 27 passed`. The top's route and ECO stage
