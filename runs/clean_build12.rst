@@ -349,8 +349,11 @@ build of this commit runs them again from the same input.
 views (116 s), finished the top (``top-final`` 492 s: fill, report and
 GDS) and ran the tile's whole sign-off run a third time beside it:
 ``SIGNOFF PASS pse_tile: 26 passed`` (1,452 s). The top's whole run
-(``--record``) started at about 05:56 and was running when this record
-was last written, with the project's own checks to follow.
+(``--record``) started at about 05:56. When this record was last written
+(06:16) it had failed the clocks check on the same port skew as the
+release run below, and gatesim on the pending row, which it had read at
+its start; its other checks were running, with the project's own checks
+to follow. The top is not signed off.
 
 ``signoff run signoff/pse_top.toml --release -j 7 --out
 build/signoff/pse_top.release`` started on the finished top at 05:36,
@@ -367,9 +370,17 @@ shift   SS           +235.4  +20.6
 shift   FF           +573.1  +7.3
 ======  ===========  ======  ======  ================================================
 
-Its gatesim check ran all its runs on the synthesized and the final
-netlists, and failed on one item only: "nothing fails under the pending
-row pse_top:gatesim: remove the row". The row had stood for want of a
+Two of its checks failed. The clocks check failed on the port skew of
+``clk_core`` in the functional mode at every corner: "0.0705 ns (at most
+0.04715), u_cand_in.c0_valid$_SDFF_PP0_/CLK at 0.6895, mean 0.619; 2 of
+1327 port registers over" at SS (60.2 ps at TT, 54.6 ps at FF). Release
+1.1's top read 38.2 ps. The cause was not traced. The first suspect is
+the last ECO stage's new reroute of the 42 clock nets with a non-default
+rule: it is the only change to the clock tree's wires after the SLVT
+step, whose port walk speeds up the tree's repeaters for a port register
+more than 37.15 ps after the mean. The gatesim check ran all its runs on
+the synthesized and the final netlists, and failed on one item only:
+"nothing fails under the pending row pse_top:gatesim: remove the row". The row had stood for want of a
 final netlist of the mended top. It was removed at 06:05, with the
 flat_timing row, and the clone brought to that commit; whether the top's
 whole run, then about ten minutes old, read the file again was not known

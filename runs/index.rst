@@ -129,8 +129,8 @@ figures. Its top's route and ECO stage ended clean; the route of its
 last ECO stage stopped twice (a pin without an access point, then 92
 violations) and ended clean in a third run with the stage's fixes, and
 the top's row gives the flow's own extracted timing after that stage
-(runs/clean_build12.rst, section 6). Its sign-off run had not ended when
-the table was written. Trial 12 is the top laid out against that build's tile
+(runs/clean_build12.rst, section 6). Its sign-off runs failed the port
+skew of clk_core (section 2). Trial 12 is the top laid out against that build's tile
 before the tile's ECO (runs/clean_build12.rst, section 5), on which the
 flat check ran; its row gives the flat check's worst hold out of the
 tiles at FF, and no view-based figures were read from it.
@@ -255,9 +255,11 @@ whole, release 1.1, top                      pse_top     SIGNOFF PASS, 28 checks
 whole, clean build 12, tile (three times)    pse_tile    SIGNOFF PASS, 26 checks; recorded in its
                                                          clone only
 ``--release``, clean build 12, tile          pse_tile    SIGNOFF PASS, 27 checks
-``--release``, clean build 12, top           pse_top     FAIL: gatesim, on the stale pending row
-                                                         alone; slack passed (setup +18.0 ps, hold
-                                                         +7.3 ps)
+``--release``, clean build 12, top           pse_top     FAIL: clocks (port skew clk_core 70.5 ps
+                                                         at SS), gatesim (the stale pending row);
+                                                         slack passed (setup +18.0 ps, hold +7.3 ps)
+whole, clean build 12, top                   pse_top     FAIL: clocks and gatesim as above; the
+                                                         rest not ended when the table was written
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

@@ -86,11 +86,14 @@ is the last signed-off release. Since it:
   stage leaves for setup (+16.1 ps there). `make signoff` was started
   again in the clone at 05:27 on 2026-12-28 and finished the top. A
   release run of the sign-off command on that top read setup +18.0 ps
-  at SS and hold +7.3 ps at FF, and its gatesim check passed every run
-  but failed on the then stale `pse_top:gatesim` pending row, since
-  removed (run clean_build12, section 6.1). The top's whole run and the
-  own checks of `make signoff` were running when this was written: no
-  verdict of the top is on record, and the design is not signed off.
+  at SS and hold +7.3 ps at FF, and failed two checks: clocks, on the
+  port skew of `clk_core` (70.5 ps at SS against the limit of 47.15 ps,
+  at `u_cand_in.c0_valid`; release 1.1 read 38.2 ps), and gatesim, whose
+  runs all passed, on the then stale `pse_top:gatesim` pending row,
+  since removed (run clean_build12, section 6.1). The top's whole run
+  failed the same two checks. The skew's cause was not traced; the first
+  suspect is the last ECO stage's new reroute of the clock nets with a
+  non-default rule. The top of this build is not signed off.
   On this machine the tile's flow took about 2.4 times as long as in
   release 1.1's build: 9,967 s for its first detailed route and 14,209 s
   for its ECO stage through the GDS, against 10,035 s for all of it.
