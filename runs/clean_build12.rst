@@ -349,11 +349,12 @@ build of this commit runs them again from the same input.
 views (116 s), finished the top (``top-final`` 492 s: fill, report and
 GDS) and ran the tile's whole sign-off run a third time beside it:
 ``SIGNOFF PASS pse_tile: 26 passed`` (1,452 s). The top's whole run
-(``--record``) started at about 05:56. When this record was last written
-(06:16) it had failed the clocks check on the same port skew as the
-release run below, and gatesim on the pending row, which it had read at
-its start; its other checks were running, with the project's own checks
-to follow. The top is not signed off.
+(``--record``) started at about 05:56. By 06:16 it had failed the clocks
+check on the same port skew as the release run below, and gatesim on the
+pending row, which it had read at its start. It was then stopped, with
+``make signoff`` and before the project's own checks, and so was the
+release run, whose drc and mutants checks had not ended. The top is not
+signed off.
 
 ``signoff run signoff/pse_top.toml --release -j 7 --out
 build/signoff/pse_top.release`` started on the finished top at 05:36,

@@ -258,8 +258,8 @@ whole, clean build 12, tile (three times)    pse_tile    SIGNOFF PASS, 26 checks
 ``--release``, clean build 12, top           pse_top     FAIL: clocks (port skew clk_core 70.5 ps
                                                          at SS), gatesim (the stale pending row);
                                                          slack passed (setup +18.0 ps, hold +7.3 ps)
-whole, clean build 12, top                   pse_top     FAIL: clocks and gatesim as above; the
-                                                         rest not ended when the table was written
+whole, clean build 12, top                   pse_top     FAIL: clocks and gatesim as above; both
+                                                         runs stopped before drc and mutants ended
 ===========================================  ==========  ==========================================
 
 The mutant figures in the table predate two checks in the testbench that

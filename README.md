@@ -91,7 +91,8 @@ is the last signed-off release. Since it:
   at `u_cand_in.c0_valid`; release 1.1 read 38.2 ps), and gatesim, whose
   runs all passed, on the then stale `pse_top:gatesim` pending row,
   since removed (run clean_build12, section 6.1). The top's whole run
-  failed the same two checks. The skew's cause was not traced; the first
+  failed the same two checks; both runs were then stopped, before their
+  drc and mutants checks and the own checks of `make signoff` ended. The skew's cause was not traced; the first
   suspect is the last ECO stage's new reroute of the clock nets with a
   non-default rule. The top of this build is not signed off.
   On this machine the tile's flow took about 2.4 times as long as in
