@@ -191,15 +191,41 @@ top-eco-vt:
 	$(MAKE) --no-print-directory top-eco-last
 
 # Last hold and slew repairs on the routed database (flow/common/eco_last.tcl):
-# register inputs under 3 ps of hold get one or two hold buffers at the pin
-# (BUFx2 RVT, about 15 ps at FF), and drivers of nets over 320 ps less 3% a
+# register inputs under 3 ps of hold get hold buffers at the pin, one for
+# each 12 ps of the miss and eight at most (BUFx2 RVT, about 15 ps at FF), and drivers of nets over 320 ps less 3% a
 # buffer beside them, where setup keeps 20 ps. In the second checkout of
 # commit 9836b02 with the first two changes of commit 48d6d62, sign-off read
 # hold -0.53 ps at the scan input of u_cfg_core.drop_count[0] and two pins
 # at 330.8 and 322.2 ps behind SLVT C1 patch registers, which the SLVT step
 # can no further repair.
-TOP_ECO_LAST_IN  = 5_5_eco_vt.odb
+TOP_ECO_LAST_IN  = 5_6_eco_clock.odb
 TOP_ECO_LAST_OUT = 5_route.odb
+
+# A clock branch that the tree left late as a whole, ahead of the hold and
+# slew repairs, on the SLVT step's database (the same script, flow/common/
+# eco_last.tcl, with ECO_LAST_CLOCK_ONLY). Sign-off holds each register on a
+# port path within 5% of the period of its clock's mean arrival (47.15 ps
+# for clk_core), and a buffer can only delay. In the clean build of commit
+# 2365ced the tree's branch of free-running clk_core registers that serves
+# the west end of the spine left clkbuf_2_1_0 at x = 182 um through five
+# repeaters in a row, each the only load of its net, and its registers
+# stood 37 to 78 ps behind the mean at SS: among them u_cand_in.c0_valid
+# and u_ready.cand_ready, on a leaf of their own, at 70.5 ps (54.6 ps at
+# FF). The SLVT step had swapped that leaf; every net above it clocks other
+# registers too. The two wire repeaters of that row go, and its two tree
+# buffers take their SLVT twins: the whole branch moves, so the paths
+# inside it keep their common clock path. With placement parasitics for
+# the changed nets, the two registers read 33.8 ps at SS and 39.9 ps at FF.
+# Two other fixes were tried on the same database and left: a branch of
+# their own for the two registers from the C0 clock gate's input, 23 ps at
+# SS, lost the common clock path with their neighbours, and sign-off read
+# u_select.c1_valid to u_ready.cand_ready at -53.8 ps; the same branch for
+# the whole west part of the tree put u_drain.c2_remaining[0] to
+# u_cfg_core.drop_count[27] at -15.5 ps. Taking out the row's third
+# repeater as well left 52.9 ps at FF: the long wires, not the cells, set
+# the arrival there.
+TOP_ECO_CLOCK_BYPASS = wire9738 wire9741
+TOP_ECO_CLOCK_SLVT   = clkbuf_2_1_0_clk_core_regs clkbuf_2_1_1_clk_core_regs
 
 # Paths out of the tiles are timed here through the tile's Liberty view.
 # On a trial top of the mended RTL, laid out against the tile's views
@@ -210,14 +236,38 @@ TOP_ECO_LAST_OUT = 5_route.odb
 # to 20 ps through the view (72 register inputs on that trial).
 TOP_ECO_LAST_BLOCK_HOLD_MARGIN = 20
 
+# The registers that the branch moves capture earlier. After the branch
+# alone, sign-off's timing (read by the project's own STA session on the
+# finished top) missed setup at SS from u_drain.c2_remaining[0] to
+# u_cfg_core.drop_count[27] by 12.5 ps and from u_cand_in.c0_sow to
+# u_ready.cand_ready by 1.8 ps: the drop counter's clock pins take a delay
+# buffer of about 20 ps at SS (ECO_LAST_LATE_PINS, the registers that the
+# first ECO stage skews, TOP_ECO_SKEW_PINS), and register paths under 5 ps
+# take SLVT twins of their data cells. Hold buffers on
+# setup paths under 20 ps go where the hold paths through them keep 27 ps
+# (ECO_LAST_RECOVER). Before the move, u_cand_in.c0_at_least[7] to
+# u_ready.cand_ready had 18.0 ps of setup in sign-off behind a hold buffer
+# of 47.7 ps at SS.
 TOP_ECO_LAST_ARGS = ECO_IN=$(TOP_ECO_LAST_IN) ECO_OUT=$(TOP_ECO_LAST_OUT) \
-	ECO_LAST_PLAN=$(CURDIR)/$(TOP_RESULTS)/5_6_eco_last.txt \
-	ECO_LAST_HOLD_MARGIN_PS=3 ECO_LAST_HOLD_STEP_PS=12 ECO_LAST_HOLD_CELL=BUFx2_ASAP7_75t_R \
+	ECO_LAST_PLAN=$(CURDIR)/$(TOP_RESULTS)/5_6_eco_last.txt ECO_LAST_RECOVER=1 \
+	ECO_LAST_LATE_PINS='$(TOP_ECO_SKEW_PINS)' ECO_LAST_LATE_CELL=BUFx2_ASAP7_75t_R ECO_LAST_LATE_DELAY_PS=20 \
+	ECO_LAST_SWAP_MARGIN_PS=5 \
+	ECO_LAST_HOLD_MARGIN_PS=3 ECO_LAST_HOLD_STEP_PS=12 ECO_LAST_HOLD_MOST=8 ECO_LAST_HOLD_CELL=BUFx2_ASAP7_75t_R \
 	ECO_LAST_BLOCK_HOLD_MARGIN_PS=$(TOP_ECO_LAST_BLOCK_HOLD_MARGIN) \
 	ECO_LAST_SETUP_KEEP_PS=20 ECO_LAST_SLEW_LIMIT_PS=320 ECO_LAST_SLEW_MARGIN=3 \
 	ECO_LAST_SLEW_CELL=BUFx4f_ASAP7_75t_SL
 
+TOP_ECO_CLOCK_ARGS = ECO_IN=5_5_eco_vt.odb ECO_OUT=5_6_eco_clock.odb ECO_LAST_CLOCK_ONLY=1 \
+	ECO_LAST_PLAN=$(CURDIR)/$(TOP_RESULTS)/5_6_eco_clock.txt \
+	ECO_LAST_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_LAST_SLEW_CELL=BUFx4f_ASAP7_75t_SL \
+	ECO_LAST_CLOCK_BYPASS='$(TOP_ECO_CLOCK_BYPASS)' ECO_LAST_CLOCK_SLVT='$(TOP_ECO_CLOCK_SLVT)'
+
 top-eco-last:
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco_clock \
+	    ECO_LAST_PHASE=list $(TOP_ECO_CLOCK_ARGS))
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco_clock_apply \
+	    ECO_LAST_PHASE=apply $(TOP_ECO_CLOCK_ARGS))
+	grep -q 'ECO last: \(nothing to repair\|after routing\)' $(TOP_BUILD)/logs/base/5_6_eco_clock_apply.log
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco_last \
 	    ECO_LAST_PHASE=list $(TOP_ECO_LAST_ARGS))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_last.tcl RUN_LOG_NAME_STEM=5_6_eco_last_apply \

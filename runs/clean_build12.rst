@@ -410,3 +410,84 @@ Hold out of the tiles at FF, the group that read +2.0 ps on the trial top
 before the last ECO stage's margin behind the tiles, reads +11.0 ps
 (``u_tile[14]/res_data[15]`` to ``u_result.tok_data[239]``). The same
 check runs again among the own checks of ``make signoff``.
+
+7. The port skew of clk_core
+============================
+
+Fourth session, 2026-12-28, in the same clone. What was read and run is
+below; the sign-off command did not run again.
+
+7.1 Cause
+---------
+
+A session of the project's own (OpenROAD, the flow's two corners, the
+flow's SDC, extracted wires) read the port registers' clock offsets on
+the SLVT step's database (5_5_eco_vt.odb) and on the finished top: both
+put ``u_cand_in.c0_valid`` and ``u_ready.cand_ready`` at 70.8 and 70.5 ps
+behind the mean at SS. The last ECO stage's reroute of the clock nets is
+not the cause. The two registers are the only loads of
+``clkbuf_leaf_30_clk_core_regs``, at the end of the tree's branch of
+free-running ``clk_core`` registers that serves the west end of the
+spine: from ``clkbuf_2_1_0_clk_core_regs`` at (181.8, 155.5) um through
+``wire9738``, ``clkbuf_2_1_1_clk_core_regs`` and ``wire9741``, each the
+only load of its net, then ``wire9740`` and ``wire9739``. Every register
+below that row stood 37 to 78 ps behind the mean at SS. The tree stage's
+port alignment had already reported them late (55.7 ps on placement
+parasitics); a buffer can only delay. The SLVT step swapped the leaf
+buffer (its port walk stops at a net that clocks other registers).
+
+7.2 Attempts
+------------
+
+Each was judged on the same database, with placement parasitics for the
+changed nets and the extracted wires for the rest, then, where it ran,
+on the finished top with an STA session that loads one corner, sign-off's
+SDC (``constraints/pse_top_func.sdc`` and ``pse_top_shift.sdc``) and the
+finish's SPEF (probe scripts, not in the repository).
+
+1. A branch of their own for the two registers, from the C0 clock gate's
+   input net next to them, of ten BUFx4f (the list pass's choice for 40
+   ps). Run through the last ECO stage and the finish: 50.6 ps at SS
+   (predicted 38.5), and setup -53.8 ps at SS from
+   ``u_select.c1_valid`` to ``u_ready.cand_ready``: the registers lost
+   their common clock path with their neighbours on the old branch, and
+   with it about 60 ps of reconvergence credit. The scan path from
+   ``u_cand_in.c0_valid`` to ``u_select.remaining_budget[0]`` read -83.5
+   ps of hold at FF in the list pass. Left.
+2. The same branch for the whole part of the tree below ``wire9740``:
+   4 stages read 40.1 ps (SS) and 35.6 ps (FF), and setup from
+   ``u_drain.c2_remaining[0]`` to ``u_cfg_core.drop_count[27]`` -15.5 ps.
+   Left, not run.
+3. Upsizing the row (BUFx16f and SLVT): 61.6 ps at SS, 59.2 ps at FF.
+   The long wires set the arrival at FF. Left, not run.
+4. The row's two wire repeaters out and its two tree buffers to SLVT
+   (predicted 33.8 ps at SS, 39.9 ps at FF); with the third repeater
+   (``wire9739``) out as well, 52.9 ps at FF. The first was run: the
+   clock pass of the last ECO stage (``ECO_LAST_CLOCK_ONLY``), its route
+   ended with 0 violations; then the repair pass, which removed 8 hold
+   buffers from setup paths under 20 ps (``hold11573`` on
+   ``u_cand_in.c0_at_least[7]`` among them) and placed 59 hold buffers;
+   its route ended with 0 violations. On the finished top the one-corner
+   session read:
+
+   ==========  ======================  ===========================================
+   Corner      c0_valid, cand_ready     Worst slack
+   ==========  ======================  ===========================================
+   SS, func    27.4 ps                  setup -12.5 ps, ``u_drain.c2_remaining[0]``
+                                        to ``u_cfg_core.drop_count[27]``; -1.8 ps
+                                        ``u_cand_in.c0_sow`` to ``u_ready.cand_ready``
+   TT, func    31.8 ps                  setup +169.5 ps
+   FF, func    35.3 ps                  hold +7.3 ps
+   FF, shift   35.3 ps                  hold +7.3 ps
+   ==========  ======================  ===========================================
+
+   The drop counter's registers lie below the row and moved earlier with
+   it; the path from the drain came in at +28.5 ps before.
+
+The repair pass now also gives the drop counter's clock pins a delay
+buffer of about 20 ps at SS (the registers that the first ECO stage
+skews) and swaps the data cells of register paths under 5 ps to SLVT.
+That pass started at 14:30 and was stopped unfinished at the session's
+end, with the finish and ``make signoff`` after it. Next: run it from
+5_6_eco_clock.odb (or ``make top-eco-last`` from the SLVT step's
+database), finish, read the same four sessions, then ``make signoff``.

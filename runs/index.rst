@@ -130,7 +130,9 @@ last ECO stage stopped twice (a pin without an access point, then 92
 violations) and ended clean in a third run with the stage's fixes, and
 the top's row gives the flow's own extracted timing after that stage
 (runs/clean_build12.rst, section 6). Its sign-off runs failed the port
-skew of clk_core (section 2). Trial 12 is the top laid out against that build's tile
+skew of clk_core (section 2); the cause, a late branch of the clock
+tree, and the fixes tried on it are in runs/clean_build12.rst, section 7,
+where no sign-off run followed. Trial 12 is the top laid out against that build's tile
 before the tile's ECO (runs/clean_build12.rst, section 5), on which the
 flat check ran; its row gives the flat check's worst hold out of the
 tiles at FF, and no view-based figures were read from it.

@@ -6,9 +6,23 @@
 # the database that it wrote. The 'list' pass extracts the routed wires and
 # reads, at every corner:
 #
+#   - where ECO_LAST_RECOVER is 1, hold buffers on setup paths under
+#     ECO_LAST_SETUP_KEEP_PS that the hold paths through them no longer
+#     need: they go where every such path keeps ECO_LAST_HOLD_MARGIN_PS and
+#     two buffer delays more at the fast corner, one a round;
+#   - where ECO_LAST_LATE_PINS is set, each register clock pin that it
+#     matches, whose register's setup slack is under ECO_LAST_SETUP_KEEP_PS:
+#     a delay buffer (ECO_LAST_LATE_CELL) ahead of the pin, while the hold
+#     slack into the register keeps the hold margin and two buffer delays
+#     more, and the setup of the paths that it starts keeps
+#     ECO_LAST_SETUP_KEEP_PS and twice the cell's delay more;
+#   - where ECO_LAST_SWAP_MARGIN_PS is set, the data cells of register
+#     paths under that setup slack take their SLVT twins, where the hold
+#     paths through each keep the hold margin and two buffer delays more;
 #   - each register input whose hold slack is under ECO_LAST_HOLD_MARGIN_PS:
-#     it gets one hold buffer (ECO_LAST_HOLD_CELL) at its pin, two where the
-#     miss is larger than one buffer's delay at the fast corner, while the
+#     it gets hold buffers (ECO_LAST_HOLD_CELL) at its pin, as many as the
+#     miss takes at one buffer's delay at the fast corner
+#     (ECO_LAST_HOLD_STEP_PS) each, ECO_LAST_HOLD_MOST at most, while the
 #     setup slack at the pin keeps ECO_LAST_SETUP_KEEP_PS after them;
 #   - each signal net with a pin over ECO_LAST_SLEW_LIMIT_PS less
 #     ECO_LAST_SLEW_MARGIN percent: its driver gets a buffer
@@ -26,7 +40,13 @@
 #   ECO_IN   database in RESULTS_DIR (the SLVT step's)
 #   ECO_OUT  database in RESULTS_DIR (5_route.odb)
 #
-# The input stays as the SLVT step wrote it, so the stage repeats exactly.
+# With ECO_LAST_CLOCK_ONLY=1 the stage edits a clock branch alone: the list
+# pass takes the repeaters of ECO_LAST_CLOCK_BYPASS out of their nets and
+# gives those of ECO_LAST_CLOCK_SLVT their SLVT twins, and the apply pass
+# routes the changed nets. flow/top.mk runs that pass first, and the hold
+# and slew repairs on its routed result.
+#
+# The input stays as the step before wrote it, so the stage repeats exactly.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_IN) 5_route.sdc
@@ -34,6 +54,8 @@ load_design $::env(ECO_IN) 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(PSE_SDC)
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] procs.tcl]
 
 set block [ord::get_db_block]
 set spef  [file join $::env(RESULTS_DIR) eco_last.spef]
@@ -60,10 +82,117 @@ proc last_report {title} {
     report_checks -path_delay min -group_path_count 5 -format end
 }
 
+# A buffer out of its net: its loads move to its input's net, and the
+# buffer and its output net go. Gives the input net.
+proc unbuffer {inst} {
+    set in_net  [[lindex [input_iterms $inst] 0] getNet]
+    set out_net [[output_iterm $inst] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+        utl::error FLW 14 "ECO last: [$inst getName] cannot be taken out"
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    return $in_net
+}
+
+# Hold buffers that a repair put in: the timing repair's and this stage's
+proc is_hold_buffer {name} {
+    return [regexp {(^|/)(hold[0-9]+|eco_last_hold_[0-9]+)$} $name]
+}
+
 if {$::env(ECO_LAST_PHASE) eq "list"} {
+
+# A clock branch alone: the plan, with no timing read
+if {[env_var_exists_and_non_empty ECO_LAST_CLOCK_ONLY]} {
+    set file [open $plan_file w]
+    foreach name [expr {[info exists ::env(ECO_LAST_CLOCK_BYPASS)] ? $::env(ECO_LAST_CLOCK_BYPASS) : ""}] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![is_repeater $inst]} {
+            utl::error FLW 15 "ECO last: $name is no repeater"
+        }
+        # Only a repeater whose input net drives it alone: the branch
+        # above it keeps its loads
+        set in_net [[lindex [input_iterms $inst] 0] getNet]
+        if {[llength [$in_net getITerms]] != 2 || [$in_net getSigType] ne "CLOCK"} {
+            utl::error FLW 16 "ECO last: $name does not stand alone on a clock net"
+        }
+        puts $file [list unbuffer $name]
+        utl::report "ECO last: $name ([[$inst getMaster] getName]) out of [$in_net getName]"
+    }
+    foreach name [expr {[info exists ::env(ECO_LAST_CLOCK_SLVT)] ? $::env(ECO_LAST_CLOCK_SLVT) : ""}] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![is_repeater $inst]} {
+            utl::error FLW 17 "ECO last: $name is no repeater"
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {
+            utl::error FLW 18 "ECO last: $name ($master) has no SLVT twin"
+        }
+        puts $file [list swap $name ${base}_ASAP7_75t_SL]
+        utl::report "ECO last: $name ($master) to ${base}_ASAP7_75t_SL"
+    }
+    close $file
+    exit
+}
 
 last_extract $spef
 last_report "before repair (extracted)"
+
+# Hold buffers that setup paths under the margin no longer need
+set unbuffer_plan {}
+if {[env_var_exists_and_non_empty ECO_LAST_RECOVER]} {
+    set keep   $::env(ECO_LAST_SETUP_KEEP_PS)
+    set margin [expr {$::env(ECO_LAST_HOLD_MARGIN_PS) + 2.0 * $::env(ECO_LAST_HOLD_STEP_PS)}]
+    set tried  {}
+    for {set round 0} {$round < 40} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 200 \
+                       -unique_paths_to_endpoint -slack_max $keep]
+        # The next search frees these paths: their pins first
+        set records {}
+        foreach path $paths {
+            set drivers {}
+            foreach pin [[$path path] pins] {
+                if {[$pin is_driver] && ![$pin is_top_level_port]} { lappend drivers $pin }
+            }
+            lappend records [list [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]] [get_property $path slack] $drivers]
+        }
+        utl::report "ECO last: recovery round $round: [llength $records] setup paths under $keep ps"
+        set removed 0
+        foreach record $records {
+            lassign $record start end slack drivers
+            foreach pin $drivers {
+                set cells [get_cells -of_objects $pin]
+                set name [get_full_name $cells]
+                if {![is_hold_buffer $name] || [dict exists $tried $name]} continue
+                dict set tried $name 1
+                set hold 1e9
+                foreach hold_path [find_timing_paths -through $pin -path_delay min -group_path_count 1] {
+                    set hold [expr {min($hold, [get_property $hold_path slack])}]
+                }
+                set decision [expr {$hold >= $margin ? "removed" : "kept for hold"}]
+                utl::report [format "  %s to %s: setup %.1f ps, hold buffer %s: hold through it %.1f ps: %s" \
+                    $start $end $slack $name $hold $decision]
+                if {$decision eq "removed"} {
+                    unbuffer [sta::sta_to_db_inst $cells]
+                    lappend unbuffer_plan $name
+                    set removed 1
+                    break
+                }
+            }
+            if {$removed} break
+        }
+        if {!$removed} break
+    }
+}
 
 set hold_margin $::env(ECO_LAST_HOLD_MARGIN_PS)
 set setup_keep  $::env(ECO_LAST_SETUP_KEEP_PS)
@@ -71,9 +200,82 @@ set hold_cell   $::env(ECO_LAST_HOLD_CELL)
 set slew_cell   $::env(ECO_LAST_SLEW_CELL)
 set slew_bound  [expr {$::env(ECO_LAST_SLEW_LIMIT_PS) * (100.0 - $::env(ECO_LAST_SLEW_MARGIN)) / 100.0}]
 
+# Useful skew on the extracted wires: a delay buffer ahead of late pins
+set late_plan {}
+set swap_plan {}
+set hold_need [expr {$::env(ECO_LAST_HOLD_MARGIN_PS) + 2.0 * $::env(ECO_LAST_HOLD_STEP_PS)}]
+if {[env_var_exists_and_non_empty ECO_LAST_LATE_PINS]} {
+    set keep $::env(ECO_LAST_SETUP_KEEP_PS)
+    set late_delay $::env(ECO_LAST_LATE_DELAY_PS)
+    foreach pattern $::env(ECO_LAST_LATE_PINS) {
+        foreach pin [get_pins -quiet $pattern] {
+            set cell [get_cells -of_objects $pin]
+            set setup 1e9
+            foreach path [find_timing_paths -to $cell -path_delay max -group_path_count 1] {
+                set setup [expr {min($setup, [get_property $path slack])}]
+            }
+            if {$setup >= $keep} continue
+            set hold 1e9
+            foreach path [find_timing_paths -to $cell -path_delay min -group_path_count 1] {
+                set hold [expr {min($hold, [get_property $path slack])}]
+            }
+            set launched 1e9
+            foreach path [find_timing_paths -from $cell -path_delay max -group_path_count 1] {
+                set launched [expr {min($launched, [get_property $path slack])}]
+            }
+            set decision [expr {$hold >= $hold_need && $launched >= $keep + 2.0 * $late_delay ? "delayed" : "left"}]
+            utl::report [format "ECO last: late pin %s: setup %.1f ps, hold %.1f ps, launched setup %.1f ps: %s" \
+                [get_full_name $pin] $setup $hold $launched $decision]
+            if {$decision eq "delayed"} { lappend late_plan [get_full_name $pin] }
+        }
+    }
+}
+
+# SLVT twins on register paths just under the margin
+if {[env_var_exists_and_non_empty ECO_LAST_SWAP_MARGIN_PS]} {
+    set records {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_LAST_SWAP_MARGIN_PS)] {
+        set start [get_property $path startpoint]
+        if {[$start is_top_level_port]} continue
+        set drivers {}
+        foreach pin [[$path path] pins] {
+            if {[$pin is_driver] && ![$pin is_top_level_port] && [get_full_name $pin] ne [get_full_name $start]} {
+                lappend drivers $pin
+            }
+        }
+        lappend records [list [get_full_name $start] [get_full_name [get_property $path endpoint]] \
+            [get_property $path slack] $drivers]
+    }
+    set swapped {}
+    foreach record $records {
+        lassign $record start end slack drivers
+        set names {}
+        foreach pin $drivers {
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $swapped $name]} continue
+            set master [get_property $cell ref_name]
+            if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+            if {[is_repeater [sta::sta_to_db_inst $cell]] && [is_hold_buffer $name]} continue
+            set hold 1e9
+            foreach hold_path [find_timing_paths -through $pin -path_delay min -group_path_count 1] {
+                set hold [expr {min($hold, [get_property $hold_path slack])}]
+            }
+            if {$hold < $hold_need} continue
+            dict set swapped $name 1
+            lappend swap_plan $name ${base}_ASAP7_75t_SL
+            lappend names $name
+        }
+        utl::report [format "ECO last: %s to %s: setup %.1f ps, SLVT twins for %s" $start $end $slack \
+            [expr {[llength $names] ? [join $names ", "] : "no cell"}]]
+    }
+}
+
 # Delay of one hold buffer at the fast corner, from its Liberty view with a
 # light load: the number of buffers an endpoint takes
 set hold_step $::env(ECO_LAST_HOLD_STEP_PS)
+set hold_most $::env(ECO_LAST_HOLD_MOST)
 
 # ----------------------------------------------------------------------------
 # What to repair, read at once from the extracted routes
@@ -167,7 +369,7 @@ utl::report "ECO last: [dict size $hold_ends] register inputs under their hold m
 set hold_plan {}
 dict for {name entry} $hold_ends {
     lassign $entry slack margin
-    set count [expr {($margin - $slack) > $hold_step ? 2 : 1}]
+    set count [expr {min($hold_most, max(1, int(ceil(($margin - $slack) / double($hold_step)))))}]
     set setup [setup_at [get_pins $name]]
     set decision [expr {$setup - 2.5 * $count * $hold_step >= $setup_keep ? "buffer" : "kept for setup"}]
     utl::report [format "  hold %s: %.2f ps, setup %.1f ps, %d buffer(s): %s" $name $slack $setup $count $decision]
@@ -183,6 +385,9 @@ dict for {net entry} $slew_nets {
 }
 
 set file [open $plan_file w]
+foreach name $unbuffer_plan { puts $file [list unbuffer $name] }
+foreach {name twin} $swap_plan { puts $file [list swap $name $twin] }
+foreach name $late_plan { puts $file [list late $name] }
 foreach {name buffers} $hold_plan { puts $file [list hold $name $buffers] }
 foreach {net driver} $slew_plan { puts $file [list slew $net $driver] }
 close $file
@@ -198,11 +403,21 @@ set hold_cell $::env(ECO_LAST_HOLD_CELL)
 set slew_cell $::env(ECO_LAST_SLEW_CELL)
 set hold_plan {}
 set slew_plan {}
+set unbuffer_plan {}
+set swap_plan {}
+set late_plan {}
 set file [open $plan_file r]
 foreach line [split [read $file] "\n"] {
     if {![llength $line]} continue
     lassign $line kind a b
-    if {$kind eq "hold"} { lappend hold_plan $a $b } else { lappend slew_plan $a $b }
+    switch $kind {
+        unbuffer { lappend unbuffer_plan $a }
+        swap     { lappend swap_plan $a $b }
+        late     { lappend late_plan $a }
+        hold     { lappend hold_plan $a $b }
+        slew     { lappend slew_plan $a $b }
+        default  { utl::error FLW 19 "ECO last: unknown plan line: $line" }
+    }
 }
 close $file
 
@@ -220,6 +435,7 @@ global_route -start_incremental
 set changed_nets {}
 set new_insts {}
 set count 0
+set edits 0
 
 proc net_of {pin_name} {
     return [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
@@ -235,6 +451,36 @@ proc place_driver_of {pin_name anchor} {
     $inst setLocation {*}[$anchor getLocation]
     $inst setPlacementStatus PLACED
     return $inst
+}
+
+# Buffers out and twins in first, as the list pass made them
+foreach name $unbuffer_plan {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 20 "ECO last: no instance $name" }
+    dict set changed_nets [[unbuffer $inst] getName] 1
+    incr edits
+    utl::report "ECO last: $name taken out"
+}
+foreach {name twin} $swap_plan {
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $twin]
+    if {$inst eq "NULL" || $master eq "NULL"} { utl::error FLW 21 "ECO last: no $name or $twin" }
+    $inst swapMaster $master
+    incr edits
+    utl::report "ECO last: $name to $twin"
+}
+
+foreach name $late_plan {
+    set pin    [get_pins $name]
+    set anchor [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    dict set changed_nets [[net_of $name] getName] 1
+    set buffer "eco_last_late_[incr count]"
+    insert_buffer -buffer_cell $::env(ECO_LAST_LATE_CELL) -load_pins $pin \
+        -buffer_name $buffer -net_name ${buffer}_net
+    set inst [place_driver_of $name $anchor]
+    lappend new_insts $inst
+    dict set changed_nets [[net_of $name] getName] 1
+    utl::report "ECO last: [$inst getName] ($::env(ECO_LAST_LATE_CELL)) ahead of $name"
 }
 
 foreach {name buffers} $hold_plan {
@@ -275,7 +521,7 @@ foreach {net driver} $slew_plan {
     utl::report "ECO last: [$inst getName] ($slew_cell) drives $net for $driver"
 }
 
-if {![llength $new_insts]} {
+if {![llength $new_insts] && !$edits} {
     utl::report "ECO last: nothing to repair"
     global_route -end_incremental -allow_congestion
     filler_placement $::env(FILL_CELLS)

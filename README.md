@@ -92,9 +92,27 @@ is the last signed-off release. Since it:
   runs all passed, on the then stale `pse_top:gatesim` pending row,
   since removed (run clean_build12, section 6.1). The top's whole run
   failed the same two checks; both runs were then stopped, before their
-  drc and mutants checks and the own checks of `make signoff` ended. The skew's cause was not traced; the first
-  suspect is the last ECO stage's new reroute of the clock nets with a
-  non-default rule. The top of this build is not signed off.
+  drc and mutants checks and the own checks of `make signoff` ended. The
+  skew comes from the clock tree, not the last ECO stage: the two
+  registers read 70.8 ps on the SLVT step's database already. They hang
+  on the tree's branch of free-running `clk_core` registers that serves
+  the west end of the spine, which left its root buffer at x = 182 um
+  through a row of single-load repeaters; every register on it stands 37
+  to 78 ps behind the mean at SS (run clean_build12, section 7). The last
+  ECO stage now starts with a clock pass that takes the row's two wire
+  repeaters out and gives its two tree buffers their SLVT twins, and its
+  repair pass removes hold buffers that setup-critical paths no longer
+  need, delays the drop counter's clock pins and swaps data cells of
+  register paths under 5 ps to SLVT. The clock pass and the former repair
+  pass ran on the clean build's top; the project's own STA session with
+  sign-off's SDC on that finished top read the two registers at 27.4 ps
+  (SS), 31.8 ps (TT) and 35.3 ps (FF), hold +7.3 ps at FF in both modes,
+  and setup -12.5 ps at SS from `u_drain.c2_remaining[0]` to
+  `u_cfg_core.drop_count[27]` and -1.8 ps from `u_cand_in.c0_sow` to
+  `u_ready.cand_ready`. The repair pass with the drop counter's delay
+  buffers and the SLVT swaps, which answer those two misses, has not run:
+  the session ended first. The sign-off command has not run on any top
+  with the clock pass. The top of this build is not signed off.
   On this machine the tile's flow took about 2.4 times as long as in
   release 1.1's build: 9,967 s for its first detailed route and 14,209 s
   for its ECO stage through the GDS, against 10,035 s for all of it.
